@@ -1,0 +1,442 @@
+Pavonite-RCE specification
+==========================
+
+Pavonite-RCE is the stripe copy engine of a RAID-on-chip controller. It copies a logical byte
+range of a RAID 5 or RAID 6 volume to another range of the same volume and keeps the parity of
+every stripe that it writes consistent with the data. Firmware posts 256-bit descriptors and takes
+64-bit completions, both on valid/ready queues, and sets up volumes through an AHB-Lite port. The
+engine reaches the DRAM cache through an AXI4 manager with 256-bit data.
+
+The block runs at 1.0 GHz on ASAP7. It is built as a top level and four instances of one hardened
+stripe channel partition. What is seen at the ports and registers, including every case where
+requests meet on one address or resource, is given in the Pavonite-RCE interface specification.
+
+Levels and names
+----------------
+
+================================== ==========================================================
+Item                               Name
+================================== ==========================================================
+Top level                          ``pavonite_rce``
+Partition                          ``stripe_channel``
+Partition instances                ``u_channel_0`` lower left, ``u_channel_1`` lower right,
+                                   ``u_channel_2`` upper left, ``u_channel_3`` upper right
+Revisions                          ``base``, and ``final`` with the CRC-32C (define
+                                   ``RCE_FINAL``)
+Modes                              ``func`` and ``shift``
+Clocks (SDC names equal the ports) ``core_clk`` and ``fab_clk``
+Sizing parameter                   ``Q_LANES`` in ``rce_pkg``, GF(2^8) multiplier lanes per
+                                   channel, 32 (planned) or 16 (accepted)
+================================== ==========================================================
+
+Function
+--------
+
+Descriptors are taken from the descriptor queue in arrival order. The front checks each one
+(opcode, volume entry, range and overlap), and a descriptor that fails a check completes at once
+with an error status and issues no AXI transfer. A descriptor that passes is mapped and handed to
+an idle channel, chosen round robin, and stays bound to that channel until its last write response
+has returned. Up to four descriptors are in flight, one per channel. The result of every descriptor
+equals that of executing the descriptors one at a time in arrival order, and completions leave in
+arrival order.
+
+The mapper turns a logical byte address into stripe, data strip, disk and DRAM address with
+left-symmetric rotating parity, by the rules of the interface specification. The division of the
+logical strip number by the data strip count is done once per descriptor by a sequential divider
+(at most 24 cycles). The mapper then walks strips and stripes by increment and compare, so no
+divider, modulo or multiplier by a variable stands in a single-cycle path.
+
+The planner works in steps of one destination stripe, in increasing stripe order. A destination
+stripe that the range covers fully is a full-stripe write. Every data strip is written, and P and Q
+are computed from the new data alone. A stripe covered in part is a read-modify-write. Old P and old
+Q are loaded into the accumulators, then for each touched data strip the old data is loaded into
+the stripe cache and the new data follows, so that
+
+* new P = old P ^ old D ^ new D,
+* new Q = old Q ^ g_i (old D ^ new D), with g_i = 2^i in GF(2^8), polynomial 0x11D.
+
+Reconstruct-write is not used. One destination strip's part of a step is a segment. Each segment is
+one realigner run, so a source beat that feeds two destination strips is read twice.
+
+Top units
+~~~~~~~~~
+
+============================ ==================================================================
+Unit                         Function
+============================ ==================================================================
+Descriptor queue             64x256 SRAM FIFO behind the ``desc_`` port
+Volume table and mapper      64x256 SRAM of volume entries, valid bits in flops, and the mapper
+Stripe lock table            16 entries, holds back a step that touches a locked stripe
+Write planner                plans each destination stripe and issues the channel commands
+Sequencer and AXI manager    AR and AW in one planned order, R skid, R routing, W burst
+                             schedule, W skid, B tracking
+Completion queue             128x64 SRAM FIFO behind the ``cpl_`` port, fed in arrival order
+Control registers            AHB-Lite subordinate on ``fab_clk`` and the crossing to
+                             ``core_clk``
+============================ ==================================================================
+
+Channel units
+~~~~~~~~~~~~~
+
+In beat order, a channel holds the ingress register, the source realigner (removes the source
+byte offset), the CRC-32C tap (``final`` only), the destination realigner (applies the destination
+byte offset and the write strobes), the stripe cache read and delta, the P path (XOR) and Q path
+(``Q_LANES`` lanes of GF(2^8) multiply by g_i), the three buffers and the egress register toward
+the top's W path. The buffers are the stripe cache, the P accumulator and the Q accumulator, each
+4 KB (128 beats) in two 64x256 SRAMs, one for even and one for odd beats. A read of one bank and a
+write of the other can happen in the same cycle, so each buffer does one read-modify-write per
+beat at one beat per cycle with single-port SRAMs. With ``Q_LANES`` = 16 a RAID 6 beat takes two
+cycles, and the sequencer sends that channel at most one slot every other cycle.
+
+Bad-beat flags in the stripe cache and in both accumulators carry read errors to the write beats,
+so that the parity on disk stays consistent with the data on disk. The rule is the interface
+specification's.
+
+Beat path
+---------
+
+All reads use one AXI read ID, so read data returns in the order of issue. The sequencer plans one
+order of read bursts and W bursts. It issues an AR ahead of need, and an R beat then waits in the
+R skid, with ``m_axi_rready`` low, until the cycle that the plan gives its slot. From the skid on,
+the beat path has fixed delays and no back-pressure. The stage list is counted in ``core_clk``
+edges from the R handshake (e0).
+
+==== ===================================================================== =========
+Edge Register                                                              Unit
+==== ===================================================================== =========
+e0   R skid entry                                                          top
+e1   spine register beside the channel pair; the sequencer pops the skid,
+     labels the beat and launches its slot                                 top
+e2   channel ingress register                                              channel
+e3   realigner stage 1 (coarse rotate by 8-byte steps, carry select)       channel
+e4   realigner stage 2 (fine rotate, strobes); stripe cache read address
+     (and a load) captured by the SRAM                                     channel
+e5   delta and Q multiply register; accumulator read address captured      channel
+e6   accumulator write (XOR of SRAM output and e5 register); egress
+     register                                                              channel
+e7   W mux register (registered 4:1, near the south edge)                  top
+e8   W skid entry; the W port is driven from the skid head                 top
+==== ===================================================================== =========
+
+The following sizes are derived from this list.
+
+* A beat is written to its accumulator at e6, 6 cycles after its R handshake when it does not wait
+  in the skid. The requirement allows 9, which leaves 3 cycles for registers that placement may
+  ask for. Each such register adds one cycle to the fixed delay and one entry to the W skid.
+* The fixed delay of the sequencer, from slot launch to W skid entry, is e8 - e1 = 7 cycles. A
+  beat is visible on ``m_axi_w*`` in the cycle after e8, so a written-through data beat reaches
+  the W port 8 cycles after its R handshake at the earliest.
+* The sequencer launches a W-producing slot only while its credit, the free W skid entries less
+  the W-producing slots in flight, is above zero. The skid therefore never overflows when
+  ``m_axi_wready`` drops. For one W beat per cycle the skid must cover the credit loop: a beat
+  leaves at a W handshake, its credit reaches the launcher 2 cycles later, and the slot launched
+  then reaches the skid 7 cycles after that. The W skid holds 7 + 2 + 1 = 10 entries, the last
+  for the head register.
+* The R skid holds 2 entries. ``m_axi_rready`` is a flop, set for the next cycle when fewer than 2
+  entries remain after the current edge, so no combinational path runs from an R input to
+  ``m_axi_rready``. The flop cannot see the next cycle's pop. With one entry the port would take a
+  beat only every other cycle, and the second entry gives one beat per cycle.
+* The written-through branch is delayed to match the accumulator write plus the readout, so the
+  first P beat follows the last data beat of a stripe in the next cycle and Q follows P without a
+  gap.
+
+The sequencer keeps three rules so that single-port banked SRAMs suffice. An accumulator read (e5)
+and write (e6) in one cycle go to different banks, so consecutive slots of a strip use consecutive
+beats and the data beats of a full stripe end each strip at an odd beat. The P and Q readout of a
+read-modify-write step starts at least 2 cycles after the step's last emitting slot. The loads of
+a step are not launched before the previous step of the same channel has launched its last
+readout slot.
+
+Throughput
+~~~~~~~~~~
+
+On an 8+2 RAID 6 full stripe with 4 KB strips a channel writes 1,280 beats (8 x 128 data, 128 P,
+128 Q) for 1,024 read beats, so the W port is the limit. The target is one W beat per cycle after
+fill. With ``Q_LANES`` = 16 a channel's RAID 6 data beats come at half rate and its bursts cannot
+be interleaved, so the bound is 1,280 W beats in 2,304 cycles. The workload run prints the W beats
+accepted from the first to the last W beat (B), the cycles of that window, both ends included
+(C), and ``Q_LANES`` (Q). The goal is
+
+   ``write_rate_vs_plan`` = B (1024 x 32 / Q + 256) / (1280 C) >= 1.0.
+
+The read beats of a read-modify-write need no W slot, so another channel overlaps them with the
+first channel's P and Q write-out.
+
+Ordering and locks
+------------------
+
+Rules
+~~~~~
+
+A step takes its destination stripe exclusive and the source stripes that feed it (at most two)
+shared. It requests each distinct stripe once, and a source stripe equal to the destination is
+covered by the exclusive entry. The lookups of one step run on consecutive cycles with no other
+request between them, and the step takes all of its stripes or none. A step of a younger
+descriptor also waits while an older descriptor in flight still has to read or write a stripe
+that the step writes, or to write a stripe that the step reads. Waits therefore run only from
+younger to older descriptors. The destination entry is held until every write response of the step
+has returned, and a source entry until the step's last read beat is in. When all 16 entries are
+held a lookup fails, and the step retries later. No request is dropped or reordered.
+
+Each descriptor in flight has an age interval record. It holds the remaining destination stripes
+[dst_next, dst_last] and source stripes [src_next, src_last], set when the descriptor starts. A
+grant sets dst_next to the granted destination stripe plus one and src_next to the step's highest
+source stripe, which the next step may read again. The record is cleared by the descriptor's
+done pulse. Descriptors carry a 3-bit sequence number, so a descriptor starts only while fewer
+than 8 started descriptors have not yet completed. Ages are compared as the sequence number minus
+that of the oldest descriptor not yet completed, modulo 8.
+
+Lock table pipeline
+~~~~~~~~~~~~~~~~~~~
+
+The lock table serves one request at a time.
+
+================ ==============================================================================
+Cycle            Action
+================ ==============================================================================
+capture          The request is registered while the table is idle.
+age scan         One age interval record is compared per cycle, then one cycle decides. A
+                 conflict with an older descriptor ends the request with a retry.
+lookup           The destination is looked up, then the low source if it differs, then the high
+                 source if it differs from both. Each lookup compares {volume, stripe} against
+                 all 16 entries as they stand at the start of the cycle and allocates the lowest
+                 free entry, so the next cycle's lookup sees it.
+answer           ``lock_req_done`` is given with the grant and handle, or with a retry. A failed
+                 sequence gives its entries back in this cycle. A grant updates the age interval
+                 record at the end of this cycle, or in the first later cycle in which no new
+                 descriptor writes a record, and no request is captured before that update.
+================ ==============================================================================
+
+Several changes can meet on one entry in one cycle: a take by a lookup, a source release and a
+destination release from the engine, and the give-back of a failed sequence. All of them apply.
+The new holder count is the old count plus the takes less the releases, and the entry is free only
+when that count is zero. A release becomes visible to lookups in the next cycle. A scan over
+several cycles is safe because the intervals of older descriptors only shrink while it runs.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The stripe lock protocol and the lock table pipeline are model-checked in Murphi. ``make model``
+builds the two models in ``model/`` with rumur, compiles them with ``-O2 -mcx16`` and runs each at
+two threads. Each model starts from every case listed below. It checks ownership (never
+two writers, never a reader beside a writer), data, order and deadlock. For data, each stripe
+holds the identity of its last writer, and every read and the final contents must equal execution
+in arrival order. A read by a descriptor of a stripe that it has itself written sees the data from
+before that descriptor, because its source and destination bytes never overlap. Order means that
+completions leave in arrival order and grants come in step order. Because a retry loops, deadlock
+is checked as a liveness property (from every state, a state in which every descriptor has
+completed can be reached). A message that its receiver does not expect, a release of a free entry
+and a holder count below zero are errors.
+
+============= ===================================== ========================== ========== ======
+Model         Contents                              Size                       States     Time
+============= ===================================== ========================== ========== ======
+stripe_lock   steps, lock table, DRAM and the       5 descriptors, 4 stripes,  109,278    15 s
+              completion queue as messages          2 steps, 3 entries
+lock_table    the pipeline above cycle by cycle,    4 descriptors, 4 stripes,  1,033      < 1 s
+              with the entries, age interval        2 steps, 3 entries
+              records and handles
+============= ===================================== ========================== ========== ======
+
+The stripe_lock model fired 561,839 rules and the lock_table model 2,233, with no error found. The
+cases are the crossed copies (X copies stripe 1 to 0 while Y copies 0 to 1), the three-way swap
+of stripes 0, 1 and 2 through stripe 3, a copy within one stripe followed by a crossed pair through
+it, a two-step descriptor whose second step reads two stripes with younger writers of its sources,
+a stripe read by two descriptors and then written by a third, and, in stripe_lock only, a slow
+descriptor followed by a run on two channels with four sequence numbers. Both models reach a full
+table, and lock_table reaches a take and a release, and two releases, on one entry in one cycle.
+
+``make model`` also runs each model once with one rule removed, and each of these runs must fail.
+
+============================== ==================== ===========================================
+Rule removed                   Failing case         Failure
+============================== ==================== ===========================================
+age rule                       crossed copies       Y is granted first and writes stripe 1
+                                                    before X reads it
+each distinct stripe once      copy within one      the source lookup meets the step's own
+                               stripe               exclusive entry and the step retries forever
+sequence window                slow descriptor and  the fifth descriptor reuses the first one's
+                               a run                sequence number and takes its completion
+                                                    slot
+all changes to an entry apply  shared stripe        a source release that meets a take frees
+(a release overrides a take)                        the entry while the new step holds it
+all changes to an entry apply  shared stripe        a give-back that meets a release loses one
+(one release per cycle)                             decrement, the entry is never freed and the
+                                                    third descriptor waits forever
+============================== ==================== ===========================================
+
+The age rule alone already prevents a cycle of waits, because a step that passes the age check
+holds only stripes that no older descriptor still needs. The all-or-nothing rule is kept so that
+a waiting step holds no entries.
+
+The models leave out byte offsets and strips (a stripe is one value), more than one volume,
+parity, the sequencer and the AXI channels, read and write errors, resets and the volume table.
+The engine's arbitration among channels is free in both models. In lock_table all descriptors are
+in flight from the first cycle, so no new record write delays an interval update. The 16 entries
+and four channels are reduced to 3 entries and up to five descriptors. Liveness is checked as
+reachability, so a starvation under an unfair arbiter would not be found. Each failing case above,
+at full size, is a case of the bench run ``lock_conflicts``.
+
+Memories
+--------
+
+================== ================== ============== ===================
+Memory             Macro              Count          Place
+================== ================== ============== ===================
+descriptor queue   fakeram7_64x256    1              top spine, middle
+volume table       fakeram7_64x256    1              top spine, north
+completion queue   fakeram7_128x64    1              top spine, middle
+stripe cache       fakeram7_64x256    2 per channel  partition
+P accumulator      fakeram7_64x256    2 per channel  partition
+Q accumulator      fakeram7_64x256    2 per channel  partition
+================== ================== ============== ===================
+
+That is 3 + 4 x 6 = 27 macros. Each is used through one wrapper module (``rce_sram_64x256``,
+``rce_sram_128x64``). Read data is valid in the cycle after the read, and the output after a write
+is not used. The kit's Liberty models of these macros are typical only, so every macro instance
+gets a 10% derate at every corner, and every figure that rests on them is an estimate. The
+testbench uses behavioral models of both macros.
+
+Clocks, resets and crossings
+----------------------------
+
+=========== ========= ========= ================= =================
+Clock       ``func``  ``shift`` Setup uncertainty Hold uncertainty
+=========== ========= ========= ================= =================
+core_clk    1.0 ns    10 ns     30 ps             10 ps
+fab_clk     2.5 ns    10 ns     75 ps             10 ps
+=========== ========= ========= ================= =================
+
+``core_clk`` clocks all of the engine except the control registers, which run on ``fab_clk``. The
+two clocks are asynchronous. Volume table commands cross by a four-phase request and acknowledge
+with the entry held stable while the request is up. Status crosses by two-flop synchronizers
+(``rce_sync``) and the counters in Gray code.
+
+Each domain has its own active-low reset. ``core_rst_n`` is the AXI ARESETn and ``fab_rst_n`` the
+AHB HRESETn, so each can be asserted at any time and is released synchronously to its clock.
+Inside, both are synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
+
+* Core reset. ``core_rst_n`` is registered once near its pin (stage 1), which feeds the
+  partitions, and once more in the top and in each partition (stage 2), so every core register
+  sees equal depth. A third top flop opens the ports one cycle after stage 2. Every handshake
+  output is also gated by ``core_rst_n`` itself, so it falls at the assertion and not at the next
+  edge.
+* Fab reset. The AHB front end (address phase capture, ``ahb_hreadyout``, ``ahb_hresp``) is reset
+  directly by ``fab_rst_n``. The registers behind it are reset through a two-stage pipeline and
+  then wait until a request dropped by the reset has been seen through the synchronizers. Register
+  writes are also gated by ``fab_rst_n`` itself, and the volume request rises one cycle after its
+  command is stored. The held volume entry, index and operation have no reset.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the 100 MHz tester clock,
+``scan_en`` is 1 and ``test_mode`` is 1. Every flop is a scan flop. The chains are stitched in the
+layout flow, and ``scan_out`` is tied low in the RTL of both levels.
+
+============= =================================== =================
+Block chain   Holds                               Clock
+============= =================================== =================
+0 to 2        top registers                       ``core_clk``
+3             top registers                       ``fab_clk``
+4 + 4k + c    chain c (0 to 3) of channel k       ``core_clk``
+============= =================================== =================
+
+That gives 4 chains in each partition, 4 at the top and 20 at the block ports. No chain crosses a
+clock domain, and no chain ends on the first stage of a synchronizer. Clock gates are the kit's
+ICG cells behind ``rce_clock_gate``, with the test enable tied to ``test_mode``. No SRAM clock pin
+is gated, and the SRAMs use their chip enable.
+
+Floorplan
+---------
+
+Utilization here is placed standard-cell area, taps included and fill excluded, over core area
+less macro area.
+
+Partition
+~~~~~~~~~
+
+The partition is a 1:1.4 portrait rectangle with every port on the spine edge, which is its west
+edge in its own frame. Its outline is fixed at base RTL freeze at 50% utilization, so the
+``final`` revision starts near 54% in the same outline. The six SRAMs (33.25 x 46.8 um each) stand
+in two columns of three, with the stripe cache, P and Q rows from north to south. Each buffer's
+even bank is in the west column and its odd bank in the east column. The kit's SRAM has all its
+pins on its left edge (M4), so the west column is placed MY and the east column R0, and every
+SRAM's pins face the central strip where the datapath lies. Port buffers stand along the spine
+edge, and port wires cross the west column on M6. Signals use M1 to M6. The grid is M1 and M2
+rails with M5 and M6 straps, and the M6 straps are the supply pins.
+
+The outline follows from the macro area and the cell area. Six macros take 9,337 um2. With a cell
+area A at 50% utilization the core is W x 1.4 W = 9,337 + 2 A. The estimate of 24,000 cells at
+about 0.16 um2 each gives A near 3,800 um2 and an outline of about 110 x 154 um. The columns take
+66.5 um of the width and leave 43.5 um for the datapath strip and the port buffers. The three
+macros of a column take 140.4 um of the height, which leaves less than the 14 um that a row with
+taps needs, so every gap in a column is a hard placement blockage. The cell area and the exact
+outline on the row and track grids are to be measured at first synthesis.
+
+Top
+~~~
+
+The four partitions sit 2x2 around a vertical spine of top logic and SRAMs, 70 um wide. From the
+west there are a 12 um channel for the west pins, the left partitions (MY, spine edge east), the
+spine and the right partitions (R0). From the south there are the lower partitions on the south
+edge, a 12 um middle channel, the upper partitions and a 12 um north channel. That gives about
+12 + 110 + 70 + 110 = 302 um by 154 + 12 + 154 + 12 = 332 um. The exact outline and the partition
+origins are derived from the placement and track grids (in y the row height and the M4 and M6
+pitches repeat every 8.64 um), with every plain channel at most 12 um.
+
+Each partition's pins lie within the lower 100 um of its spine edge, so the spine is free of
+partition pins in the middle and north, where its SRAMs stand. The R bus rises from the south
+edge with one register stage beside each partition pair, which drives the left and right partition
+over equal distances because the left pair is mirrored. The four write buses come down to the
+registered 4:1 W mux near the south edge.
+
+======================================= ======= ==============================================
+Ports                                   Edge    Place and layers
+======================================= ======= ==============================================
+``m_axi_*``                             south   spine, M5 and M7
+``core_clk``, ``core_rst_n``            south   spine centerline
+``desc_*``                              west    middle channel, M4 and M6
+``cpl_*``, ``ahb_*``, ``fab_*``         west    north channel
+``scan_*``, ``test_mode``               west
+======================================= ======= ==============================================
+
+Top signals use M1 to M7. M7 straps join M8 to the partitions' M6 pins, and M8 and M9 carry only
+power. The supply enters at bumps on a 40 um grid per rail, VDD and VSS offset by 20 um, each on a
+16 um pad over the M9 straps. The top's IR sources are points on the straps under each pad, and M8
+and M9 are sized from that analysis.
+
+Budgets
+-------
+
+===================== ========================================================================
+Item                  Budget
+===================== ========================================================================
+Cells                 partition 24,000 (26,000 ``final``), top 17,000 (17,500 ``final``),
+                      counted at first synthesis, when ``Q_LANES`` is set
+Setup                 SS 0.63 V 100 C, 5% OCV, scan flops and clock gates in, placed WNS no
+                      worse than -50 ps before routing starts
+Hold                  FF corner, with 50 ps hold at SRAM inputs
+Top port delays       AXI 400 ps, ``desc_`` and ``cpl_`` 550 ps, AHB 1.0 ns, in and out,
+                      against the mean clock arrival
+Partition port split  350 ps outside and 650 ps inside, every partition port, in and out
+core_clk insertion    at most 595 ps from the block pin to every flop and SRAM clock pin:
+                      top trunk 300 ps, partition tree 250 ps, margin 45 ps
+Skew                  100 ps over all ``core_clk`` sinks of the flat design, SRAMs included
+SLVT                  at most 28% of cells at each level, planned 20%
+Static IR drop        3% per rail: partition 0.75%, top 2.25%
+===================== ========================================================================
+
+The insertion delay is split at the partition clock pin. The top trunk is a hand-placed, balanced
+tree on M5 to M7 from the ``core_clk`` pin to a root in the spine center and from there to the four
+partition clock pins and the top's own leaves. The margin covers the spread between corners.
+
+SRAM hold is met by clocking each SRAM 30 to 40 ps ahead of the registers that drive it, rather
+than by hold buffers on its 264 inputs. SRAM clock pins hang on the register tree leaves. That
+early arrival is part of the skew, so the registers' own spread must stay within about 60 ps. Hold
+buffers are counted at the first clock tree run.
+
+The IR-drop limit is shared between the levels because their drops add. A partition fed over its
+M6 pins is expected near 0.2%, and the top, with one source per bump pad, near 2.0% at about
+2 W/mm2, so each level keeps margin within its share. For the analysis each 64x256 SRAM counts
+4 mW and the 128x64 counts 2 mW.

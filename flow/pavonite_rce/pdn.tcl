@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] outline.tcl]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# bumps
+# Each rail has a bump every 40 um in both directions, VSS offset from VDD by 20 um. The M9 straps
+# run under the bump columns, centred on the die, so a 16 um pad stays inside it.
+set bump_pitch 40.0
+set bump_pad 16.0
+set strap_columns [expr {int(floor(($die_width - $bump_pad) / ($bump_pitch / 2.0))) + 1}]
+set first_column [expr {($die_width - ($strap_columns - 1) * $bump_pitch / 2.0) / 2.0}]
+
+# standard cell grid up to the bumps
+# Over a partition the grid starts at M7, whose straps join the partition's M6 supply pins.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.2
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2.0 - 1.6}] -pitch $bump_pitch \
+  -offset [expr {$first_column - 0.8}]
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# V6 cuts at the default pitch break the via spacing rule
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+# V8 cuts at the default pitch break the layout's wire check
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs
+# Their supply pins are M4 bars under the core grid's M5 straps.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_128x64} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+# partitions
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells stripe_channel
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

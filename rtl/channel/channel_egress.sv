@@ -1,0 +1,59 @@
+module channel_egress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  // slot in the delta stage
+  input  logic         delta_w_valid,
+  input  logic         delta_read_p,
+  input  logic         delta_read_q,
+  input  logic [255:0] delta_data,
+  input  logic [31:0]  delta_strb,
+  input  logic         delta_wlast,
+
+  // accumulator read data
+  input  logic [255:0] p_data,
+  input  logic [255:0] q_data,
+
+  output logic         wr_valid,
+  output logic [255:0] wr_data,
+  output logic [31:0]  wr_strb,
+  output logic         wr_last
+);
+
+  logic         beat_clk;
+  logic [255:0] beat_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+    end else begin
+      wr_valid <= delta_w_valid;
+    end
+  end
+
+  // written-through data or parity readout
+  always_comb begin
+    if (delta_read_p) begin
+      beat_data = p_data;
+    end else if (delta_read_q) begin
+      beat_data = q_data;
+    end else begin
+      beat_data = delta_data;
+    end
+  end
+
+  rce_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (delta_w_valid),
+    .test_mode (test_mode),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    wr_data <= beat_data;
+    wr_strb <= delta_strb;
+    wr_last <= delta_wlast;
+  end
+
+endmodule

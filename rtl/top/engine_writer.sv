@@ -1,0 +1,210 @@
+module engine_writer
+  import rce_pkg::*;
+  import engine_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         rst_n,
+  input  logic         port_open,
+
+  // AW of each burst, pushed at the launch of its first beat
+  input  logic         burst_push,
+  input  logic [1:0]   burst_channel,
+  input  logic [34:0]  burst_beat,
+  input  logic [3:0]   burst_len,
+  output logic         burst_room,
+
+  // channel write beats
+  input  logic [3:0]   ch_wr_valid,
+  input  logic [255:0] ch_wr_data [4],
+  input  logic [31:0]  ch_wr_strb [4],
+  input  logic [3:0]   ch_wr_last,
+
+  output logic         write_pop,
+
+  output logic [3:0]   m_axi_awid,
+  output logic [39:0]  m_axi_awaddr,
+  output logic [7:0]   m_axi_awlen,
+  output logic         m_axi_awvalid,
+  input  logic         m_axi_awready,
+  output logic [255:0] m_axi_wdata,
+  output logic [31:0]  m_axi_wstrb,
+  output logic         m_axi_wlast,
+  output logic         m_axi_wvalid,
+  input  logic         m_axi_wready
+);
+
+  localparam int BUFFER_DEPTH = W_SKID_DEPTH - 1;
+
+  // AW queue, head and spare
+  logic         aw_valid;
+  logic [1:0]   aw_channel;
+  logic [34:0]  aw_beat;
+  logic [3:0]   aw_len;
+  logic         aw_spare_valid;
+  logic [1:0]   aw_spare_channel;
+  logic [34:0]  aw_spare_beat;
+  logic [3:0]   aw_spare_len;
+  logic         aw_pop;
+
+  // W mux register
+  logic         merge_valid;
+  logic [255:0] merge_data;
+  logic [31:0]  merge_strb;
+  logic         merge_last;
+  logic [255:0] mux_data;
+  logic [31:0]  mux_strb;
+
+  // W skid head register and buffer
+  logic         head_valid;
+  logic [255:0] buffer_data [BUFFER_DEPTH];
+  logic [31:0]  buffer_strb [BUFFER_DEPTH];
+  logic         buffer_last [BUFFER_DEPTH];
+  logic [3:0]   buffer_read;
+  logic [3:0]   buffer_write;
+  logic [3:0]   buffer_count;
+  logic         head_free;
+  logic         head_from_buffer;
+  logic         head_from_merge;
+  logic         buffer_push;
+  logic         buffer_take;
+
+  // AW issued ahead of the first W beat of its burst
+  logic [3:0]   aw_ahead;
+  logic         in_burst;
+  logic         w_allowed;
+
+  assign burst_room = !aw_spare_valid;
+  assign m_axi_awvalid = aw_valid && port_open;
+  assign aw_pop = m_axi_awvalid && m_axi_awready;
+  assign m_axi_awid = {2'd0, aw_channel};
+  assign m_axi_awaddr = {aw_beat, 5'd0};
+  assign m_axi_awlen = {4'd0, aw_len};
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      aw_valid <= 1'b0;
+      aw_spare_valid <= 1'b0;
+      aw_channel <= 2'd0;
+      aw_beat <= 35'd0;
+      aw_len <= 4'd0;
+    end else if (!aw_valid || aw_pop) begin
+      aw_valid <= aw_spare_valid || burst_push;
+      aw_spare_valid <= 1'b0;
+      if (aw_spare_valid) begin
+        aw_channel <= aw_spare_channel;
+        aw_beat <= aw_spare_beat;
+        aw_len <= aw_spare_len;
+      end else if (burst_push) begin
+        aw_channel <= burst_channel;
+        aw_beat <= burst_beat;
+        aw_len <= burst_len;
+      end
+    end else if (burst_push) begin
+      aw_spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (aw_valid && !aw_pop && burst_push) begin
+      aw_spare_channel <= burst_channel;
+      aw_spare_beat <= burst_beat;
+      aw_spare_len <= burst_len;
+    end
+  end
+
+  // registered 4:1 W mux, only the channel of the slot is valid
+  always_comb begin
+    mux_data = '0;
+    mux_strb = '0;
+    for (int c = 0; c < 4; c++) begin
+      mux_data = mux_data | (ch_wr_data[c] & {256{ch_wr_valid[c]}});
+      mux_strb = mux_strb | (ch_wr_strb[c] & {32{ch_wr_valid[c]}});
+    end
+  end
+
+  // the mux is all zeros without a valid beat, so the register needs no enable
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+      merge_last <= 1'b0;
+    end else begin
+      merge_valid <= ch_wr_valid != 4'h0;
+      merge_last <= (ch_wr_last & ch_wr_valid) != 4'h0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    merge_data <= mux_data;
+    merge_strb <= mux_strb;
+  end
+
+  // W skid
+  assign m_axi_wvalid = head_valid && w_allowed && port_open;
+  assign write_pop = m_axi_wvalid && m_axi_wready;
+  assign head_free = !head_valid || write_pop;
+  assign head_from_buffer = head_free && buffer_count != 4'd0;
+  assign head_from_merge = head_free && buffer_count == 4'd0 && merge_valid;
+
+  // the buffer write does not wait for wready, so a beat behind a held head always enters the
+  // buffer and, if the head empties in the same cycle, is also taken past it
+  assign buffer_push = merge_valid && (head_valid || buffer_count != 4'd0);
+  assign buffer_take = head_from_buffer || head_from_merge && buffer_push;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      buffer_read <= 4'd0;
+      buffer_write <= 4'd0;
+      buffer_count <= 4'd0;
+      m_axi_wstrb <= 32'd0;
+      m_axi_wlast <= 1'b0;
+    end else begin
+      if (head_free) begin
+        head_valid <= head_from_buffer || head_from_merge;
+      end
+      if (head_from_buffer) begin
+        m_axi_wstrb <= buffer_strb[buffer_read];
+        m_axi_wlast <= buffer_last[buffer_read];
+      end else if (head_from_merge) begin
+        m_axi_wstrb <= merge_strb;
+        m_axi_wlast <= merge_last;
+      end
+      if (buffer_take) begin
+        buffer_read <= (buffer_read == 4'(BUFFER_DEPTH - 1)) ? 4'd0 : buffer_read + 4'd1;
+      end
+      if (buffer_push) begin
+        buffer_write <= (buffer_write == 4'(BUFFER_DEPTH - 1)) ? 4'd0 : buffer_write + 4'd1;
+      end
+      buffer_count <= buffer_count + 4'(buffer_push) - 4'(buffer_take);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (head_from_buffer) begin
+      m_axi_wdata <= buffer_data[buffer_read];
+    end else if (head_from_merge) begin
+      m_axi_wdata <= merge_data;
+    end
+    if (buffer_push) begin
+      buffer_data[buffer_write] <= merge_data;
+      buffer_strb[buffer_write] <= merge_strb;
+      buffer_last[buffer_write] <= merge_last;
+    end
+  end
+
+  // a burst's first W beat waits for its AW
+  assign w_allowed = in_burst || aw_ahead != 4'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      aw_ahead <= 4'd0;
+      in_burst <= 1'b0;
+    end else begin
+      aw_ahead <= aw_ahead + 4'(aw_pop) - 4'(write_pop && !in_burst);
+      if (write_pop) begin
+        in_burst <= !m_axi_wlast;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,38 @@
+include = "signoff/stripe_channel.limits.toml"
+name = "stripe_channel-$rev"
+design = "designs/stripe_channel-$rev.json"
+
+[vars]
+rev = "base"
+
+[files]
+synth = "build/stripe_channel/results/asap7/stripe_channel/base/1_2_yosys.v"
+odb = "build/stripe_channel/results/asap7/stripe_channel/base/6_final.odb"
+gds = "build/stripe_channel/results/asap7/stripe_channel/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stripe_channel/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stripe_channel/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/fakeram7_64x256.sv"]
+
+# partition port budgets: 350 ps outside the partition, 650 ps inside, from the top's floorplan
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis and the chains are stitched in the layout"
