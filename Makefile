@@ -23,8 +23,16 @@ results = build/$(1)/results/asap7/$(1)/base
 synth: channel-synth
 floorplan: channel-floorplan
 place: channel-place
-ci: ci-place
 ci-place: channel-global-place
+
+# landing checks: the sign-off command's function checks, the partition through global placement,
+# the early checks of both levels and the floorplan rules
+CI_CORES := 8
+CI_FUNCTION_CHECKS := lock,design,bench
+ci:
+	@CI_CORES=$(CI_CORES) CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) \
+	  CHANNEL_PLACED=$(CHANNEL_RESULTS)/3_3_place_gp.odb TOP_SYNTH=$(TOP_RESULTS)/1_2_yosys.v \
+	  flow/check/ci.sh
 
 # stripe channel partition
 CHANNEL := build/stripe_channel
@@ -64,6 +72,28 @@ channel-place-image: channel-place
 	  -- $(CHANNEL)/place.png \
 	  -- env PLACED_DB=$(CHANNEL_RESULTS)/3_place.odb PLACED_IMAGE=$(CHANNEL)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -exit -threads $(NUM_CORES) flow/common/place_image.tcl
+
+# floorplan rules, and a faulty copy of the placed partition that they must reject
+FLOORPLAN_CHECK = openroad -python -exit flow/check/check_floorplan.py
+.PHONY: check-floorplan check-floorplan-channel check-floorplan-top check-floorplan-faults
+check-floorplan: check-floorplan-channel check-floorplan-top
+check-floorplan-channel:
+	@$(FLOORPLAN_CHECK) stripe_channel $(CHANNEL_RESULTS)/3_3_place_gp.odb $(CHANNEL_CONFIG) 2>&1 \
+	  | grep -v '^\[WARNING ORD-0039\]' | tee build/stripe_channel/floorplan_check.txt | tail -n 1 | grep -q 'CHECK PASS'
+check-floorplan-top:
+	@$(FLOORPLAN_CHECK) pavonite_rce $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) 2>&1 \
+	  | grep -v '^\[WARNING ORD-0039\]' | tee build/pavonite_rce/floorplan_check.txt | tail -n 1 | grep -q 'CHECK PASS'
+check-floorplan-faults:
+	@mkdir -p build/check
+	@openroad -python -exit tests/cases/floorplan_faults.py $(CHANNEL_RESULTS)/3_3_place_gp.odb build/check/faulty_channel.odb >build/check/faults.log 2>&1
+	@if $(FLOORPLAN_CHECK) stripe_channel build/check/faulty_channel.odb $(CHANNEL_CONFIG) >build/check/faulty_channel.txt 2>&1; then \
+	  echo "the floorplan check passed a faulty layout"; false; fi
+	@grep -q 'fail macros/orientation' build/check/faulty_channel.txt
+	@grep -q 'fail pins/all' build/check/faulty_channel.txt
+	@echo "floorplan check rejects the faulty layout: $$(grep -c '^fail' build/check/faulty_channel.txt) items fail"
+
+# Murphi models of the lock protocol, outside CI
+include model/model.mk
 
 # hand-off views and sign-off, built once the flow reaches them
 VIEWS := gds lef lib netlist spef sdc

@@ -76,7 +76,17 @@
   "data": [],
   "seconds": 20,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=raid5",
+   "+test=rmw",
+   "+test=locks",
+   "+test=backpressure",
+   "+test=axi_errors",
+   "+test=descriptor_errors",
+   "+test=core_reset",
+   "+test=fab_reset",
+   "+test=registers",
+   "+test=random"
   ],
   "defines": [
    "RCE_FINAL"

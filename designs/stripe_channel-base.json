@@ -63,7 +63,17 @@
   "seconds": 20,
   "instance": "dut.u_channel_0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=raid5",
+   "+test=rmw",
+   "+test=locks",
+   "+test=backpressure",
+   "+test=axi_errors",
+   "+test=descriptor_errors",
+   "+test=core_reset",
+   "+test=fab_reset",
+   "+test=registers",
+   "+test=random"
   ],
   "defines": [],
   "timescale": "1ns/1ps"

@@ -25,7 +25,6 @@ model = ["tb/fakeram7_64x256.sv"]
 # partition port budgets: 350 ps outside the partition, 650 ps inside, from the top's floorplan
 [[timing.port]]
 name = ["*"]
-modes = ["func"]
 input_ns = [0.0, 0.35]
 output_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_R"

@@ -756,6 +756,7 @@ module pavonite_rce_tb;
 
   // core reset alone, in mid-traffic, between edges
   task automatic run_core_reset();
+    descriptor_t descriptor;
     volume_t first;
     volume_t second;
     bit [31:0] status;
@@ -819,7 +820,8 @@ module pavonite_rce_tb;
 
       // a descriptor in the first cycle after the reset ends
       @(negedge core_clk);
-      u_port.push(copy(3, 0, 2 * stripe_bytes(first), 64), 256'h0);
+      descriptor = copy(3, 0, 2 * stripe_bytes(first), 64);
+      u_port.push(descriptor, encode_descriptor(descriptor, 256'h0));
       u_port.hold = 0;
       transfers = u_memory.transfers;
       @(posedge core_clk);

@@ -59,7 +59,7 @@ set_input_delay {*}$fab_outside -min 0 [get_ports fab_rst_n]
 
 # The raw core_rst_n also closes the handshake outputs at its assertion, between core_clk edges.
 set handshake_outputs [get_ports {desc_ready cpl_valid m_axi_awvalid m_axi_wvalid m_axi_bready m_axi_arvalid m_axi_rready}]
-# asynchronous assertion: outputs fall at the receiver within two core_clk periods of it, budgets included
+# asynchronous assertion: outputs fall at the receiver within 2000 ps of it, both port budgets included
 set_max_delay 2000 -ignore_clock_latency -from [get_ports core_rst_n] -to $handshake_outputs
 # asynchronous assertion: no hold relation
 set_false_path -hold -from [get_ports core_rst_n] -to $handshake_outputs
@@ -87,8 +87,8 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # crossings between core_clk and fab_clk
-# The clocks are asynchronous. Each crossing is bounded to one core_clk period without clock
-# latency, and its hold check is cut.
+# The clocks are asynchronous. Each crossing is bounded to 1000 ps, one functional core_clk
+# period, without clock latency, and its hold check is cut.
 
 # volume command request, into its core_clk synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_pins u_control.u_core.u_request_sync.stage1_q*/D]

@@ -5,6 +5,7 @@ module engine_completion
   input  logic          core_clk,
   input  logic          rst_n,
   input  logic          port_open,
+  input  logic          test_mode,
 
   // AXI B
   input  logic [3:0]    m_axi_bid,
@@ -129,13 +130,29 @@ module engine_completion
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (record_push && record_channel == 2'(c)) begin
-        record_handle_q[c][record_tail[c]] <= record_handle;
-        record_bursts_q[c][record_tail[c]] <= record_bursts;
-        record_last_q[c][record_tail[c]] <= record_desc_last;
+  for (genvar c = 0; c < 4; c++) begin : gen_channel
+    for (genvar r = 0; r < 4; r++) begin : gen_record
+      lock_handle_t handle_q;
+      logic [7:0]   bursts_q;
+      logic         last_q;
+      logic         record_clk;
+
+      rce_clock_gate u_record_gate (
+        .clk       (core_clk),
+        .enable    (record_push && record_channel == 2'(c) && record_tail[c] == 2'(r)),
+        .test_mode (test_mode),
+        .gated_clk (record_clk)
+      );
+
+      always_ff @(posedge record_clk) begin
+        handle_q <= record_handle;
+        bursts_q <= record_bursts;
+        last_q <= record_desc_last;
       end
+
+      assign record_handle_q[c][r] = handle_q;
+      assign record_bursts_q[c][r] = bursts_q;
+      assign record_last_q[c][r] = last_q;
     end
   end
 

@@ -4,6 +4,7 @@ module engine_intake
 (
   input  logic       core_clk,
   input  logic       rst_n,
+  input  logic       test_mode,
 
   // jobs from the front
   input  logic       job_valid,
@@ -32,6 +33,7 @@ module engine_intake
   logic       accept;
   plan_job_t  bound;
   logic [4:0] rot_m1;
+  logic       job_clk;
 
   // round robin among idle channels
   always_comb begin
@@ -114,10 +116,15 @@ module engine_intake
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (accept) begin
-      plan_job <= bound;
-    end
+  rce_clock_gate u_job_gate (
+    .clk       (core_clk),
+    .enable    (accept),
+    .test_mode (test_mode),
+    .gated_clk (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    plan_job <= bound;
   end
 
   // a job starts only after its channel has taken the command

@@ -5,6 +5,7 @@ module engine_launcher
   input  logic          core_clk,
   input  logic          rst_n,
   input  logic          port_open,
+  input  logic          test_mode,
 
   // labelled slots
   input  logic          label_valid,
@@ -137,15 +138,31 @@ module engine_launcher
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (r_push && skid_write == 1'(e)) begin
-        skid_data[e] <= m_axi_rdata;
-        skid_error[e] <= m_axi_rresp == 2'b10 || m_axi_rresp == 2'b11;
-        skid_bad_id[e] <= m_axi_rid != 4'd0;
-        skid_last[e] <= m_axi_rlast;
-      end
+  for (genvar e = 0; e < 2; e++) begin : gen_skid
+    logic [255:0] data_q;
+    logic         error_q;
+    logic         bad_id_q;
+    logic         last_q;
+    logic         entry_clk;
+
+    rce_clock_gate u_entry_gate (
+      .clk       (core_clk),
+      .enable    (r_push && skid_write == 1'(e)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= m_axi_rdata;
+      error_q <= m_axi_rresp == 2'b10 || m_axi_rresp == 2'b11;
+      bad_id_q <= m_axi_rid != 4'd0;
+      last_q <= m_axi_rlast;
     end
+
+    assign skid_data[e] = data_q;
+    assign skid_error[e] = error_q;
+    assign skid_bad_id[e] = bad_id_q;
+    assign skid_last[e] = last_q;
   end
 
   // W credit, the free W skid entries less the W beats in flight
@@ -209,49 +226,92 @@ module engine_launcher
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       ch_rd_valid <= 4'h0;
-      for (int p = 0; p < 2; p++) begin
-        pair_kind[p] <= 3'd0;
-        pair_beat[p] <= 7'd0;
-        pair_err[p] <= 1'b0;
-        pair_seg_start[p] <= 1'b0;
-        pair_emit[p] <= 1'b0;
-        pair_first[p] <= 1'b0;
-        pair_rmw[p] <= 1'b0;
-        pair_coef[p] <= 4'd0;
-        pair_strb_lo[p] <= 5'd0;
-        pair_strb_hi[p] <= 5'd0;
-        pair_wlast[p] <= 1'b0;
-        pair_desc_last[p] <= 1'b0;
-      end
     end else begin
       for (int c = 0; c < 4; c++) begin
         ch_rd_valid[c] <= launch && channel == 2'(c);
       end
-      for (int p = 0; p < 2; p++) begin
-        if (label_valid && channel[1] == 1'(p)) begin
-          pair_kind[p] <= label.kind;
-          pair_beat[p] <= label.beat;
-          pair_err[p] <= label.read && skid_error[skid_read];
-          pair_seg_start[p] <= label.seg_start;
-          pair_emit[p] <= label.emit;
-          pair_first[p] <= label.first;
-          pair_rmw[p] <= label.rmw;
-          pair_coef[p] <= label.coef;
-          pair_strb_lo[p] <= label.strb_lo;
-          pair_strb_hi[p] <= label.strb_hi;
-          pair_wlast[p] <= label.wlast;
-          pair_desc_last[p] <= label.desc_last;
-        end
-      end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < 2; p++) begin
-      if (label_valid && label.read && channel[1] == 1'(p)) begin
-        pair_data[p] <= skid_data[skid_read];
+  for (genvar p = 0; p < 2; p++) begin : gen_pair
+    logic [2:0]   kind_q;
+    logic [6:0]   beat_q;
+    logic         err_q;
+    logic         seg_start_q;
+    logic         emit_q;
+    logic         first_q;
+    logic         rmw_q;
+    logic [3:0]   coef_q;
+    logic [4:0]   strb_lo_q;
+    logic [4:0]   strb_hi_q;
+    logic         wlast_q;
+    logic         desc_last_q;
+    logic [255:0] data_q;
+    logic         label_clk;
+    logic         data_clk;
+
+    // the gate stays open in reset so that the labels clear
+    rce_clock_gate u_label_gate (
+      .clk       (core_clk),
+      .enable    (label_valid && channel[1] == 1'(p) || !rst_n),
+      .test_mode (test_mode),
+      .gated_clk (label_clk)
+    );
+
+    always_ff @(posedge label_clk) begin
+      if (!rst_n) begin
+        kind_q <= 3'd0;
+        beat_q <= 7'd0;
+        err_q <= 1'b0;
+        seg_start_q <= 1'b0;
+        emit_q <= 1'b0;
+        first_q <= 1'b0;
+        rmw_q <= 1'b0;
+        coef_q <= 4'd0;
+        strb_lo_q <= 5'd0;
+        strb_hi_q <= 5'd0;
+        wlast_q <= 1'b0;
+        desc_last_q <= 1'b0;
+      end else begin
+        kind_q <= label.kind;
+        beat_q <= label.beat;
+        err_q <= label.read && skid_error[skid_read];
+        seg_start_q <= label.seg_start;
+        emit_q <= label.emit;
+        first_q <= label.first;
+        rmw_q <= label.rmw;
+        coef_q <= label.coef;
+        strb_lo_q <= label.strb_lo;
+        strb_hi_q <= label.strb_hi;
+        wlast_q <= label.wlast;
+        desc_last_q <= label.desc_last;
       end
     end
+
+    rce_clock_gate u_data_gate (
+      .clk       (core_clk),
+      .enable    (label_valid && label.read && channel[1] == 1'(p)),
+      .test_mode (test_mode),
+      .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data_q <= skid_data[skid_read];
+    end
+
+    assign pair_kind[p] = kind_q;
+    assign pair_beat[p] = beat_q;
+    assign pair_err[p] = err_q;
+    assign pair_seg_start[p] = seg_start_q;
+    assign pair_emit[p] = emit_q;
+    assign pair_first[p] = first_q;
+    assign pair_rmw[p] = rmw_q;
+    assign pair_coef[p] = coef_q;
+    assign pair_strb_lo[p] = strb_lo_q;
+    assign pair_strb_hi[p] = strb_hi_q;
+    assign pair_wlast[p] = wlast_q;
+    assign pair_desc_last[p] = desc_last_q;
+    assign pair_data[p] = data_q;
   end
 
   always_comb begin

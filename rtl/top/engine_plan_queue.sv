@@ -4,6 +4,7 @@ module engine_plan_queue
 (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // planner
   input  logic        write_valid,
@@ -59,11 +60,26 @@ module engine_plan_queue
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (write_valid) begin
-      read_entry[write_pointer[2:0]] <= write_read;
-      slot_entry[write_pointer[2:0]] <= write_slot;
+  // entries
+  for (genvar e = 0; e < 8; e++) begin : gen_entry
+    read_run_t read_q;
+    slot_run_t slot_q;
+    logic      entry_clk;
+
+    rce_clock_gate u_entry_gate (
+      .clk       (core_clk),
+      .enable    (write_valid && write_pointer[2:0] == 3'(e)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      read_q <= write_read;
+      slot_q <= write_slot;
     end
+
+    assign read_entry[e] = read_q;
+    assign slot_entry[e] = slot_q;
   end
 
 endmodule

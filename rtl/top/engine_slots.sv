@@ -4,6 +4,7 @@ module engine_slots
 (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // plan queue
   input  logic        slot_available,
@@ -52,8 +53,16 @@ module engine_slots
   slot_label_t spare;
   logic        spare_valid;
   logic        segment_start;
+  logic        label_load;
+  logic        spare_load;
+  logic        item_clk;
+  logic        walk_clk;
+  logic        label_clk;
+  logic        spare_clk;
 
   assign produce = current_valid && !spare_valid;
+  assign label_load = !label_valid || label_pop;
+  assign spare_load = label_valid && !label_pop && produce;
   assign last_slot = left == 8'd1;
   assign slot_take = slot_available && (!current_valid || produce && last_slot);
   assign segment_start = slot_item.kind == SLOT_LOAD_D || slot_item.kind == SLOT_DATA && slot_item.seg_start;
@@ -104,33 +113,53 @@ module engine_slots
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  rce_clock_gate u_item_gate (
+    .clk       (core_clk),
+    .enable    (slot_take),
+    .test_mode (test_mode),
+    .gated_clk (item_clk)
+  );
+
+  always_ff @(posedge item_clk) begin
+    kind <= slot_item.kind;
+    channel <= slot_item.channel;
+    rmw <= slot_item.rmw;
+    first <= slot_item.first;
+    raid6 <= slot_item.raid6;
+    coef <= slot_item.coef;
+    seg_start <= slot_item.seg_start;
+    prime <= slot_item.prime;
+    strb_lo <= slot_item.strb_lo;
+    strb_hi <= slot_item.strb_hi;
+    write_strip <= slot_item.write_strip;
+    handle <= slot_item.handle;
+    last_read <= slot_item.last_read;
+    step_last <= slot_item.step_last;
+    desc_last <= slot_item.desc_last;
+  end
+
+  rce_clock_gate u_walk_gate (
+    .clk       (core_clk),
+    .enable    (slot_take || produce),
+    .test_mode (test_mode),
+    .gated_clk (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (slot_take) begin
-      kind <= slot_item.kind;
-      channel <= slot_item.channel;
-      rmw <= slot_item.rmw;
-      first <= slot_item.first;
-      raid6 <= slot_item.raid6;
-      coef <= slot_item.coef;
-      seg_start <= slot_item.seg_start;
-      prime <= slot_item.prime;
-      strb_lo <= slot_item.strb_lo;
-      strb_hi <= slot_item.strb_hi;
-      write_strip <= slot_item.write_strip;
-      handle <= slot_item.handle;
-      last_read <= slot_item.last_read;
-      step_last <= slot_item.step_last;
-      desc_last <= slot_item.desc_last;
       left <= slot_item.count;
       first_slot <= 1'b1;
       run_beat <= 7'd0;
       read_low <= slot_item.read_low;
-    end else if (produce) begin
+    end else begin
       left <= left - 8'd1;
       first_slot <= 1'b0;
       run_beat <= run_beat + 7'd1;
       read_low <= read_low + 4'd1;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
     if (slot_take && segment_start) begin
       dst_beat <= slot_item.dst_beat;
       dst_left <= slot_item.dst_left;
@@ -149,7 +178,7 @@ module engine_slots
     if (!rst_n) begin
       label_valid <= 1'b0;
       spare_valid <= 1'b0;
-    end else if (!label_valid || label_pop) begin
+    end else if (label_load) begin
       label_valid <= spare_valid || produce;
       spare_valid <= 1'b0;
     end else if (produce) begin
@@ -157,13 +186,26 @@ module engine_slots
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!label_valid || label_pop) begin
-      label <= spare_valid ? spare : next_label;
-    end
-    if (label_valid && !label_pop && produce) begin
-      spare <= next_label;
-    end
+  rce_clock_gate u_label_gate (
+    .clk       (core_clk),
+    .enable    (label_load),
+    .test_mode (test_mode),
+    .gated_clk (label_clk)
+  );
+
+  always_ff @(posedge label_clk) begin
+    label <= spare_valid ? spare : next_label;
+  end
+
+  rce_clock_gate u_spare_gate (
+    .clk       (core_clk),
+    .enable    (spare_load),
+    .test_mode (test_mode),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= next_label;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module engine_writer
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic         port_open,
+  input  logic         test_mode,
 
   // AW of each burst, pushed at the launch of its first beat
   input  logic         burst_push,
@@ -45,6 +46,11 @@ module engine_writer
   logic [34:0]  aw_spare_beat;
   logic [3:0]   aw_spare_len;
   logic         aw_pop;
+  logic         aw_free;
+  logic         aw_load;
+  logic         aw_spare_load;
+  logic         aw_clk;
+  logic         aw_spare_clk;
 
   // W mux register
   logic         merge_valid;
@@ -67,6 +73,8 @@ module engine_writer
   logic         head_from_merge;
   logic         buffer_push;
   logic         buffer_take;
+  logic         head_load;
+  logic         head_clk;
 
   // AW issued ahead of the first W beat of its burst
   logic [3:0]   aw_ahead;
@@ -80,36 +88,57 @@ module engine_writer
   assign m_axi_awaddr = {aw_beat, 5'd0};
   assign m_axi_awlen = {4'd0, aw_len};
 
+  assign aw_free = !aw_valid || aw_pop;
+  assign aw_load = aw_free && (aw_spare_valid || burst_push);
+  assign aw_spare_load = aw_valid && !aw_pop && burst_push;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       aw_valid <= 1'b0;
       aw_spare_valid <= 1'b0;
-      aw_channel <= 2'd0;
-      aw_beat <= 35'd0;
-      aw_len <= 4'd0;
-    end else if (!aw_valid || aw_pop) begin
+    end else if (aw_free) begin
       aw_valid <= aw_spare_valid || burst_push;
       aw_spare_valid <= 1'b0;
-      if (aw_spare_valid) begin
-        aw_channel <= aw_spare_channel;
-        aw_beat <= aw_spare_beat;
-        aw_len <= aw_spare_len;
-      end else if (burst_push) begin
-        aw_channel <= burst_channel;
-        aw_beat <= burst_beat;
-        aw_len <= burst_len;
-      end
     end else if (burst_push) begin
       aw_spare_valid <= 1'b1;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (aw_valid && !aw_pop && burst_push) begin
-      aw_spare_channel <= burst_channel;
-      aw_spare_beat <= burst_beat;
-      aw_spare_len <= burst_len;
+  // the gate stays open in reset so that the head clears
+  rce_clock_gate u_aw_gate (
+    .clk       (core_clk),
+    .enable    (aw_load | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    if (!rst_n) begin
+      aw_channel <= 2'd0;
+      aw_beat <= 35'd0;
+      aw_len <= 4'd0;
+    end else if (aw_spare_valid) begin
+      aw_channel <= aw_spare_channel;
+      aw_beat <= aw_spare_beat;
+      aw_len <= aw_spare_len;
+    end else begin
+      aw_channel <= burst_channel;
+      aw_beat <= burst_beat;
+      aw_len <= burst_len;
     end
+  end
+
+  rce_clock_gate u_aw_spare_gate (
+    .clk       (core_clk),
+    .enable    (aw_spare_load),
+    .test_mode (test_mode),
+    .gated_clk (aw_spare_clk)
+  );
+
+  always_ff @(posedge aw_spare_clk) begin
+    aw_spare_channel <= burst_channel;
+    aw_spare_beat <= burst_beat;
+    aw_spare_len <= burst_len;
   end
 
   // registered 4:1 W mux, only the channel of the slot is valid
@@ -150,24 +179,17 @@ module engine_writer
   assign buffer_push = merge_valid && (head_valid || buffer_count != 4'd0);
   assign buffer_take = head_from_buffer || head_from_merge && buffer_push;
 
+  assign head_load = head_from_buffer || head_from_merge;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       buffer_read <= 4'd0;
       buffer_write <= 4'd0;
       buffer_count <= 4'd0;
-      m_axi_wstrb <= 32'd0;
-      m_axi_wlast <= 1'b0;
     end else begin
       if (head_free) begin
-        head_valid <= head_from_buffer || head_from_merge;
-      end
-      if (head_from_buffer) begin
-        m_axi_wstrb <= buffer_strb[buffer_read];
-        m_axi_wlast <= buffer_last[buffer_read];
-      end else if (head_from_merge) begin
-        m_axi_wstrb <= merge_strb;
-        m_axi_wlast <= merge_last;
+        head_valid <= head_load;
       end
       if (buffer_take) begin
         buffer_read <= (buffer_read == 4'(BUFFER_DEPTH - 1)) ? 4'd0 : buffer_read + 4'd1;
@@ -179,17 +201,55 @@ module engine_writer
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // W skid head, the gate stays open in reset so that the strobes clear
+  rce_clock_gate u_head_gate (
+    .clk       (core_clk),
+    .enable    (head_load | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      m_axi_wstrb <= 32'd0;
+      m_axi_wlast <= 1'b0;
+    end else if (head_from_buffer) begin
+      m_axi_wstrb <= buffer_strb[buffer_read];
+      m_axi_wlast <= buffer_last[buffer_read];
+    end else if (head_from_merge) begin
+      m_axi_wstrb <= merge_strb;
+      m_axi_wlast <= merge_last;
+    end
     if (head_from_buffer) begin
       m_axi_wdata <= buffer_data[buffer_read];
     end else if (head_from_merge) begin
       m_axi_wdata <= merge_data;
     end
-    if (buffer_push) begin
-      buffer_data[buffer_write] <= merge_data;
-      buffer_strb[buffer_write] <= merge_strb;
-      buffer_last[buffer_write] <= merge_last;
+  end
+
+  // W skid buffer entries
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : gen_buffer
+    logic [255:0] data_q;
+    logic [31:0]  strb_q;
+    logic         last_q;
+    logic         entry_clk;
+
+    rce_clock_gate u_entry_gate (
+      .clk       (core_clk),
+      .enable    (buffer_push && buffer_write == 4'(e)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= merge_data;
+      strb_q <= merge_strb;
+      last_q <= merge_last;
     end
+
+    assign buffer_data[e] = data_q;
+    assign buffer_strb[e] = strb_q;
+    assign buffer_last[e] = last_q;
   end
 
   // a burst's first W beat waits for its AW

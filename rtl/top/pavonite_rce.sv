@@ -321,6 +321,7 @@ module pavonite_rce
     .core_clk           (core_clk),
     .rst_n              (core_rst_stage2_n),
     .port_open          (port_open),
+    .test_mode          (test_mode),
     .job_valid          (job_valid),
     .job_ready          (job_ready),
     .job                (job),

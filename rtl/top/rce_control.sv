@@ -51,6 +51,8 @@ module rce_control (
   logic           fab_rst_stage1_n;
   logic           fab_rst_stage2_n;
   logic [2:0]     settle_count_q;
+  logic           settled;
+  logic           reset_release_q;
   logic           registers_ready;
 
   logic           phase_valid_q;
@@ -118,12 +120,24 @@ module rce_control (
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_stage2_n) begin
       settle_count_q <= '0;
-    end else if (!registers_ready) begin
+    end else if (!settled) begin
       settle_count_q <= settle_count_q + 3'd1;
     end
   end
 
-  assign registers_ready = fab_rst_stage2_n & (&settle_count_q);
+  assign settled = fab_rst_stage2_n & (&settle_count_q);
+
+  // The release that follows a reset belongs to the reset, so transfers wait it out with wait
+  // states instead of meeting a busy command.
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_stage2_n) begin
+      reset_release_q <= 1'b1;
+    end else if (command_state_q != COMMAND_RELEASE) begin
+      reset_release_q <= 1'b0;
+    end
+  end
+
+  assign registers_ready = settled & !reset_release_q;
 
   // address phase
   always_ff @(posedge fab_clk) begin
@@ -188,7 +202,7 @@ module rce_control (
         end
       end
       COMMAND_RELEASE: begin
-        if (registers_ready & !acknowledge_synced & !active_synced) begin
+        if (settled & !acknowledge_synced & !active_synced) begin
           command_state_next = COMMAND_IDLE;
         end
       end

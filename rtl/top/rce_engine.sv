@@ -5,6 +5,7 @@ module rce_engine
   input  logic          core_clk,
   input  logic          rst_n,
   input  logic          port_open,
+  input  logic          test_mode,
 
   // jobs from the front
   input  logic          job_valid,
@@ -125,6 +126,7 @@ module rce_engine
   engine_intake u_intake (
     .core_clk     (core_clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .job_valid    (job_valid),
     .job_ready    (job_ready),
     .job          (job),
@@ -158,6 +160,7 @@ module rce_engine
   engine_plan_queue u_plan_queue (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .write_valid    (item_valid),
     .write_read     (item_read),
     .write_slot     (item_slot),
@@ -193,6 +196,7 @@ module rce_engine
   engine_slots u_slots (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .slot_available (slot_available),
     .slot_item      (slot_item),
     .slot_take      (slot_take),
@@ -205,6 +209,7 @@ module rce_engine
     .core_clk           (core_clk),
     .rst_n              (rst_n),
     .port_open          (port_open),
+    .test_mode          (test_mode),
     .label_valid        (label_valid),
     .label              (label),
     .label_pop          (label_pop),
@@ -252,6 +257,7 @@ module rce_engine
     .core_clk      (core_clk),
     .rst_n         (rst_n),
     .port_open     (port_open),
+    .test_mode     (test_mode),
     .burst_push    (burst_push),
     .burst_channel (burst_channel),
     .burst_beat    (burst_beat),
@@ -278,6 +284,7 @@ module rce_engine
     .core_clk           (core_clk),
     .rst_n              (rst_n),
     .port_open          (port_open),
+    .test_mode          (test_mode),
     .m_axi_bid          (m_axi_bid),
     .m_axi_bresp        (m_axi_bresp),
     .m_axi_bvalid       (m_axi_bvalid),
