@@ -605,6 +605,28 @@ module pavonite_rce_tb;
       post(random_copy(13, 3 * stripe_bytes(five), count % 4 == 0));
     end
     check_phase("lock stress");
+
+    // Write responses come late, and the memory takes a write only with its response, so a lock
+    // given up before the responses lets a younger read see old data. The cases are those of the
+    // lock protocol model, on a 5-disk RAID 5 volume with 512-byte strips (2,048-byte stripes).
+    set_timing(0, 0, 4, 8, 400, 0);
+    five = make_volume(0, 5, 9, 40, 0);
+    add_volume(14, five);
+    start_phase();
+    post(copy(14, 4 * 2048, 4 * 2048 + 1024, 512));
+    post(copy(14, 4 * 2048 + 1024, 9 * 2048 + 512, 512));
+    post(copy(14, 41472, 20992, 512));
+    post(copy(14, 20992, 41472, 512));
+    post(copy(14, 14336, 15360, 512));
+    post(copy(14, 14336, 16384, 512));
+    post(copy(14, 16896, 15872, 512));
+    post(copy(14, 1536, 4096 + 30 * 2048, 512));
+    post(copy(14, 1792, 6144 + 30 * 2048, 512));
+    post(copy(14, 3072, 1536, 512));
+    post(copy(14, 1280, 5632, 1024));
+    post(copy(14, 5632, 2048 + 32 * 2048, 512));
+    post(copy(14, 6144, 1280, 512));
+    check_phase("lock model cases");
   endtask
 
   // random back-pressure on AW, W and AR, random R delays, several channels reading

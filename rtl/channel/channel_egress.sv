@@ -22,6 +22,8 @@ module channel_egress (
 );
 
   logic         beat_clk;
+  logic         beat_load;
+  logic         beat_keep;
   logic [255:0] beat_data;
 
   always_ff @(posedge clk) begin
@@ -43,17 +45,22 @@ module channel_egress (
     end
   end
 
+  // The W bus is all zeros in a cycle without a beat, so the top merges the four channels with
+  // an OR and no select. The register also loads in the cycle after a beat, and in reset.
+  assign beat_load = delta_w_valid | wr_valid | !rst_n;
+  assign beat_keep = rst_n & delta_w_valid;
+
   rce_clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (delta_w_valid),
+    .enable    (beat_load),
     .test_mode (test_mode),
     .gated_clk (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    wr_data <= beat_data;
-    wr_strb <= delta_strb;
-    wr_last <= delta_wlast;
+    wr_data <= beat_data & {256{beat_keep}};
+    wr_strb <= delta_strb & {32{beat_keep}};
+    wr_last <= delta_wlast & beat_keep;
   end
 
 endmodule

@@ -56,6 +56,7 @@ module engine_writer
   logic         merge_valid;
   logic [255:0] merge_data;
   logic [31:0]  merge_strb;
+  logic         mux_last;
   logic         merge_last;
   logic [255:0] mux_data;
   logic [31:0]  mux_strb;
@@ -141,13 +142,16 @@ module engine_writer
     aw_spare_len <= burst_len;
   end
 
-  // registered 4:1 W mux, only the channel of the slot is valid
+  // Registered 4:1 W mux. Only the channel of the slot has a beat, and a channel drives zeros
+  // without one, so the mux is an OR with no select fanning out from the partition pins.
   always_comb begin
     mux_data = '0;
     mux_strb = '0;
+    mux_last = 1'b0;
     for (int c = 0; c < 4; c++) begin
-      mux_data = mux_data | (ch_wr_data[c] & {256{ch_wr_valid[c]}});
-      mux_strb = mux_strb | (ch_wr_strb[c] & {32{ch_wr_valid[c]}});
+      mux_data = mux_data | ch_wr_data[c];
+      mux_strb = mux_strb | ch_wr_strb[c];
+      mux_last = mux_last | ch_wr_last[c];
     end
   end
 
@@ -158,7 +162,7 @@ module engine_writer
       merge_last <= 1'b0;
     end else begin
       merge_valid <= ch_wr_valid != 4'h0;
-      merge_last <= (ch_wr_last & ch_wr_valid) != 4'h0;
+      merge_last <= mux_last;
     end
   end
 
