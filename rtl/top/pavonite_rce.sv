@@ -68,8 +68,14 @@ module pavonite_rce
 
   logic          core_rst_stage1_n;
   logic          core_rst_stage2_n;
-  logic          core_rst_stage3_n;
   logic          port_open;
+  logic          desc_ready_open;
+  logic          cpl_valid_open;
+  logic          awvalid_open;
+  logic          wvalid_open;
+  logic          bready_open;
+  logic          arvalid_open;
+  logic          rready_open;
 
   // descriptor path
   logic          queue_head_valid;
@@ -152,16 +158,24 @@ module pavonite_rce
   logic [31:0]   ch_sts_crc [4];
 
   // core reset pipeline
-  // Stage 1 also feeds the channels, which register it once more, so stage 3 opens the
-  // ports only after every core register has left reset. The raw reset closes them at
-  // its assertion, between edges.
+  // Stage 1 also feeds the channels, which register it once more, so the ports open one cycle
+  // after stage 2, once every core register has left reset. The raw reset closes them at its
+  // assertion, between edges.
   always_ff @(posedge core_clk) begin
     core_rst_stage1_n <= core_rst_n;
     core_rst_stage2_n <= core_rst_stage1_n;
-    core_rst_stage3_n <= core_rst_stage2_n;
+    port_open <= core_rst_stage1_n & core_rst_stage2_n;
   end
 
-  assign port_open = core_rst_n & core_rst_stage2_n & core_rst_stage3_n;
+  // The raw reset gates only the handshake pins, so that no register depends on it through
+  // logic. Inside, the units see port_open, a flop equal to stages 2 and 3 released.
+  assign desc_ready = desc_ready_open & core_rst_n;
+  assign cpl_valid = cpl_valid_open & core_rst_n;
+  assign m_axi_awvalid = awvalid_open & core_rst_n;
+  assign m_axi_wvalid = wvalid_open & core_rst_n;
+  assign m_axi_bready = bready_open & core_rst_n;
+  assign m_axi_arvalid = arvalid_open & core_rst_n;
+  assign m_axi_rready = rready_open & core_rst_n;
 
   // descriptor queue
   front_desc_queue u_desc_queue (
@@ -170,7 +184,7 @@ module pavonite_rce
     .port_open  (port_open),
     .test_mode  (test_mode),
     .desc_valid (desc_valid),
-    .desc_ready (desc_ready),
+    .desc_ready (desc_ready_open),
     .desc_data  (desc_data),
     .head_valid (queue_head_valid),
     .head_data  (queue_head_data),
@@ -280,7 +294,7 @@ module pavonite_rce
     .test_mode  (test_mode),
     .push_valid (push_valid),
     .push_data  (push_data),
-    .cpl_valid  (cpl_valid),
+    .cpl_valid  (cpl_valid_open),
     .cpl_ready  (cpl_ready),
     .cpl_data   (cpl_data),
     .room       (completion_room)
@@ -341,28 +355,28 @@ module pavonite_rce
     .m_axi_awid         (m_axi_awid),
     .m_axi_awaddr       (m_axi_awaddr),
     .m_axi_awlen        (m_axi_awlen),
-    .m_axi_awvalid      (m_axi_awvalid),
+    .m_axi_awvalid      (awvalid_open),
     .m_axi_awready      (m_axi_awready),
     .m_axi_wdata        (m_axi_wdata),
     .m_axi_wstrb        (m_axi_wstrb),
     .m_axi_wlast        (m_axi_wlast),
-    .m_axi_wvalid       (m_axi_wvalid),
+    .m_axi_wvalid       (wvalid_open),
     .m_axi_wready       (m_axi_wready),
     .m_axi_bid          (m_axi_bid),
     .m_axi_bresp        (m_axi_bresp),
     .m_axi_bvalid       (m_axi_bvalid),
-    .m_axi_bready       (m_axi_bready),
+    .m_axi_bready       (bready_open),
     .m_axi_arid         (m_axi_arid),
     .m_axi_araddr       (m_axi_araddr),
     .m_axi_arlen        (m_axi_arlen),
-    .m_axi_arvalid      (m_axi_arvalid),
+    .m_axi_arvalid      (arvalid_open),
     .m_axi_arready      (m_axi_arready),
     .m_axi_rid          (m_axi_rid),
     .m_axi_rdata        (m_axi_rdata),
     .m_axi_rresp        (m_axi_rresp),
     .m_axi_rlast        (m_axi_rlast),
     .m_axi_rvalid       (m_axi_rvalid),
-    .m_axi_rready       (m_axi_rready),
+    .m_axi_rready       (rready_open),
     .ch_cmd_valid       (ch_cmd_valid),
     .ch_cmd_ready       (ch_cmd_ready),
     .ch_cmd_data        (ch_cmd_data),
