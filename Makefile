@@ -28,7 +28,7 @@ ci-place: channel-global-place
 # landing checks: the sign-off command's function checks, the partition through global placement,
 # the early checks of both levels and the floorplan rules
 CI_CORES := 8
-CI_FUNCTION_CHECKS := lock,design,bench
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
 ci:
 	@CI_CORES=$(CI_CORES) CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) \
 	  CHANNEL_PLACED=$(CHANNEL_RESULTS)/3_3_place_gp.odb TOP_SYNTH=$(TOP_RESULTS)/1_2_yosys.v \
@@ -94,6 +94,17 @@ check-floorplan-faults:
 
 # Murphi models of the lock protocol, outside CI
 include model/model.mk
+
+# partition views for the top: timing models from the placed partition, one corner a session
+.PHONY: channel-views
+channel-views: channel-place
+	@$(STAGE) $(CHANNEL)/stamps/views \
+	  $(CHANNEL)/stamps/place flow/stripe_channel/views.tcl constraints/stripe_channel/func.sdc \
+	  -- $(addprefix $(CHANNEL_RESULTS)/stripe_channel,.lef _slow.lib _typical.lib _fast.lib) \
+	  -- bash -c 'for corner in slow typical fast; do \
+	       PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner CHANNEL_RESULTS=$(CHANNEL_RESULTS) \
+	       CONSTRAINTS=constraints/stripe_channel/func.sdc openroad -exit -no_splash flow/stripe_channel/views.tcl \
+	       >$(CHANNEL)/views_$$corner.log 2>&1 || exit 1; done'
 
 # hand-off views and sign-off, built once the flow reaches them
 VIEWS := gds lef lib netlist spef sdc

@@ -24,7 +24,7 @@ a sign-off check; minor ones cost margin or leave a case unstated.
        also have 170 ps.
      - One read ID. Reads and W bursts are issued in one planned order, an AR only with every
        resource of its beats reserved. Two-entry R skid with a registered ``m_axi_rready``.
-     - bench run test=axi_backpressure; ``signoff run``, timing
+     - bench run test=backpressure; ``signoff run``, timing
    * - R2
      - serious
      - Source reads held no lock. Y copies stripe 5 to 9, and a younger X copies 40 to 5 between
@@ -32,7 +32,7 @@ a sign-off check; minor ones cost margin or leave a case unstated.
      - Result defined as execution in arrival order. A younger step waits while an older
        descriptor still reads or writes a stripe that it writes, or writes a stripe that it
        reads.
-     - make model (stripe_lock); bench run test=lock_conflicts
+     - make model (stripe_lock); bench run test=locks
    * - R3
      - serious
      - Crossed copies deadlock: X copies stripe 20 to 10 and Y copies 10 to 20, and each holds
@@ -40,7 +40,7 @@ a sign-off check; minor ones cost margin or leave a case unstated.
        deadlocks the same way.
      - A step takes its destination and sources all or nothing in one uninterrupted lookup
        sequence. Waits run only from younger to older.
-     - make model (both models start from both cases); bench run test=lock_conflicts
+     - make model (both models start from both cases); bench run test=locks
    * - R4
      - serious
      - The first P beat can be read only after the last accumulator write, so two W cycles per
@@ -54,7 +54,7 @@ a sign-off check; minor ones cost margin or leave a case unstated.
        formed and new Q was wrong whenever old data was nonzero.
      - The stripe cache is read one stage ahead of the multiplier, and the delta old D ^ new D is
        multiplied. One set of lanes serves both kinds of stripe.
-     - bench run test=rmw_unaligned (RAID 6, nonzero old data)
+     - bench run test=rmw (RAID 6, nonzero old data)
    * - R6
      - serious
      - With a two-flop release, the AHB address phases at the first two ``fab_clk`` edges after a
@@ -104,7 +104,7 @@ a sign-off check; minor ones cost margin or leave a case unstated.
        (64 bytes from offset 0 to offset 16 take 2 reads and 3 writes), which had no slot.
      - W beats and accumulator cycles are counted from the destination range, with a FLUSH slot
        for the extra beat.
-     - bench run test=rmw_unaligned (every class of offset pair)
+     - bench run test=rmw (every class of offset pair)
    * - R13
      - minor
      - Volume valid state after reset was whatever the SRAM held, so a gate simulation from a
@@ -129,7 +129,7 @@ a sign-off check; minor ones cost margin or leave a case unstated.
      - A copy within one stripe requested its own stripe as destination and again as source. The
        source lookup met the step's own exclusive entry, and the step retried forever.
      - Each distinct stripe is requested once, and the exclusive entry covers the source use.
-     - make model (stripe_lock, copy within one stripe); bench run test=lock_conflicts
+     - make model (stripe_lock, copy within one stripe); bench run test=locks
    * - S2
      - serious
      - A read error during a read-modify-write wrote bad data and parity, which corrupted the
@@ -143,14 +143,14 @@ a sign-off check; minor ones cost margin or leave a case unstated.
        after the release together overflowed the W skid.
      - Every W-producing slot is launched against a credit, the free W skid entries less the
        W-producing slots in flight.
-     - bench run test=axi_backpressure (short W stalls)
+     - bench run test=backpressure (short W stalls)
    * - S4
      - serious
      - Reserving a W slot at AR issue fails when read latency varies, because a beat can arrive
        after its slot has passed.
      - ARs issue ahead, and R beats wait in the R skid with ``m_axi_rready`` low until their slot
        is due.
-     - bench run test=axi_backpressure (random R latency)
+     - bench run test=backpressure (random R latency)
    * - S5
      - serious
      - The top's IR analysis had no load for the partitions, so it would read low.

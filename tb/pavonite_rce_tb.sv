@@ -1099,7 +1099,8 @@ module pavonite_rce_tb;
       seed = seed * 131 + test[index];
     end
     data_seed ^= seed * 64'h9e37_79b9_7f4a_7c15;
-    timing_seed ^= seed * 64'hc2b2_ae3d_27d4_eb4f;
+    u_memory.random_state ^= seed * 64'hc2b2_ae3d_27d4_eb4f;
+    u_port.random_state ^= seed * 64'h1656_67b1_9e37_79f9;
     self_test();
     power_on();
     case (test)

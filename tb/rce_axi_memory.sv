@@ -92,6 +92,7 @@ module rce_axi_memory
   logic [51:0]  ar_held;
 
   int unsigned  transfers;
+  longint unsigned random_state = 64'h2545_f491_4f6c_dd1d;
   bit [3:0]     write_ids_seen;
 
   initial begin
@@ -182,7 +183,7 @@ module rce_axi_memory
           end
         end
         responses.push_back('{id: burst.id, response: response, beats: burst.beats,
-                              due: cycle + timing_between(1, write_latency_max)});
+                              due: cycle + between(random_state, 1, write_latency_max)});
         void'(write_bursts.pop_front());
         write_beat = 0;
       end
@@ -238,7 +239,7 @@ module rce_axi_memory
           end
         end
         read_bursts.push_back('{start: beat_of(araddr), beats: arlen + 1,
-                                due: cycle + timing_between(read_latency_min, read_latency_max)});
+                                due: cycle + between(random_state, read_latency_min, read_latency_max)});
         transfers++;
       end
 
@@ -268,7 +269,7 @@ module rce_axi_memory
         end
       end
       if (!rvalid || rready) begin
-        if (read_bursts.size() > 0 && read_bursts[0].due <= cycle && !timing_chance(r_gap_percent)) begin
+        if (read_bursts.size() > 0 && read_bursts[0].due <= cycle && !chance(random_state, r_gap_percent)) begin
           beat_address_t address;
           address = read_bursts[0].start + 35'(read_beat);
           rvalid <= 1;
@@ -311,9 +312,9 @@ module rce_axi_memory
       end
     end
 
-    awready <= !timing_chance(aw_stall_percent);
-    wready <= !timing_chance(w_stall_percent);
-    arready <= !timing_chance(ar_stall_percent);
+    awready <= !chance(random_state, aw_stall_percent);
+    wready <= !chance(random_state, w_stall_percent);
+    arready <= !chance(random_state, ar_stall_percent);
   end
 
 endmodule

@@ -29,7 +29,10 @@ module rce_descriptor_port
   int unsigned completed_errors;
 
   logic        cpl_waiting;
+  longint unsigned random_state = 64'h6a09_e667_f3bc_c909;
   logic [63:0] cpl_held;
+  int unsigned since_release;
+  bit          completion_seen;
 
   initial begin
     desc_valid = 0;
@@ -40,6 +43,8 @@ module rce_descriptor_port
     completed_errors = 0;
     cpl_waiting = 0;
     cpl_held = 0;
+    since_release = 0;
+    completion_seen = 0;
     foreach (killed[tag]) begin
       killed[tag] = 0;
     end
@@ -83,7 +88,7 @@ module rce_descriptor_port
       killed[descriptor.tag] = 0;
     end
     if (!desc_valid || desc_ready) begin
-      if (!hold && waiting.size() > 0 && !timing_chance(gap_percent)) begin
+      if (!hold && waiting.size() > 0 && !chance(random_state, gap_percent)) begin
         desc_valid <= 1;
         desc_data <= waiting_data[0];
       end else begin
@@ -125,7 +130,23 @@ module rce_descriptor_port
     end else begin
       cpl_waiting <= 0;
     end
-    cpl_ready <= !timing_chance(stall_percent);
+    cpl_ready <= !chance(random_state, stall_percent);
+
+    // cpl_data reads 0 from the opening after a core reset until the first completion
+    if (!core_rst_n) begin
+      since_release <= 0;
+      completion_seen <= 0;
+    end else begin
+      if (since_release < 3) begin
+        since_release <= since_release + 1;
+      end
+      if (cpl_valid) begin
+        completion_seen <= 1;
+      end
+      if (checks_on && since_release == 3 && !completion_seen && !cpl_valid && cpl_data != 0) begin
+        error($sformatf("completion: cpl_data 0x%016h before the first completion after the core reset", cpl_data));
+      end
+    end
   end
 
 endmodule

@@ -85,13 +85,11 @@ package rce_ref_model;
   int    error_count;
   string first_error;
   longint unsigned data_seed;
-  longint unsigned timing_seed;
 
   function automatic void clear_state();
     error_count = 0;
     first_error = "";
     data_seed = 64'h9e37_79b9_7f4a_7c15;
-    timing_seed = 64'h2545_f491_4f6c_dd1d;
     dram.delete();
     expected.delete();
     read_error.delete();
@@ -150,12 +148,13 @@ package rce_ref_model;
     return int'(next_random(data_seed) % limit);
   endfunction
 
-  function automatic bit timing_chance(int unsigned percent);
-    return (next_random(timing_seed) % 100) < percent;
+  // each port model draws from its own generator, so its timing does not depend on evaluation order
+  function automatic bit chance(ref longint unsigned state, input int unsigned percent);
+    return (next_random(state) % 100) < 64'(percent);
   endfunction
 
-  function automatic int unsigned timing_between(int unsigned low, int unsigned high);
-    return low + int'(next_random(timing_seed) % (high - low + 1));
+  function automatic int unsigned between(ref longint unsigned state, input int unsigned low, input int unsigned high);
+    return low + int'(next_random(state) % 64'(high - low + 1));
   endfunction
 
   function automatic beat_t random_beat();

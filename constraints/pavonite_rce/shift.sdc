@@ -7,7 +7,9 @@ set_clock_uncertainty -setup 75 [get_clocks fab_clk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk fab_clk}]
 
 # scan shift
+# The tester holds scan enable high through the whole shift.
 set_case_analysis 1 [get_ports scan_en]
+# Test mode opens every clock gate, so each chain shifts on every edge.
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads

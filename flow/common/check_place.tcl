@@ -12,8 +12,31 @@ foreach line [split $sdc_log "\n"] {
 }
 
 # unconstrained endpoints
-if { ![check_setup -verbose -unconstrained_endpoints -no_clock -loops] } {
-  incr faults
+# Until the chains are stitched, a partition's scan outputs are tied inside it and its timing view
+# has no arc to them, so at the top they are listed and not counted.
+tee -quiet -variable setup_log "check_setup -verbose -unconstrained_endpoints -no_clock -loops"
+set listing 0
+foreach line [split $setup_log "\n"] {
+  if { [regexp {^Warning: There (are|is) [0-9]+ unconstrained endpoint} $line] } {
+    set listing 1
+    continue
+  }
+  if { [regexp {^Warning|^Error} $line] } {
+    set listing 0
+    puts "check: $line"
+    incr faults
+    continue
+  }
+  set name [string trim $line]
+  if { !$listing || $name eq "" } {
+    continue
+  }
+  if { [regexp {^scan_out\[[0-9]+\]$} $name] && ![info exists ::env(SCAN_STITCHED)] } {
+    puts "check: note: $name is unconstrained until the chains are stitched"
+  } else {
+    puts "check: unconstrained endpoint $name"
+    incr faults
+  }
 }
 
 # macros fixed, inside the core and apart

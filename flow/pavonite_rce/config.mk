@@ -13,7 +13,8 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv $(PROJECT_DIR)/rtl/top/*.sv \
                                          $(PROJECT_DIR)/rtl/channel/*.sv))
 export SYNTH_BLACKBOXES = stripe_channel
-export SDC_FILE = $(PROJECT_DIR)/constraints/pavonite_rce/func.sdc
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/pavonite_rce/func.sdc
+export SDC_FILE = $(CONSTRAINTS_SDC)
 
 # libraries and corners
 export CHANNEL_VIEWS ?= $(PROJECT_DIR)/build/stripe_channel/results/asap7/stripe_channel/base
@@ -37,6 +38,7 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export PRE_TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pins.tcl
 export MAX_ROUTING_LAYER = M7
@@ -44,3 +46,6 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/check_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/report_place.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,80 @@
+# Pavonite-RCE
+
+Pavonite-RCE is the stripe copy engine of a RAID-on-chip controller. Firmware posts 256-bit copy
+descriptors, and the engine copies a logical byte range of a RAID 5 or RAID 6 volume to another
+range of the same volume through an AXI4 manager (256-bit data, 40-bit address), keeping the P and
+Q parity of every stripe it writes. It is built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as a top
+level, `pavonite_rce`, and four instances of one hardened stripe channel partition,
+`stripe_channel`, with 27 SRAMs in all. The specification is in [doc/plan.rst](doc/plan.rst) and
+[doc/interface.rst](doc/interface.rst), and the review of the plan in
+[doc/design_review.rst](doc/design_review.rst).
+
+![stripe_channel after detailed placement](doc/images/stripe_channel_place.png)
+
+The picture shows one `stripe_channel` after detailed placement: the stripe cache, P and Q
+accumulator SRAMs in two columns facing the datapath between them, ports on the west (spine) edge.
+
+## Status
+
+The design is **not signed off**. This is the trial netlist of revision `base`: the RTL and
+testbench are complete at full size, and both levels are placed on their floorplans. Clock trees,
+routing, GDS and the whole `signoff run` come next; every target that needs them is open below.
+The `final` revision (CRC-32C) is not written yet.
+
+## Targets and measured results
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| core_clk, placed setup WNS at SS, partition | no worse than -50 ps | +52.9 ps, TNS 0 | channel_place_01, see runs/ |
+| core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | see runs/ | top_place_01 |
+| W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) | bench test=workload |
+| beat to accumulator write | at most 9 cycles | 6 (fixed path), 8 to the W port, checked per beat | bench, every run |
+| core_clk insertion delay | at most 595 ps | not measured (no clock tree yet) | |
+| core_clk skew | at most 100 ps | not measured (no clock tree yet) | |
+| SLVT share, each level | at most 28% | 0% at both levels (placement) | channel_place_01, top_place_01 |
+| static IR drop | 3% (0.75% partition, 2.25% top) | not measured | |
+| partition utilization at its outline | 50% of the first synthesis | 49.5% placed, outline 103.68 x 146.88 um | channel_place_01 |
+| cells, partition | about 24,000 (plan) | 19,921 at first synthesis, Q_LANES = 32 | channel_place_01 |
+| cells, top | about 17,000 (plan) | 52,624 at first synthesis, 40,889 after clock gating | top_place_01 |
+| SRAMs | 27 | 27 (6 per partition, 3 at the top) | RTL |
+
+Cell counts are the synthesized netlists with their SRAMs, before placement buffers. Figures that
+rest on the SRAMs' typical-only timing views are estimates.
+
+`Q_LANES` is set to 32, the planned value: at the first synthesis the partition had 19,921 cells
+with 32 lanes, and a generic mapping gave about 1,500 fewer with 16, so 32 is nearer the plan's
+24,000. The top is well over the plan's 17,000. Its W skid (10 entries of 289 bits), the planned
+segment queue and the lock table's age ranges hold most of it, and the function stays as the
+specification gives it.
+
+## Building and testing
+
+The project needs, on the path: the `signoff` command (the sign-off of this project),
+OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, KLayout and the ASAP7
+platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: installs the utilities it uses and runs `make ci` |
+| `make ci` | `signoff run --only lock,design,bench` at both levels, the partition through global placement, the top's synthesis, `signoff run --early` at both levels, and the floorplan rules with their faulty-layout case |
+| `make channel-place`, `make top-place` | a level through detailed placement, results under `build/LEVEL/` |
+| `make check-floorplan` | the floorplan and scan rules on the placed levels |
+| `make model` | the Murphi models of the stripe lock protocol and lock table pipeline |
+
+Each flow stage is stamped with a hash of its inputs' content, so a fresh checkout with an old
+`build/` reruns only what changed. `signoff` itself is run as `signoff run signoff/LEVEL.toml`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/common` | package, SRAM, clock gate and synchronizer wrappers |
+| `rtl/channel` | the stripe channel partition |
+| `rtl/top` | the top level: front (queues, volume table, mapper, lock table, completions), engine (planner, sequencer, AXI manager), control registers |
+| `tb` | the self-checking testbench, its reference model and the SRAM models |
+| `model` | Murphi models |
+| `constraints` | SDC by level and mode |
+| `flow` | ORFS configuration and Tcl hooks by level, the floorplan check |
+| `signoff`, `designs` | sign-off configurations and design descriptions; the limits are the specification's |
+| `doc` | specification, interface, design review |
+| `runs` | run table and records |
