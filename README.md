@@ -19,23 +19,27 @@ accumulator SRAMs in two columns facing the datapath between them, ports on the 
 The design is **not signed off**. This is the trial netlist of revision `base`: the RTL and
 testbench are complete at full size, and both levels are placed on their floorplans. Clock trees,
 routing, GDS and the whole `signoff run` come next; every target that needs them is open below.
-The `final` revision (CRC-32C) is not written yet.
+The `final` revision (CRC-32C) is not written yet. Open items with their figures are in
+`signoff/pending`: the top's placed setup slack (-150.8 ps against -50 ps) and the top's
+control-logic mutants (12 of 20 caught, 14 needed). The scan chains are not stitched yet, so
+the floorplan check counts scan flops and scan ports but no chain.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk, placed setup WNS at SS, partition | no worse than -50 ps | +52.9 ps, TNS 0 | channel_place_01, see runs/ |
-| core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | see runs/ | top_place_01 |
+| core_clk, placed setup WNS at SS, partition | no worse than -50 ps | +52.9 ps, TNS 0 | channel_place_01, commit ec7c70d |
+| core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | -150.8 ps, TNS -455 ps (missed, open) | top_place_01, commit 653edf5 |
 | W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) | bench test=workload |
 | beat to accumulator write | at most 9 cycles | 6 (fixed path), 8 to the W port, checked per beat | bench, every run |
 | core_clk insertion delay | at most 595 ps | not measured (no clock tree yet) | |
 | core_clk skew | at most 100 ps | not measured (no clock tree yet) | |
 | SLVT share, each level | at most 28% | 0% at both levels (placement) | channel_place_01, top_place_01 |
+| top outline and utilization | near square, channels at most 12 um | 292.46 x 311.04 um, 27.1% of the core less macros | top_place_01 |
 | static IR drop | 3% (0.75% partition, 2.25% top) | not measured | |
 | partition utilization at its outline | 50% of the first synthesis | 49.5% placed, outline 103.68 x 146.88 um | channel_place_01 |
 | cells, partition | about 24,000 (plan) | 19,921 at first synthesis, Q_LANES = 32 | channel_place_01 |
-| cells, top | about 17,000 (plan) | 52,624 at first synthesis, 40,889 after clock gating | top_place_01 |
+| cells, top | about 17,000 (plan) | 52,624 at first synthesis, 41,532 placed after clock gating | top_place_01 |
 | SRAMs | 27 | 27 (6 per partition, 3 at the top) | RTL |
 
 Cell counts are the synthesized netlists with their SRAMs, before placement buffers. Figures that
