@@ -16,6 +16,9 @@ orfs = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
+# $(call orfs_backend,LEVEL): the same from the clock tree on, with flow/LEVEL/backend.mk
+orfs_backend = $(subst config.mk,backend.mk,$(call orfs,$(1)))
+
 # $(call results,LEVEL)
 results = build/$(1)/results/asap7/$(1)/base
 
@@ -38,8 +41,10 @@ ci:
 CHANNEL := build/stripe_channel
 CHANNEL_RESULTS := $(call results,stripe_channel)
 CHANNEL_CONFIG := flow/stripe_channel/config.mk
+CHANNEL_BACKEND := flow/stripe_channel/backend.mk
 
 .PHONY: channel-synth channel-floorplan channel-global-place channel-place channel-place-image
+.PHONY: channel-cts channel-global-route channel-route channel-final
 channel-synth:
 	@$(STAGE) $(CHANNEL)/stamps/synth \
 	  $(sort $(wildcard rtl/common/*.sv rtl/channel/*.sv)) constraints/stripe_channel/func.sdc \
@@ -65,6 +70,30 @@ channel-place: channel-global-place
 	  $(CHANNEL)/stamps/global_place $(CHANNEL_CONFIG) flow/common/report_place.tcl \
 	  -- $(CHANNEL_RESULTS)/3_place.odb \
 	  -- $(call orfs,stripe_channel) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+channel-cts: channel-place
+	@$(STAGE) $(CHANNEL)/stamps/cts \
+	  $(CHANNEL)/stamps/place $(CHANNEL_BACKEND) $(addprefix flow/stripe_channel/,cts_pre.tcl cts_post.tcl) flow/common/scan_stitch.tcl constraints/stripe_channel/flow.sdc constraints/stripe_channel/func.sdc \
+	  -- $(CHANNEL_RESULTS)/4_cts.odb \
+	  -- $(call orfs_backend,stripe_channel) do-cts
+
+channel-global-route: channel-cts
+	@$(STAGE) $(CHANNEL)/stamps/global_route \
+	  $(CHANNEL)/stamps/cts $(CHANNEL_BACKEND) \
+	  -- $(CHANNEL_RESULTS)/5_1_grt.odb \
+	  -- $(call orfs_backend,stripe_channel) do-5_1_grt
+
+channel-route: channel-global-route
+	@$(STAGE) $(CHANNEL)/stamps/route \
+	  $(CHANNEL)/stamps/global_route $(CHANNEL_BACKEND) \
+	  -- $(CHANNEL_RESULTS)/5_route.odb \
+	  -- $(call orfs_backend,stripe_channel) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+channel-final: channel-route
+	@$(STAGE) $(CHANNEL)/stamps/final \
+	  $(CHANNEL)/stamps/route $(CHANNEL_BACKEND) \
+	  -- $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.gds \
+	  -- $(call orfs_backend,stripe_channel) do-finish do-gds
 
 channel-place-image: channel-place
 	@$(STAGE) $(CHANNEL)/stamps/place_image \
@@ -97,9 +126,9 @@ include model/model.mk
 
 # partition views for the top: timing models from the placed partition, one corner a session
 .PHONY: channel-views
-channel-views: channel-place
+channel-views: channel-final
 	@$(STAGE) $(CHANNEL)/stamps/views \
-	  $(CHANNEL)/stamps/place flow/stripe_channel/views.tcl constraints/stripe_channel/func.sdc \
+	  $(CHANNEL)/stamps/final flow/stripe_channel/views.tcl constraints/stripe_channel/func.sdc \
 	  -- $(addprefix $(CHANNEL_RESULTS)/stripe_channel,.lef _slow.lib _typical.lib _fast.lib) \
 	  -- bash -c 'for corner in slow typical fast; do \
 	       PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner CHANNEL_RESULTS=$(CHANNEL_RESULTS) \
@@ -116,3 +145,9 @@ $(VIEWS) signoff:
 # top level
 TOP_RULES ?= flow/pavonite_rce/rules.mk
 include $(TOP_RULES)
+
+# own checks: four-state reset, scan shift, SLVT, utilization, insertion and skew, flat timing
+SCAN_STAGE ?= 6_final
+include flow/check/reset_sim.mk
+include flow/check/scan.mk
+include flow/check/metrics.mk

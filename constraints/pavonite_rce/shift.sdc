@@ -68,7 +68,8 @@ set_max_delay 2000 -ignore_clock_latency -from [get_ports core_rst_n] -to $hands
 set_false_path -hold -from [get_ports core_rst_n] -to $handshake_outputs
 
 # scan ports
-# Chain 3 holds the fab_clk registers, every other chain core_clk registers.
+# Chain 3 holds the fab_clk registers, every other chain core_clk registers. The tester takes
+# half the shift period outside the block, in and out.
 set core_scan_inputs {}
 set core_scan_outputs {}
 foreach chain {0 1 2 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} {

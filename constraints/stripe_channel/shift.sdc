@@ -35,8 +35,10 @@ set_output_delay {*}$outside -max 350 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # scan
+# A partition chain runs straight from a block scan port, where the tester takes half the shift
+# period, so the partition's scan ports get those 5000 ps plus 500 ps for the top's wire.
 set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
-set_input_delay {*}$outside -max 350 $scan_inputs
+set_input_delay {*}$outside -max 5500 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 350 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 5500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -46,6 +46,6 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/check_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/report_place.tcl
 export SKIP_REPORT_METRICS = 1

@@ -31,7 +31,7 @@ top-floorplan: top-synth
 
 top-global-place: top-floorplan
 	@$(STAGE) $(TOP)/stamps/global_place \
-	  $(TOP)/stamps/floorplan $(TOP_CONFIG) flow/common/check_place.tcl \
+	  $(TOP)/stamps/floorplan $(TOP_CONFIG) flow/common/check_place.tcl flow/pavonite_rce/global_place.tcl flow/pavonite_rce/port_cells.tcl \
 	  -- $(TOP_RESULTS)/3_3_place_gp.odb \
 	  -- $(top_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -40,3 +40,32 @@ top-place: top-global-place
 	  $(TOP)/stamps/global_place $(TOP_CONFIG) flow/common/report_place.tcl flow/pavonite_rce/report_place.tcl \
 	  -- $(TOP_RESULTS)/3_place.odb \
 	  -- $(top_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+top_orfs_backend = $(call orfs_backend,pavonite_rce) CHANNEL_VIEWS=$(abspath $(TOP_VIEWS))
+TOP_BACKEND := flow/pavonite_rce/backend.mk
+
+.PHONY: top-cts top-global-route top-route top-final
+top-cts: top-place
+	@$(STAGE) $(TOP)/stamps/cts \
+	  $(TOP)/stamps/place $(TOP_BACKEND) $(addprefix flow/pavonite_rce/,cts_pre.tcl cts_post.tcl) \
+	  flow/common/scan_stitch.tcl constraints/pavonite_rce/flow.sdc constraints/pavonite_rce/func.sdc \
+	  -- $(TOP_RESULTS)/4_cts.odb \
+	  -- $(top_orfs_backend) do-cts
+
+top-global-route: top-cts
+	@$(STAGE) $(TOP)/stamps/global_route \
+	  $(TOP)/stamps/cts $(TOP_BACKEND) \
+	  -- $(TOP_RESULTS)/5_1_grt.odb \
+	  -- $(top_orfs_backend) do-5_1_grt
+
+top-route: top-global-route
+	@$(STAGE) $(TOP)/stamps/route \
+	  $(TOP)/stamps/global_route $(TOP_BACKEND) \
+	  -- $(TOP_RESULTS)/5_route.odb \
+	  -- $(top_orfs_backend) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: top-route
+	@$(STAGE) $(TOP)/stamps/final \
+	  $(TOP)/stamps/route $(TOP_BACKEND) \
+	  -- $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
+	  -- $(top_orfs_backend) do-finish do-gds

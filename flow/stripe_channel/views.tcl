@@ -1,11 +1,11 @@
-# timing view and abstract of the placed partition
+# timing view and abstract of the routed partition
 # One corner a session: with both corners loaded, the fast view would take the slow clock-to-output.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
 set tag [dict get {slow SS typical TT fast FF} $corner]
 set results $::env(CHANNEL_RESULTS)
 
-read_db $results/3_place.odb
+read_db $results/6_final.odb
 foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_RVT_${tag}_*.lib* $platform/lib/NLDM/asap7sc7p5t_*_LVT_${tag}_*.lib*]] {
   if {![string match *FAKE* $library] && ![string match *250407* $library]} {
     read_liberty $library
@@ -13,7 +13,8 @@ foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_RVT_${tag}_*.lib* 
 }
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 
-# The view is written without the driving cell, which write_timing_model would count into every arc.
+# The view is written without the driving cell, which write_timing_model would count into every arc,
+# and with the scan enable and test mode free, so that it holds the arcs of both modes.
 set constraints [open $::env(CONSTRAINTS) r]
 set text [read $constraints]
 close $constraints
@@ -23,11 +24,15 @@ foreach line [split $text "\n"] {
     puts $stripped $line
   }
 }
+puts $stripped "unset_case_analysis \[get_ports {scan_en test_mode}\]"
 close $stripped
+set ::clock_tree_built 1
 read_sdc $results/views_$corner.sdc
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {![file exists $results/6_final.spef]} {
+  error "$results/6_final.spef is missing"
+}
+read_spef $results/6_final.spef
 write_timing_model -library_name stripe_channel_$corner $results/stripe_channel_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/stripe_channel.lef

@@ -41,7 +41,10 @@ module engine_reader
   assign burst_beats = (run_left < 8'(to_boundary)) ? run_left : 8'(to_boundary);
 
   assign ahead_room = outstanding <= 9'(READ_AHEAD_BEATS - 16);
-  assign request_free = !request_valid || m_axi_arready && port_open;
+  // A burst is issued only into an empty AR register, so that m_axi_arready, which arrives late,
+  // drives no more than that register. Bursts then leave at most every second cycle, and one
+  // carries up to 16 beats, so the read data still sets the pace.
+  assign request_free = !request_valid;
   assign issue = run_valid && request_free && ahead_room;
 
   // items without reads are passed over
@@ -60,7 +63,7 @@ module engine_reader
       end
       if (issue) begin
         request_valid <= 1'b1;
-      end else if (request_free) begin
+      end else if (m_axi_arready && port_open) begin
         request_valid <= 1'b0;
       end
       if (issue) begin

@@ -69,6 +69,8 @@ module pavonite_rce
   logic          core_rst_stage1_n;
   logic          core_rst_stage2_n;
   logic          port_open;
+  logic          desc_port_open;
+  logic          cpl_port_open;
   logic          desc_ready_open;
   logic          cpl_valid_open;
   logic          awvalid_open;
@@ -167,6 +169,19 @@ module pavonite_rce
     port_open <= core_rst_stage1_n & core_rst_stage2_n;
   end
 
+  // The descriptor and completion ports have 450 ps inside the block, too little to reach the west
+  // edge from the spine, so each gets a copy of port_open that is placed beside its pins. Keep
+  // stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    desc_port_open <= core_rst_stage1_n & core_rst_stage2_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    cpl_port_open <= core_rst_stage1_n & core_rst_stage2_n;
+  end
+
   // The raw reset gates only the handshake pins, so that no register depends on it through
   // logic. Inside, the units see port_open, a flop equal to stages 2 and 3 released.
   assign desc_ready = desc_ready_open & core_rst_n;
@@ -181,7 +196,7 @@ module pavonite_rce
   front_desc_queue u_desc_queue (
     .clk        (core_clk),
     .rst_n      (core_rst_stage2_n),
-    .port_open  (port_open),
+    .port_open  (desc_port_open),
     .test_mode  (test_mode),
     .desc_valid (desc_valid),
     .desc_ready (desc_ready_open),
@@ -290,7 +305,7 @@ module pavonite_rce
   front_completion_queue u_completion_queue (
     .clk        (core_clk),
     .rst_n      (core_rst_stage2_n),
-    .port_open  (port_open),
+    .port_open  (cpl_port_open),
     .test_mode  (test_mode),
     .push_valid (push_valid),
     .push_data  (push_data),

@@ -1,0 +1,43 @@
+# The descriptor and completion handshakes have 420 ps inside the block, and their last gates
+# also take the raw core reset from the south edge. The placer leaves those gates between the two
+# pins, so they and their port_open flops are moved beside the west pin before legalization. The
+# reset then crosses the die on a path of its own, bounded by its set_max_delay.
+set block [ord::get_db_block]
+foreach port {cpl_valid desc_ready} {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {[$box xMax] + 3000}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set front [list [$bterm getNet]]
+  set moved 0
+  for {set depth 0} {$depth < 4 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential] && ![string match *port_open* [$inst getName]]} {
+          continue
+        }
+        $inst setLocation $x $y
+        incr moved
+        if {[$master isSequential]} {
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  utl::info FLW 940 "$port: $moved cells moved beside the pin"
+}
