@@ -449,6 +449,63 @@ module pavonite_rce_tb;
     u_port.stall_percent = port_stall;
   endtask
 
+  // stripe of a volume that a DRAM beat lies in, or -1 outside the volume
+  function automatic longint signed stripe_at(volume_t volume, beat_address_t beat);
+    bit [39:0] address;
+    longint unsigned relative;
+    longint unsigned stripe;
+    address = {beat, 5'b0};
+    if (address < volume.base) begin
+      return -1;
+    end
+    relative = longint'(address - volume.base);
+    if ((relative >> volume.stride_log2) >= volume.disks) begin
+      return -1;
+    end
+    stripe = (relative & ((64'd1 << volume.stride_log2) - 1)) >> volume.strip_log2;
+    return stripe < volume.stripes ? longint'(stripe) : -1;
+  endfunction
+
+  // every AW burst to stripe written comes after every B response of the bursts to stripe answered
+  function automatic void check_write_order(volume_t volume, longint unsigned answered, longint unsigned written,
+                                            string what);
+    longint unsigned last_response;
+    longint unsigned first_address;
+    int unsigned responses;
+    int unsigned writes;
+    last_response = 0;
+    first_address = 0;
+    responses = 0;
+    writes = 0;
+    foreach (burst_log[index]) begin
+      longint signed stripe;
+      stripe = stripe_at(volume, burst_log[index].start);
+      if (stripe == longint'(answered)) begin
+        if (!burst_log[index].answered) begin
+          error($sformatf("%s: AW burst at 0x%010h has no B response", what, {burst_log[index].start, 5'b0}));
+        end else if (responses == 0 || burst_log[index].response_cycle > last_response) begin
+          last_response = burst_log[index].response_cycle;
+        end
+        responses++;
+      end else if (stripe == longint'(written)) begin
+        if (writes == 0 || burst_log[index].address_cycle < first_address) begin
+          first_address = burst_log[index].address_cycle;
+        end
+        writes++;
+      end
+    end
+    if (responses == 0 || writes == 0) begin
+      error($sformatf("%s: %0d bursts to stripe %0d and %0d to stripe %0d, expected some of each",
+                      what, responses, answered, writes, written));
+    end else if (first_address <= last_response) begin
+      error($sformatf("%s: first AW to stripe %0d at cycle %0d, not after the last B response to stripe %0d at cycle %0d",
+                      what, written, first_address, answered, last_response));
+    end else begin
+      $display("%s: first AW to stripe %0d %0d cycles after the last B response to stripe %0d",
+               what, written, first_address - last_response, answered);
+    end
+  endfunction
+
   // power-on reset of both domains
   task automatic power_on();
     core_rst_n = 0;
@@ -567,6 +624,7 @@ module pavonite_rce_tb;
   task automatic run_locks();
     volume_t six;
     volume_t five;
+    volume_t record;
     longint unsigned stripe;
     longint unsigned strip;
     set_timing(5, 10, 4, 20, 8, 0);
@@ -627,6 +685,32 @@ module pavonite_rce_tb;
     post(copy(14, 5632, 2048 + 32 * 2048, 512));
     post(copy(14, 6144, 1280, 512));
     check_phase("lock model cases");
+
+    // A grant leaves the age record of a descriptor holding the highest source stripe of its last
+    // step, so a younger step that writes that stripe waits for the older one's done pulse, after its
+    // last B response. The other pair has a step whose source runs 4 bytes into the next stripe from a
+    // destination 16 bytes into its stripe, and that stripe is written by the older descriptor. B
+    // responses come 300 to 400 cycles late, so a step that goes ahead is seen at the port or in the data.
+    set_timing(0, 0, 4, 8, 400, 0);
+    u_memory.write_latency_min = 300;
+    record = make_volume(0, 5, 9, 40, 0);
+    add_volume(15, record);
+    start_phase();
+    post(copy(15, 10 * 2048, 4 * 2048, 2048));
+    post(copy(15, 20 * 2048, 9 * 2048, 2 * 2048));
+    post(copy(15, 30 * 2048, 16 * 2048, 64));
+    post(copy(15, 15 * 2048 + 20, 25 * 2048 + 16, 2048 - 16));
+    check_phase("lock record cases");
+    check_write_order(record, 4, 10, "lock record cases");
+
+    // the same with the older reader's lock retried, because its destination is still written
+    start_phase();
+    post(copy(15, 36 * 2048, 5 * 2048, 2048));
+    post(copy(15, 13 * 2048, 5 * 2048, 2048));
+    post(copy(15, 22 * 2048, 12 * 2048, 2 * 2048));
+    check_phase("lock record after a retry");
+    check_write_order(record, 5, 13, "lock record after a retry");
+    u_memory.write_latency_min = 1;
   endtask
 
   // random back-pressure on AW, W and AR, random R delays, several channels reading
@@ -1020,6 +1104,21 @@ module pavonite_rce_tb;
       read_entry(22, readback);
       if (readback != other) begin
         error($sformatf("volume entry 22 reads back %064h after a refused command, written %064h", readback, other));
+      end
+    end
+
+    // the valid flop of entry 63 holds while other entries are written
+    begin
+      bit [255:0] last;
+      bit [255:0] readback;
+      last = {random_beat()};
+      last[0] = 1;
+      write_entry(63, last);
+      write_entry(62, {random_beat()});
+      write_entry(0, {random_beat()});
+      read_entry(63, readback);
+      if (readback != last) begin
+        error($sformatf("volume entry 63 reads back %064h after writes of entries 62 and 0, written %064h", readback, last));
       end
     end
 

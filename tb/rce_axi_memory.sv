@@ -45,6 +45,7 @@ module rce_axi_memory
     bit [3:0]        id;
     beat_address_t   start;
     int unsigned     beats;
+    int unsigned     logged;
   } write_burst_t;
 
   typedef struct {
@@ -63,6 +64,7 @@ module rce_axi_memory
     bit [3:0]        id;
     bit [1:0]        response;
     int unsigned     beats;
+    int unsigned     logged;
     longint unsigned due;
   } response_t;
 
@@ -73,6 +75,7 @@ module rce_axi_memory
   int unsigned r_gap_percent = 0;
   int unsigned read_latency_min = 6;
   int unsigned read_latency_max = 6;
+  int unsigned write_latency_min = 1;
   int unsigned write_latency_max = 4;
 
   read_burst_t    read_bursts [$];
@@ -182,8 +185,8 @@ module rce_axi_memory
             response = write_error[burst.start + 35'(index)];
           end
         end
-        responses.push_back('{id: burst.id, response: response, beats: burst.beats,
-                              due: cycle + between(random_state, 1, write_latency_max)});
+        responses.push_back('{id: burst.id, response: response, beats: burst.beats, logged: burst.logged,
+                              due: cycle + between(random_state, write_latency_min, write_latency_max)});
         void'(write_bursts.pop_front());
         write_beat = 0;
       end
@@ -249,7 +252,9 @@ module rce_axi_memory
         if (awid > 3) begin
           error($sformatf("AXI AW: awid %0d is not a channel number", awid));
         end
-        write_bursts.push_back('{id: awid, start: beat_of(awaddr), beats: awlen + 1});
+        write_bursts.push_back('{id: awid, start: beat_of(awaddr), beats: awlen + 1, logged: burst_log.size()});
+        burst_log.push_back('{address_cycle: cycle, start: beat_of(awaddr), beats: awlen + 1, answered: 0,
+                              response_cycle: 0});
         write_ids_seen[awid[1:0]] = 1;
         transfers++;
       end
@@ -285,6 +290,10 @@ module rce_axi_memory
 
       // write responses; the data lands in memory when its response is presented
       if (bvalid && bready) begin
+        if (responses[0].logged < burst_log.size()) begin
+          burst_log[responses[0].logged].answered = 1;
+          burst_log[responses[0].logged].response_cycle = cycle;
+        end
         void'(responses.pop_front());
       end
       if (!bvalid || bready) begin

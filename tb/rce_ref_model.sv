@@ -52,6 +52,15 @@ package rce_ref_model;
     bit              placed;
   } write_beat_t;
 
+  // one AW burst, with the cycles of its AW and B handshakes
+  typedef struct {
+    longint unsigned address_cycle;
+    beat_address_t   start;
+    int unsigned     beats;
+    bit              answered;
+    longint unsigned response_cycle;
+  } write_burst_log_t;
+
   localparam int STATUS_OK = 0;
   localparam int STATUS_BAD_OPCODE = 1;
   localparam int STATUS_BAD_VOLUME = 2;
@@ -78,6 +87,7 @@ package rce_ref_model;
   read_beat_t  read_log [$];
   write_beat_t write_log [$];
   int unsigned write_placed;
+  write_burst_log_t burst_log [$];
   bit          stall_log [longint unsigned];
   history_t    history [$];
   int unsigned history_completed;
@@ -104,6 +114,7 @@ package rce_ref_model;
     read_log.delete();
     write_log.delete();
     write_placed = 0;
+    burst_log.delete();
     stall_log.delete();
     history.delete();
     history_completed = 0;
