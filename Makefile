@@ -31,7 +31,7 @@ ci-place: channel-global-place
 # landing checks: the sign-off command's function checks, the partition through global placement,
 # the early checks of both levels and the floorplan rules
 CI_CORES := 8
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 ci:
 	@CI_CORES=$(CI_CORES) CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) \
 	  CHANNEL_PLACED=$(CHANNEL_RESULTS)/3_3_place_gp.odb TOP_SYNTH=$(TOP_RESULTS)/1_2_yosys.v \
@@ -135,12 +135,41 @@ channel-views: channel-final
 	       CONSTRAINTS=constraints/stripe_channel/func.sdc openroad -exit -no_splash flow/stripe_channel/views.tcl \
 	       >$(CHANNEL)/views_$$corner.log 2>&1 || exit 1; done'
 
-# hand-off views and sign-off, built once the flow reaches them
+# hand-off views of each level under build/handoff/LEVEL: GDS, LEF, Liberty at each corner,
+# netlist, SPEF and the SDC of both modes
+HANDOFF := build/handoff
+FAKERAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+handoff_libs_stripe_channel := $(FAKERAM_LIBS)
+handoff_libs_pavonite_rce := $(FAKERAM_LIBS) $(abspath $(CHANNEL_RESULTS))/stripe_channel_CORNER.lib
+
+# $(call handoff,LEVEL)
+handoff = mkdir -p $(HANDOFF)/$(1) && \
+  cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
+  cp $(call results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v && \
+  cp $(call results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef && \
+  cp constraints/$(1)/func.sdc $(HANDOFF)/$(1)/$(1)_func.sdc && \
+  cp constraints/$(1)/shift.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc && \
+  for corner in slow typical fast; do \
+    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner LEVEL=$(1) \
+    LEVEL_RESULTS=$(call results,$(1)) VIEW_DIR=$(HANDOFF)/$(1) MACRO_LIBS="$(handoff_libs_$(1))" \
+    CONSTRAINTS=constraints/$(1)/func.sdc openroad -exit -no_splash flow/common/handoff.tcl \
+    >$(HANDOFF)/$(1)/views_$$corner.log 2>&1 || exit 1; done
+
 VIEWS := gds lef lib netlist spef sdc
-.PHONY: $(VIEWS) signoff
-$(VIEWS) signoff:
-	@echo "make $@: the flow ends at detailed placement, so there is nothing to build yet" >&2
-	@false
+.PHONY: handoff handoff-channel handoff-top $(VIEWS) signoff
+handoff: handoff-channel handoff-top
+handoff-channel: channel-final
+	@$(call handoff,stripe_channel)
+handoff-top: top-final channel-views
+	@$(call handoff,pavonite_rce)
+$(VIEWS): handoff
+
+# every level from a clean checkout to GDS, the sign-off command at each level, then the own checks
+SIGNOFF_CORES ?= 6
+signoff: channel-views top-final
+	signoff run signoff/stripe_channel.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/pavonite_rce.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory reset-sim scan-sim metrics
 
 # top level
 TOP_RULES ?= flow/pavonite_rce/rules.mk

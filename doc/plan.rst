@@ -432,9 +432,21 @@ tree on M5 to M7 from the ``core_clk`` pin to a root in the spine center and fro
 partition clock pins and the top's own leaves. The margin covers the spread between corners.
 
 SRAM hold is met by clocking each SRAM 30 to 40 ps ahead of the registers that drive it, rather
-than by hold buffers on its 264 inputs. SRAM clock pins hang on the register tree leaves. That
-early arrival is part of the skew, so the registers' own spread must stay within about 60 ps. Hold
-buffers are counted at the first clock tree run.
+than by hold buffers on its 264 inputs. That early arrival is part of the skew, so the registers'
+own spread must stay within about 60 ps. Hold buffers are counted at the first clock tree run.
+
+In the partition the register tree is built first, with the SRAM clock pins taken off the net and
+the levels of the clock gates' branches evened out with the free branch. Each SRAM clock pin then
+gets a branch of its own from the ``core_clk`` pin: a chain of buffers along the line from the pin
+to the SRAM, one buffer added at a time until the SRAM is clocked 35 ps ahead of the registers'
+mean arrival. An SRAM clock pin is 25 fF, and hung on a leaf or a branch of the register tree it
+slowed the registers of that branch by 30 to 70 ps, which is why it has a branch of its own. Clock
+wires use M5 and M6 with double spacing.
+
+At the top the trunk is built by script before the register tree. A root buffer stands in the
+spine at the centroid of the four partition clock pins, a branch buffer beside each partition pin
+is driven from it, and one more branch feeds the top's own register tree, which the tree builder
+then builds below it, together with the ``fab_clk`` tree.
 
 The IR-drop limit is shared between the levels because their drops add. A partition fed over its
 M6 pins is expected near 0.2%, and the top, with one source per bump pad, near 2.0% at about

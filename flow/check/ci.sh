@@ -33,6 +33,8 @@ for level in stripe_channel pavonite_rce; do
   step "$level function" signoff_step build/ci/$level.function.log signoff/$level.toml \
     --only "$CI_FUNCTION_CHECKS" --out build/signoff/ci/$level.function -j "$CI_CORES"
 done
+step "four-state reset simulation" make --no-print-directory reset-sim
+step "reset simulation on a netlist without a reset" make --no-print-directory reset-sim-faults
 step "stripe_channel global placement" make --no-print-directory ci-place
 step "pavonite_rce synthesis" make --no-print-directory top-netlist
 step "stripe_channel early" signoff_step build/ci/stripe_channel.early.log signoff/stripe_channel.toml \

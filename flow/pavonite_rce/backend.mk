@@ -11,3 +11,6 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BACKEND_SDC = $(PROJECT_DIR)/constraints/pavonite_rce/flow.sdc
 export HOLD_SLACK_MARGIN = 10
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

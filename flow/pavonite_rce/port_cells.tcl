@@ -10,7 +10,7 @@ foreach port {cpl_valid desc_ready} {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set front [list [$bterm getNet]]
   set moved 0
-  for {set depth 0} {$depth < 4 && [llength $front] > 0} {incr depth} {
+  for {set depth 0} {$depth < 10 && [llength $front] > 0} {incr depth} {
     set next {}
     foreach net $front {
       foreach iterm [$net getITerms] {
@@ -23,6 +23,10 @@ foreach port {cpl_valid desc_ready} {
           continue
         }
         if {[$master isSequential] && ![string match *port_open* [$inst getName]]} {
+          continue
+        }
+        # cells that also drive elsewhere, such as the reset's input buffers, stay where they are
+        if {![$master isSequential] && [llength [$net getITerms]] > 3} {
           continue
         }
         $inst setLocation $x $y

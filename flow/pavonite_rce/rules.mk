@@ -8,6 +8,10 @@ TOP_VIEWS ?= $(CHANNEL_RESULTS)
 TOP_ABSTRACT := $(addprefix $(TOP_VIEWS)/stripe_channel,.lef _slow.lib _fast.lib)
 top_orfs = $(call orfs,pavonite_rce) CHANNEL_VIEWS=$(abspath $(TOP_VIEWS))
 
+# The views come from the routed partition. With TOP_VIEWS set to views written elsewhere (from
+# the partition's global route, say) and TOP_VIEW_TARGET empty, the top starts without it.
+TOP_VIEW_TARGET ?= channel-views
+
 .PHONY: top-netlist top-synth top-floorplan top-global-place top-place
 top-netlist:
 	@$(STAGE) $(TOP)/stamps/netlist \
@@ -16,7 +20,7 @@ top-netlist:
 	  -- $(TOP_RESULTS)/1_2_yosys.v \
 	  -- $(top_orfs) do-yosys-canonicalize do-yosys
 
-top-synth: top-netlist channel-views
+top-synth: top-netlist $(TOP_VIEW_TARGET)
 	@$(STAGE) $(TOP)/stamps/synth \
 	  $(TOP)/stamps/netlist $(TOP_CONFIG) flow/common/scan_swap.tcl flow/pavonite_rce/synth.tcl $(TOP_ABSTRACT) \
 	  -- $(TOP_RESULTS)/1_synth.odb \
@@ -66,6 +70,6 @@ top-route: top-global-route
 
 top-final: top-route
 	@$(STAGE) $(TOP)/stamps/final \
-	  $(TOP)/stamps/route $(TOP_BACKEND) \
+	  $(TOP)/stamps/route $(TOP_BACKEND) flow/pavonite_rce/final_report.tcl \
 	  -- $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
 	  -- $(top_orfs_backend) do-finish do-gds

@@ -4,8 +4,12 @@ set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
 set tag [dict get {slow SS typical TT fast FF} $corner]
 set results $::env(CHANNEL_RESULTS)
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $results}]
 
-read_db $results/6_final.odb
+# The views normally come from the routed partition. Taken from global route instead, they let
+# the top start while the partition is routed.
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
+read_db $results/$source.odb
 foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_RVT_${tag}_*.lib* $platform/lib/NLDM/asap7sc7p5t_*_LVT_${tag}_*.lib*]] {
   if {![string match *FAKE* $library] && ![string match *250407* $library]} {
     read_liberty $library
@@ -18,7 +22,7 @@ read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 set constraints [open $::env(CONSTRAINTS) r]
 set text [read $constraints]
 close $constraints
-set stripped [open $results/views_$corner.sdc w]
+set stripped [open $views/views_$corner.sdc w]
 foreach line [split $text "\n"] {
   if {![string match *set_driving_cell* $line]} {
     puts $stripped $line
@@ -27,13 +31,18 @@ foreach line [split $text "\n"] {
 puts $stripped "unset_case_analysis \[get_ports {scan_en test_mode}\]"
 close $stripped
 set ::clock_tree_built 1
-read_sdc $results/views_$corner.sdc
+read_sdc $views/views_$corner.sdc
 
-if {![file exists $results/6_final.spef]} {
-  error "$results/6_final.spef is missing"
+if {$source eq "6_final"} {
+  if {![file exists $results/6_final.spef]} {
+    error "$results/6_final.spef is missing"
+  }
+  read_spef $results/6_final.spef
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -global_routing
 }
-read_spef $results/6_final.spef
-write_timing_model -library_name stripe_channel_$corner $results/stripe_channel_$corner.lib
+write_timing_model -library_name stripe_channel_$corner $views/stripe_channel_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/stripe_channel.lef
+  write_abstract_lef -bloat_occupied_layers $views/stripe_channel.lef
 }

@@ -16,31 +16,36 @@ accumulator SRAMs in two columns facing the datapath between them, ports on the 
 
 ## Status
 
-The design is **not signed off**. This is the trial netlist of revision `base`: the RTL and
-testbench are complete at full size, and both levels are placed on their floorplans. Clock trees,
-routing, GDS and the whole `signoff run` come next; every target that needs them is open below.
-The `final` revision (CRC-32C) is not written yet. Open items with their figures are in
-`signoff/pending`: the top's placed setup slack (-150.8 ps against -50 ps) and the top's
-control-logic mutants (12 of 20 caught, 14 needed). The scan chains are not stitched yet, so
-the floorplan check counts scan flops and scan ports but no chain.
+The design is **not signed off**. Revision `base` is at the first full pass (not finished): the RTL
+and testbench are complete at full size, the scan chains are stitched by location at both levels,
+and both levels have their clock trees. The partition has been through global and detailed
+routing (see the run table for where it stands), the top through its clock tree and into global
+routing. No level has a GDS that has passed `signoff run` yet, so the whole sign-off run, the RTL
+freeze and the fixed partition outline are still to come. The `final` revision (CRC-32C) is not
+written yet. Open items with their figures are in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk, placed setup WNS at SS, partition | no worse than -50 ps | +52.9 ps, TNS 0 | channel_place_01, commit ec7c70d |
-| core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | -150.8 ps, TNS -455 ps (missed, open) | top_place_01, commit 653edf5 |
+| core_clk, placed setup WNS at SS, partition | no worse than -50 ps | +25.0 ps, TNS 0 | channel_cts_01 (placement), commit 3f41f42 |
+| core_clk, setup WNS at global route, partition | met | +2.4 ps, no overflow | channel_cts_01, commit 3f41f42 |
+| core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | -143.4 ps, TNS -575 ps (missed, open) | top_place_02 |
 | W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) | bench test=workload |
 | beat to accumulator write | at most 9 cycles | 6 (fixed path), 8 to the W port, checked per beat | bench, every run |
-| core_clk insertion delay | at most 595 ps | not measured (no clock tree yet) | |
-| core_clk skew | at most 100 ps | not measured (no clock tree yet) | |
-| SLVT share, each level | at most 28% | 0% at both levels (placement) | channel_place_01, top_place_01 |
-| top outline and utilization | near square, channels at most 12 um | 292.46 x 311.04 um, 27.1% of the core less macros | top_place_01 |
+| core_clk insertion delay, partition share | 250 ps of the 595 ps | registers 190 to 268 ps at SS, before routing (over, open) | channel_cts_01 |
+| core_clk skew | at most 100 ps, flat | partition alone 107 ps at SS before routing, SRAMs included; flat not measured | channel_cts_01 |
+| SRAM clock ahead of the registers | 30 to 40 ps | 26 to 49 ps ahead of the mean at SS (estimate) | channel_cts_01 |
+| hold buffers, partition | counted | 1,140 after the tree, 219 more at global route | channel_cts_01 |
+| SLVT share, each level | at most 28% | 0% at both levels (placement) | `make metrics-slvt-channel`, top_place_02 |
+| top outline and utilization | near square, channels at most 12 um | 292.46 x 311.04 um, 27.1% of the core less macros | top_place_02 |
 | static IR drop | 3% (0.75% partition, 2.25% top) | not measured | |
-| partition utilization at its outline | 50% of the first synthesis | 49.5% placed, outline 103.68 x 146.88 um | channel_place_01 |
+| partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 103.68 x 146.88 um (not frozen yet) | `make metrics-utilization-channel` |
 | cells, partition | about 24,000 (plan) | 19,921 at first synthesis, Q_LANES = 32 | channel_place_01 |
-| cells, top | about 17,000 (plan) | 52,624 at first synthesis, 41,532 placed after clock gating | top_place_01 |
+| cells, top | about 17,000 (plan) | 52,624 at first synthesis, 41,608 placed after clock gating | top_place_02 |
 | SRAMs | 27 | 27 (6 per partition, 3 at the top) | RTL |
+| mutants caught | 85% of 30, 70% of 20 in control logic | top 29 of 30 and 16 of 20, partition 29 of 30 and 18 of 20 | `signoff run --only mutants`, commit d4707bf |
+| coverage | `signoff` coverage | passes at both levels | `signoff run --only coverage` |
 
 Cell counts are the synthesized netlists with their SRAMs, before placement buffers. Figures that
 rest on the SRAMs' typical-only timing views are estimates.
@@ -54,19 +59,29 @@ specification gives it.
 ## Building and testing
 
 The project needs, on the path: the `signoff` command (the sign-off of this project),
-OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, KLayout and the ASAP7
-platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
+OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Verilog, KLayout and
+the ASAP7 platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs the utilities it uses and runs `make ci` |
-| `make ci` | `signoff run --only lock,design,bench` at both levels, the partition through global placement, the top's synthesis, `signoff run --early` at both levels, and the floorplan rules with their faulty-layout case |
+| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset simulation and its faulty case, the partition through global placement, the top's synthesis, `signoff run --early` at both levels, and the floorplan rules with their faulty-layout case |
 | `make channel-place`, `make top-place` | a level through detailed placement, results under `build/LEVEL/` |
+| `make channel-final`, `make top-final` | a level through clock tree, routing, fill and GDS |
+| `make handoff` | the hand-off views of each level under `build/handoff/LEVEL`: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC |
+| `make signoff` | every level to GDS, `signoff run` at each level, then the own checks below |
+| `make reset-sim`, `make reset-sim-faults` | four-state Icarus simulation of each level: no control output unknown after each reset |
+| `make scan-sim`, `make scan-sim-faults` | scan shift simulation through every chain of the partition and all 20 of the top |
+| `make metrics`, `make metrics-faults` | SLVT share, utilization, flat insertion delay and skew, flat timing |
 | `make check-floorplan` | the floorplan and scan rules on the placed levels |
 | `make model` | the Murphi models of the stripe lock protocol and lock table pipeline |
 
-Each flow stage is stamped with a hash of its inputs' content, so a fresh checkout with an old
-`build/` reruns only what changed. `signoff` itself is run as `signoff run signoff/LEVEL.toml`.
+Each flow stage is stamped with a hash of its inputs' content and the command line, so a fresh
+checkout with an old `build/` reruns only what changed. The thread count is part of the command
+line, so keep `NUM_CORES` (6) fixed. The top normally reads the partition's views from its routed
+database; `make top-final TOP_VIEWS=DIR TOP_VIEW_TARGET=` starts it from views written elsewhere.
+`signoff` itself is run as `signoff run signoff/LEVEL.toml`. Where `signoff` checks something,
+the project has no check of its own; the own checks above cover only what it does not measure.
 
 ## Layout of the repository
 
