@@ -1,12 +1,19 @@
 Runs
 ====
 
-================= ================ ========== ========== ======== ======== ===== ================
-Run               Stage reached    WNS (ps)   TNS (ps)   Hold     Overflow DRC   Standard cells
-================= ================ ========== ========== ======== ======== ===== ================
-channel_place_01  detailed place   +52.9      0          +0.6 ps  not run  -     2,783.9 um2
-top_place_01      detailed place   -150.8     -455.3     not read not run  -     6,922.6 um2
-================= ================ ========== ========== ======== ======== ===== ================
+================= ================ ========== ========== ======== ========== ======= ================
+Run               Stage reached    WNS (ps)   TNS (ps)   Hold     Overflow   DRC     Standard cells
+================= ================ ========== ========== ======== ========== ======= ================
+channel_place_01  detailed place   +52.9      0          +0.6 ps  not run    -       2,783.9 um2
+top_place_01      detailed place   -150.8     -455.3     not read not run    -       6,922.6 um2
+channel_cts_01    global route     +2.4       0          met      0          -       not read
+top_place_02      detailed place   -143.4     -575.3     not read not run    -       6,932.4 um2
+channel_route_01  GDS, sign-off    -18.1      -753.7     +2.9 ps  0          0       3,035.6 um2
+top_cts_01        global route     not read   not read   not read overflow   -       not read
+================= ================ ========== ========== ======== ========== ======= ================
 
-Slack is setup at SS in ``func`` with ideal clocks; hold is with ideal clocks at FF. Global
-routing, and so overflow and DRC counts, were not run yet.
+Slack is setup at SS in ``func``. Up to detailed placement the clocks are ideal and hold is with
+ideal clocks at FF. From the clock tree on the clocks are propagated, global-route figures come
+from the flow's own report, and channel_route_01's from ``signoff run`` on the extracted layout.
+The DRC column counts the router's markers. Records: ``channel_place_01.rst``, ``top_place_01.rst``,
+``channel_cts_01.rst``, ``top_place_02.rst``, ``channel_route_01.rst``, ``top_cts_01.rst``.

@@ -54,3 +54,6 @@ AND gates (the earlier synthesis of the same line did not show it), and ``cpl_va
 at the completion queue's head register, 250 um from its pin, with 290 ps of wire buffers. The
 fixes are a register copy of the head valid bit beside the pin, and a decrement that synthesis
 cannot ripple. Both change the RTL and are open. The clock tree was built on this placement.
+
+.. image:: images/top_place_02.png
+   :width: 300

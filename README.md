@@ -9,20 +9,23 @@ level, `pavonite_rce`, and four instances of one hardened stripe channel partiti
 [doc/interface.rst](doc/interface.rst), and the review of the plan in
 [doc/design_review.rst](doc/design_review.rst).
 
-![stripe_channel after detailed placement](doc/images/stripe_channel_place.png)
+![stripe_channel after detailed routing](doc/images/stripe_channel_route.png)
 
-The picture shows one `stripe_channel` after detailed placement: the stripe cache, P and Q
-accumulator SRAMs in two columns facing the datapath between them, ports on the west (spine) edge.
+The picture shows one `stripe_channel` after detailed routing (run channel_route_01): the
+stripe cache, P and Q accumulator SRAMs in two columns with the datapath between them, ports on the
+west (spine) edge.
 
 ## Status
 
-The design is **not signed off**. Revision `base` is at the first full pass (not finished): the RTL
-and testbench are complete at full size, the scan chains are stitched by location at both levels,
-and both levels have their clock trees. The partition has been through global and detailed
-routing (see the run table for where it stands), the top through its clock tree and into global
-routing. No level has a GDS that has passed `signoff run` yet, so the whole sign-off run, the RTL
-freeze and the fixed partition outline are still to come. The `final` revision (CRC-32C) is not
-written yet. Open items with their figures are in `signoff/pending`.
+The design is **not signed off**. Revision `base` is part way through its first full pass. The
+partition `stripe_channel` is routed with no router violation, has a GDS, and has been through
+the whole `signoff run`: 24 checks pass, and setup at SS (-18.1 ps on 68 endpoints), slew on three
+pins and a buffer on one scan output are open, for an ECO stage on the routed database. The top
+`pavonite_rce` has its scan chains and a first clock tree, but its tree is too deep (registers up
+to 738 ps at SS) and its global route did not converge, so it has no routed database and has not
+been through the sign-off run. RTL freeze and the fixed partition outline are still to come, and
+the `final` revision (CRC-32C) is not written yet. Every open item is in `signoff/pending` with its
+figure; the run records in `runs/` give the causes.
 
 ## Targets and measured results
 
@@ -30,20 +33,25 @@ written yet. Open items with their figures are in `signoff/pending`.
 |---|---|---|---|
 | core_clk, placed setup WNS at SS, partition | no worse than -50 ps | +25.0 ps, TNS 0 | channel_cts_01 (placement), commit 3f41f42 |
 | core_clk, setup WNS at global route, partition | met | +2.4 ps, no overflow | channel_cts_01, commit 3f41f42 |
+| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | setup -18.1 ps on 68 endpoints (open), hold +2.9 ps | channel_route_01 |
+| static IR drop, partition | 0.75% | 0.536% (3.75 mV), estimate | channel_route_01 |
+| router violations, partition | none | 0 | channel_route_01 |
 | core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | -143.4 ps, TNS -575 ps (missed, open) | top_place_02 |
 | W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) | bench test=workload |
 | beat to accumulator write | at most 9 cycles | 6 (fixed path), 8 to the W port, checked per beat | bench, every run |
 | core_clk insertion delay, partition share | 250 ps of the 595 ps | registers 190 to 268 ps at SS, before routing (over, open) | channel_cts_01 |
-| core_clk skew | at most 100 ps, flat | partition alone 107 ps at SS before routing, SRAMs included; flat not measured | channel_cts_01 |
+| core_clk skew | at most 100 ps, flat | partition alone 107 ps at SS before routing, SRAMs included; top 457 ps (top_cts_01); flat not measured | channel_cts_01, top_cts_01 |
 | SRAM clock ahead of the registers | 30 to 40 ps | 26 to 49 ps ahead of the mean at SS (estimate) | channel_cts_01 |
 | hold buffers, partition | counted | 1,140 after the tree, 219 more at global route | channel_cts_01 |
-| SLVT share, each level | at most 28% | 0% at both levels (placement) | `make metrics-slvt-channel`, top_place_02 |
+| SLVT share, each level | at most 28% | 0% in the routed partition, 0% at the top (placement) | `make metrics-slvt-channel`, top_place_02 |
 | top outline and utilization | near square, channels at most 12 um | 292.46 x 311.04 um, 27.1% of the core less macros | top_place_02 |
-| static IR drop | 3% (0.75% partition, 2.25% top) | not measured | |
-| partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 103.68 x 146.88 um (not frozen yet) | `make metrics-utilization-channel` |
+| static IR drop, top | 2.25% | not measured (no routed top) | |
+| partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, 51.7% routed, outline 103.68 x 146.88 um (not frozen yet) | `make metrics-utilization-channel`, channel_route_01 |
 | cells, partition | about 24,000 (plan) | 19,921 at first synthesis, Q_LANES = 32 | channel_place_01 |
 | cells, top | about 17,000 (plan) | 52,624 at first synthesis, 41,608 placed after clock gating | top_place_02 |
 | SRAMs | 27 | 27 (6 per partition, 3 at the top) | RTL |
+| scan shift simulation | every chain | partition: 4 chains of 675 flops pass on the routed netlist; top not run | `make scan-sim-channel` |
+| four-state reset simulation | no control output unknown | passes at both levels, RTL and netlist | `make reset-sim` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top 29 of 30 and 16 of 20, partition 29 of 30 and 18 of 20 | `signoff run --only mutants`, commit d4707bf |
 | coverage | `signoff` coverage | passes at both levels | `signoff run --only coverage` |
 
