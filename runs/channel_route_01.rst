@@ -40,7 +40,10 @@ extraction where global route estimated +2.4 ps. The slew misses are three long 
 left behind. ``scan_out[1]`` is driven straight from its chain's last flop, because the chains are
 stitched after the flow has buffered the ports. The CRC status word and the CRC enable bit are
 unused in ``base`` by the specification, so they are listed under ``[[allow]]`` with that reason.
-The record is written by the run that follows.
+A second whole run, with those two entries and ``--record``, passed 25 checks and wrote the main
+figures to ``runs/signoff.csv`` (the file is written by ``signoff run --record``). Setup and slew
+failed in it as before. With the rows in ``signoff/pending``, ``--only slack,electrical`` then
+gives OPEN for both.
 
 Everything else passed: placement, grid, size, equivalence of the final netlist to the
 synthesized one, the final netlist against the RTL, crossings, macros, routing (no marker, no open

@@ -17,3 +17,5 @@ ideal clocks at FF. From the clock tree on the clocks are propagated, global-rou
 from the flow's own report, and channel_route_01's from ``signoff run`` on the extracted layout.
 The DRC column counts the router's markers. Records: ``channel_place_01.rst``, ``top_place_01.rst``,
 ``channel_cts_01.rst``, ``top_place_02.rst``, ``channel_route_01.rst``, ``top_cts_01.rst``.
+``signoff.csv`` holds the main figures of the last whole sign-off run of each level; it is written
+by ``signoff run --record`` and compared by the command's ``record`` check.
