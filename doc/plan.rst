@@ -451,4 +451,6 @@ then builds below it, together with the ``fab_clk`` tree.
 The IR-drop limit is shared between the levels because their drops add. A partition fed over its
 M6 pins is expected near 0.2%, and the top, with one source per bump pad, near 2.0% at about
 2 W/mm2, so each level keeps margin within its share. For the analysis each 64x256 SRAM counts
-4 mW and the 128x64 counts 2 mW.
+4 mW and the 128x64 counts 2 mW. In the top's analysis each partition instance draws the power of
+its own sign-off run (46.7 mW in channel_route_01, its six SRAMs included), so the top's total
+includes all four partitions. The top's run must show that total.
