@@ -10,12 +10,14 @@ channel_cts_01    global route     +2.4       0          met      0          -  
 top_place_02      detailed place   -143.4     -575.3     not read not run    -       6,932.4 um2
 channel_route_01  GDS, sign-off    -18.1      -753.7     +2.9 ps  0          0       3,035.6 um2
 top_cts_01        global route     not read   not read   not read overflow   -       not read
+top_place_03      detailed place   -33.2      -49.1      not read not run    -       6,922.9 um2
 ================= ================ ========== ========== ======== ========== ======= ================
 
 Slack is setup at SS in ``func``. Up to detailed placement the clocks are ideal and hold is with
 ideal clocks at FF. From the clock tree on the clocks are propagated, global-route figures come
 from the flow's own report, and channel_route_01's from ``signoff run`` on the extracted layout.
 The DRC column counts the router's markers. Records: ``channel_place_01.rst``, ``top_place_01.rst``,
-``channel_cts_01.rst``, ``top_place_02.rst``, ``channel_route_01.rst``, ``top_cts_01.rst``.
+``channel_cts_01.rst``, ``top_place_02.rst``, ``channel_route_01.rst``, ``top_cts_01.rst``,
+``top_place_03.rst``.
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level; it is written
 by ``signoff run --record`` and compared by the command's ``record`` check.

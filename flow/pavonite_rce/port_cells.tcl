@@ -1,7 +1,8 @@
 # The descriptor and completion handshakes have 420 ps inside the block, and their last gates
 # also take the raw core reset from the south edge. The placer leaves those gates between the two
-# pins, so they and their port_open flops are moved beside the west pin before legalization. The
-# reset then crosses the die on a path of its own, bounded by its set_max_delay.
+# pins, so they and their port_open flops are moved beside the west pin before legalization, and
+# so is the completion head's valid flop with its next-state logic. The reset then crosses the die
+# on a path of its own, bounded by its set_max_delay.
 set block [ord::get_db_block]
 foreach port {cpl_valid desc_ready} {
   set bterm [$block findBTerm $port]
@@ -22,7 +23,7 @@ foreach port {cpl_valid desc_ready} {
         if {[$master isBlock]} {
           continue
         }
-        if {[$master isSequential] && ![string match *port_open* [$inst getName]]} {
+        if {[$master isSequential] && ![string match *port_open* [$inst getName]] && ![string match *port_valid* [$inst getName]]} {
           continue
         }
         # cells that also drive elsewhere, such as the reset's input buffers, stay where they are
@@ -31,7 +32,11 @@ foreach port {cpl_valid desc_ready} {
         }
         $inst setLocation $x $y
         incr moved
+        # a valid flop brings the logic of its next state along, which takes the ready input
         if {[$master isSequential]} {
+          if {[string match *port_valid* [$inst getName]] && [[$inst findITerm D] getNet] ne "NULL"} {
+            lappend next [[$inst findITerm D] getNet]
+          }
           continue
         }
         foreach input [$inst getITerms] {

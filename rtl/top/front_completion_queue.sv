@@ -21,7 +21,7 @@ module front_completion_queue (
   logic [7:0]  stored_q;
   logic [7:0]  stored_next;
   logic        read_pending_q;
-  logic        head_valid_q;
+  logic        port_valid_q;
   logic [63:0] head_data_q;
   logic        head_clk;
   logic        sram_write;
@@ -31,13 +31,13 @@ module front_completion_queue (
   logic [63:0] sram_rdata;
 
   // port
-  assign cpl_valid = head_valid_q & port_open;
+  assign cpl_valid = port_valid_q & port_open;
   assign cpl_data = head_data_q;
   assign pop = cpl_valid & cpl_ready;
 
   // sram port, a push has priority over a refill of the head
   assign sram_write = push_valid;
-  assign sram_read = ~push_valid & ~head_valid_q & ~read_pending_q & (stored_q != 8'd0);
+  assign sram_read = ~push_valid & ~port_valid_q & ~read_pending_q & (stored_q != 8'd0);
   assign stored_next = stored_q + 8'(sram_write) - 8'(sram_read);
 
   rce_sram_128x64 u_sram (
@@ -69,13 +69,15 @@ module front_completion_queue (
   end
 
   // head register
+  // The head's valid flop is placed beside the cpl_ pins, 250 um from the SRAM, so that cpl_ready
+  // meets only local logic.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid_q <= 1'b0;
+      port_valid_q <= 1'b0;
     end else if (read_pending_q) begin
-      head_valid_q <= 1'b1;
+      port_valid_q <= 1'b1;
     end else if (pop) begin
-      head_valid_q <= 1'b0;
+      port_valid_q <= 1'b0;
     end
   end
 

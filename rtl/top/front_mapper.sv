@@ -63,6 +63,7 @@ module front_mapper
   logic [5:0]  volume_q;
   logic [31:0] length_q;
   logic [31:0] length_minus_one_q;
+  logic        length_zero_q;
   logic [39:0] src_q;
   logic [39:0] dst_q;
   logic [40:0] src_last_q;
@@ -97,6 +98,7 @@ module front_mapper
 
   logic [4:0]  data_strips;
   logic        descriptor_clk;
+  logic        length_clk;
   logic        last_byte_clk;
   logic        entry_clk;
   logic        setup_clk;
@@ -191,15 +193,28 @@ module front_mapper
     opcode_q <= head_data[3:0];
     volume_q <= head_data[21:16];
     length_q <= head_data[63:32];
-    length_minus_one_q <= head_data[63:32] - 32'd1;
+    length_zero_q <= (head_data[63:32] == 32'd0);
     src_q <= head_data[103:64];
     dst_q <= head_data[167:128];
   end
 
   // last bytes
-  rce_clock_gate u_last_byte_gate (
+  // The decrement has a cycle of its own: taken straight from the queue head it was a ripple
+  // chain after the wire from the descriptor queue.
+  rce_clock_gate u_length_gate (
     .clk       (clk),
     .enable    (state_q == STATE_LOOKUP),
+    .test_mode (test_mode),
+    .gated_clk (length_clk)
+  );
+
+  always_ff @(posedge length_clk) begin
+    length_minus_one_q <= length_q - 32'd1;
+  end
+
+  rce_clock_gate u_last_byte_gate (
+    .clk       (clk),
+    .enable    (state_q == STATE_ENTRY),
     .test_mode (test_mode),
     .gated_clk (last_byte_clk)
   );
@@ -336,7 +351,7 @@ module front_mapper
       status = STATUS_BAD_OPCODE;
     end else if (!volume_ok_q) begin
       status = STATUS_BAD_VOLUME;
-    end else if ((length_q == 32'd0)
+    end else if (length_zero_q
                  || (quotient_q[SRC_LAST] >= stripes_q)
                  || (quotient_q[DST_LAST] >= stripes_q)) begin
       status = STATUS_RANGE;

@@ -71,6 +71,8 @@ module pavonite_rce
   logic          port_open;
   logic          desc_port_open;
   logic          cpl_port_open;
+  logic          desc_port_stage2_n;
+  logic          cpl_port_stage2_n;
   logic          desc_ready_open;
   logic          cpl_valid_open;
   logic          awvalid_open;
@@ -176,14 +178,26 @@ module pavonite_rce
     port_open <= core_rst_stage1_n & core_rst_stage2_n;
   end
 
+  // The two far copies take stage 2 from copies of their own, because stage 2 itself reaches
+  // them only through the fanout tree of every unit's reset.
   (* keep *)
   always_ff @(posedge core_clk) begin
-    desc_port_open <= core_rst_stage1_n & core_rst_stage2_n;
+    desc_port_stage2_n <= core_rst_stage1_n;
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    cpl_port_open <= core_rst_stage1_n & core_rst_stage2_n;
+    desc_port_open <= core_rst_stage1_n & desc_port_stage2_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    cpl_port_stage2_n <= core_rst_stage1_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    cpl_port_open <= core_rst_stage1_n & cpl_port_stage2_n;
   end
 
   // The raw reset gates only the handshake pins, so that no register depends on it through
