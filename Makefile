@@ -44,7 +44,7 @@ CHANNEL_CONFIG := flow/stripe_channel/config.mk
 CHANNEL_BACKEND := flow/stripe_channel/backend.mk
 
 .PHONY: channel-synth channel-floorplan channel-global-place channel-place channel-place-image
-.PHONY: channel-cts channel-global-route channel-route channel-final
+.PHONY: channel-cts channel-global-route channel-route channel-eco channel-final
 channel-synth:
 	@$(STAGE) $(CHANNEL)/stamps/synth \
 	  $(sort $(wildcard rtl/common/*.sv rtl/channel/*.sv)) constraints/stripe_channel/func.sdc \
@@ -89,11 +89,18 @@ channel-route: channel-global-route
 	  -- $(CHANNEL_RESULTS)/5_route.odb \
 	  -- $(call orfs_backend,stripe_channel) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-channel-final: channel-route
+# repair on the routed database, written where the flow's fill step would write
+channel-eco: channel-route
+	@$(STAGE) $(CHANNEL)/stamps/eco \
+	  $(CHANNEL)/stamps/route flow/stripe_channel/eco.tcl constraints/stripe_channel/flow.sdc constraints/stripe_channel/func.sdc \
+	  -- $(CHANNEL_RESULTS)/6_1_fill.odb $(CHANNEL_RESULTS)/6_1_fill.sdc \
+	  -- $(call orfs_backend,stripe_channel) run RUN_SCRIPT=$(CURDIR)/flow/stripe_channel/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+
+channel-final: channel-eco
 	@$(STAGE) $(CHANNEL)/stamps/final \
-	  $(CHANNEL)/stamps/route $(CHANNEL_BACKEND) \
+	  $(CHANNEL)/stamps/eco $(CHANNEL_BACKEND) \
 	  -- $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.gds \
-	  -- $(call orfs_backend,stripe_channel) do-finish do-gds
+	  -- $(call orfs_backend,stripe_channel) do-6_final.sdc do-6_report elapsed do-gds
 
 channel-place-image: channel-place
 	@$(STAGE) $(CHANNEL)/stamps/place_image \

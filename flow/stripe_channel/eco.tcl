@@ -1,0 +1,200 @@
+# libraries, database and constraints as the flow loads them
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(BACKEND_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Timing is read from extracted wires at both corners, as sign-off reads it. A net that the repair
+# changes falls back to the placement estimate until the next extraction.
+# Extraction rewrites every net's wire in place, and the router then met some 500,000 violations
+# on the rewritten wires. Each wire is detached while a copy of it is extracted, and put back.
+define_process_corner -ext_model_index 0 X
+proc report_extracted {label} {
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+      [odb::dbWire_create $net] append $wire
+      lappend kept $net $wire
+    }
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  foreach {net wire} $kept {
+    odb::dbWire_destroy [$net getWire]
+    $wire attach $net
+  }
+
+  set spef $::env(RESULTS_DIR)/6_1_eco_$label.spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  puts "eco $label"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  puts "eco $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+estimate_parasitics -placement
+report_extracted before
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# cells and net pins before the changes
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+foreach net [$block getNets] {
+  set pins([$net getName]) [net_pins $net]
+}
+
+# A scan_out port driven straight by its chain's last flop gets a buffer of its own beside the
+# port. The chains are stitched after the flow buffered the ports.
+set registers {}
+foreach register [all_registers -cells] {
+  dict set registers [[sta::sta_to_db_inst $register] getName] 1
+}
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match scan_out* $port]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq {} || ![dict exists $registers [$driver getName]]} {
+    continue
+  }
+  set index [string map {[ {} ] {}} [string range $port 8 end]]
+  set buffer [odb::dbInst_create $block $port_master scan_out_buffer_$index]
+  set port_net [odb::dbNet_create $block scan_out_port_$index]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$port_master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$port_master getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 930 "$port was driven by [$driver getName]: buffered by [$buffer getName]"
+}
+
+# The port buffers leave the estimates stale (EST-0104), so they are renewed and the extracted
+# wires read again.
+estimate_parasitics -placement
+read_spef -corner slow $::env(RESULTS_DIR)/6_1_eco_before.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_1_eco_before.spef
+report_worst_slack -max -digits 1
+
+# Slew repair keeps a margin because the extracted slew of a rerouted net came out up to 12%
+# above the estimate it was repaired against.
+repair_design -slew_margin 15 -cap_margin 10 -verbose
+# The repaired nets are judged on placement estimates until the next extraction. With a 10 ps
+# margin the session read +10.3 ps and the extracted layout -8.5 ps, so the margin is 30 ps.
+repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# only new and resized cells move
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists placed($name)]} {
+    incr added
+    continue
+  }
+  lassign $placed($name) master location status
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  } elseif {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    set locked($name) 1
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach name [array names locked] {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+check_placement -verbose
+utl::info FLW 931 "$added cells added, $resized resized"
+
+global_route -end_incremental
+
+# rewire every net whose pins changed, moved or were resized
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists placed($name)] || [lrange $placed($name) 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set moved($name) 1
+  }
+}
+set rewired 0
+foreach net [$block getNets] {
+  set changed [expr {![info exists pins([$net getName])] || $pins([$net getName]) ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[info exists moved([[$iterm getInst] getName])]} {
+      set changed 1
+      break
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+utl::info FLW 932 "wires of $rewired nets destroyed"
+
+# the route stage's settings
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+report_extracted after
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
