@@ -427,9 +427,9 @@ SLVT                  at most 28% of cells at each level, planned 20%
 Static IR drop        3% per rail: partition 0.75%, top 2.25%
 ===================== ========================================================================
 
-The insertion delay is split at the partition clock pin. The top trunk is a hand-placed, balanced
-tree on M5 to M7 from the ``core_clk`` pin to a root in the spine center and from there to the four
-partition clock pins and the top's own leaves. The margin covers the spread between corners.
+The insertion delay is split at the partition clock pin. The top's share covers its register tree
+and the branches that reach the four partition clock pins on M5 to M7. The margin covers the
+spread between corners.
 
 SRAM hold is met by clocking each SRAM 30 to 40 ps ahead of the registers that drive it, rather
 than by hold buffers on its 264 inputs. That early arrival is part of the skew, so the registers'
@@ -443,10 +443,14 @@ mean arrival. An SRAM clock pin is 25 fF, and hung on a leaf or a branch of the 
 slowed the registers of that branch by 30 to 70 ps, which is why it has a branch of its own. Clock
 wires use M5 and M6 with double spacing.
 
-At the top the trunk is built by script before the register tree. A root buffer stands in the
-spine at the centroid of the four partition clock pins, a branch buffer beside each partition pin
-is driven from it, and one more branch feeds the top's own register tree, which the tree builder
-then builds below it, together with the ``fab_clk`` tree.
+At the top the tree builder makes the tree of the top's own registers and the ``fab_clk`` tree,
+with the partition and SRAM clock pins taken off the net. Each partition clock pin and each SRAM
+clock pin then gets a branch of its own from the ``core_clk`` pin: BUFx12f drivers no more than
+60 um apart on the line to the pin, behind BUFx4f delay buffers at the port end. A partition's
+branch is timed so that its registers, which the partition clocks about 244 ps after its pin, land
+on the mean of the top's registers, and an SRAM's branch so that it is clocked 35 ps ahead of that
+mean. Where even the shortest branch reaches a partition too late, delay buffers go in at the root
+of the top's register tree instead.
 
 The IR-drop limit is shared between the levels because their drops add. A partition fed over its
 M6 pins is expected near 0.2%, and the top, with one source per bump pad, near 2.0% at about

@@ -76,8 +76,29 @@ if {$channel_spef ne "none"} {
     read_spef -path $partition $channel_spef
   }
 }
+# Every driver with a load must have its extracted wire: a net left out would time as if it had
+# none. Drivers of nets without loads (unread inputs, the tree's dummy loads) have no wire.
 if {!$estimate} {
-  report_parasitic_annotation
+  sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found \d+ partially} $text -> count listing]} {
+    fail "no parasitic annotation report"
+  }
+  set loaded 0
+  foreach name [split [string trim $listing] "\n"] {
+    set name [string trim $name]
+    set object [expr {[string first / $name] >= 0 ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
+    if {$object eq ""} { fail "unannotated driver $name not found" }
+    set net [expr {[string first / $name] >= 0 ? [get_nets -quiet -of_objects $object] : [get_nets -quiet $name]}]
+    if {$net eq ""} continue
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {$loads > 0} {
+      if {$loaded < 5} { puts "error: no parasitics on $name" }
+      incr loaded
+    }
+  }
+  puts "$count drivers without parasitics, $loaded of them with loads"
+  if {$loaded > 0} { fail "$loaded loaded drivers without parasitics" }
 }
 
 # constraints

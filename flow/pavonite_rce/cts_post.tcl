@@ -1,6 +1,24 @@
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
-# the cell that drives a net, or the port
+# the tree as the builder left it, for its own analysis
+write_db $::env(RESULTS_DIR)/4_0_built.odb
+
+set ::clock_tree_built 1
+source $::env(BACKEND_SDC)
+
+# double spacing for the clock wires, before any arrival is read
+if {[$block findNonDefaultRule clock_spacing] eq "NULL"} {
+  create_ndr -name clock_spacing -spacing {M5:0.048 M6:0.064}
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    assign_ndr -ndr clock_spacing -net [$net getName]
+  }
+}
+
+# the cell that drives a net, or nothing for the port
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -10,125 +28,286 @@ proc clock_driver {net} {
   return {}
 }
 
-# A leaf is free when the path up from it reaches the clock port through buffers alone. The SRAM
-# clocks must come from a free leaf, since no SRAM clock pin is gated.
-proc free_leaf {leaf} {
-  set inst $leaf
-  while {1} {
-    set driver [clock_driver [[$inst findITerm A] getNet]]
-    if {$driver eq {}} {
-      return 1
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set inst $driver
-  }
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]] && [free_leaf $inst]} {
-    lassign [$inst getLocation] x y
-    lappend leaves [list $inst $x $y]
-  }
-}
-if {[llength $leaves] == 0} {
-  utl::error FLW 931 "the clock tree has no free leaf buffers"
-}
-
-# mean clock arrival at the registers
-set ::clock_tree_built 1
-source $::env(BACKEND_SDC)
-estimate_parasitics -placement
-set total 0.0
-set count 0
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[string match *DF* [get_property [$pin instance] ref_name]]} {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-}
-set mean [expr {$total / $count}]
-
-# Each SRAM gets a buffer of its own beside its clock pin, so that its 25 fF pin loads no register
-# branch. The buffer is fed from the net on the path above the nearest free leaf whose arrival,
-# plus about 30 ps for the buffer and its wire, lands 35 ps ahead of the registers' mean. The early
-# edge gives the SRAM inputs their 50 ps of hold without hold buffers.
-set target [expr {$mean - 35.0 - 30.0}]
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-foreach pin $::sram_clock_pins {
-  lassign [$pin getAvgXY] found px py
-  set best {}
-  set best_distance {}
-  foreach leaf $leaves {
-    lassign $leaf inst x y
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$best_distance eq {} || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  set feed {}
-  set feed_error {}
-  set inst $best
-  while {$inst ne {}} {
-    set net [[$inst findITerm A] getNet]
-    set driver [clock_driver $net]
-    if {$driver eq {}} {
-      set arrival 0.0
-    } else {
-      set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-    }
-    set error [expr {abs($arrival - $target)}]
-    if {$feed_error eq {} || $error < $feed_error} {
-      set feed $net
-      set feed_error $error
-    }
-    set inst $driver
-  }
-  set sram [$pin getInst]
-  set name [string map {. _} [$sram getName]]
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$name]
-  set net [odb::dbNet_create $block clknet_sram_$name]
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set outline [$sram getBBox]
-  if {$px < ([$outline xMin] + [$outline xMax]) / 2} {
-    set bx [expr {int($px) - 2000}]
-  } else {
-    set bx [expr {int($px) + 1000}]
+  assign_ndr -ndr clock_spacing -net $name
+  return $net
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# The top's registers in groups: those below one clock gate, or below one leaf buffer where no
+# gate is. Each group is keyed by its root pin, the gate's CLK or the leaf's A.
+proc register_groups {} {
+  set groups {}
+  foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set root $iterm
+    set inst [clock_driver [$iterm getNet]]
+    if {$inst ne {}} {
+      set root [$inst findITerm A]
+    }
+    while {$inst ne {}} {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set root [$inst findITerm CLK]
+        break
+      }
+      set inst [clock_driver [[$inst findITerm A] getNet]]
+    }
+    dict lappend groups $root [get_property $pin arrival_max_rise]
   }
-  $buffer setLocation $bx [expr {int($py)}]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 932 "[$sram getName] clocked by [$buffer getName] from [$feed getName]"
+  return $groups
+}
+
+proc spread {groups} {
+  set arrivals [lsort -real [concat {*}[dict values $groups]]]
+  set count [llength $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+  return [list [lindex $arrivals 0] [lindex $arrivals end] $mean [lindex $arrivals [expr {$count * 4 / 5}]]]
+}
+
+# branches
+# Each partition and each SRAM clock pin gets a branch of its own: BUFx12f drivers no more than
+# 80 um apart on the line from the core_clk port, behind BUFx4f delay buffers at the port end. One
+# BUFx24 at the port feeds them all, so that they load the port and one another the same whatever
+# their length.
+set ::branch_driver [$db findMaster BUFx12f_ASAP7_75t_L]
+set ::branch_delay [$db findMaster BUFx4f_ASAP7_75t_L]
+set port_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+set ::port_x [expr {([[$port_pin getBBox] xMin] + [[$port_pin getBBox] xMax]) / 2}]
+set ::port_y [expr {([[$port_pin getBBox] yMin] + [[$port_pin getBBox] yMax]) / 2}]
+set port_net [[$block findBTerm core_clk] getNet]
+set branch_root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] clkbranch_root]
+[$branch_root findITerm A] connect $port_net
+set ::branch_net [clock_net clkbranch_root]
+[$branch_root findITerm Y] connect $::branch_net
+$branch_root setLocation [expr {int($::port_x)}] [expr {int($::port_y + 2 * $dbu)}]
+$branch_root setPlacementStatus PLACED
+
+proc build_branch {name load x y delays} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[string match clkbranch_${name}_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match clkbranch_${name}_* [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set length [expr {abs($x - $::port_x) + abs($y - $::port_y)}]
+  set drivers [expr {max(1, int(ceil($length / (80.0 * $dbu))))}]
+  set masters [concat [lrepeat $delays $::branch_delay] [lrepeat $drivers $::branch_driver]]
+  set net $::branch_net
+  set step 0
+  foreach master $masters {
+    set inst [odb::dbInst_create $block $master clkbranch_${name}_$step]
+    [$inst findITerm A] connect $net
+    set net [clock_net clkbranch_${name}_$step]
+    [$inst findITerm Y] connect $net
+    if {$step < $delays} {
+      set fraction [expr {0.02 * ($step + 1) / $delays}]
+    } else {
+      set fraction [expr {double($step - $delays + 1) / $drivers}]
+    }
+    $inst setLocation [expr {int($::port_x + ($x - $::port_x) * $fraction)}] [expr {int($::port_y + ($y - $::port_y) * $fraction)}]
+    $inst setPlacementStatus PLACED
+    incr step
+  }
+  $load connect $net
+}
+
+# the spot for a branch's last buffer: just outside the macro's edge that holds the pin
+proc pin_spot {pin} {
+  lassign [$pin getAvgXY] found x y
+  set outline [[$pin getInst] getBBox]
+  if {$x > ([$outline xMin] + [$outline xMax]) / 2} {
+    set x [expr {int($x) + 1000}]
+  } else {
+    set x [expr {int($x) - 3000}]
+  }
+  return [list $x [expr {int($y)}]]
+}
+
+set branches {}
+foreach pin [concat $::partition_clock_pins $::sram_clock_pins] {
+  set inst [$pin getInst]
+  set name [string map {. _} [$inst getName]]
+  lassign [pin_spot $pin] x y
+  set offset [expr {[string match fakeram* [[$inst getMaster] getName]] ? 35.0 : $::env(CHANNEL_CLOCK_LATENCY)}]
+  dict set branches $name [dict create load $pin x $x y $y delays 1 offset $offset]
+  build_branch $name $pin $x $y 1
 }
 detailed_placement
+estimate_parasitics -placement
 
-# double spacing for the clock wires
-create_ndr -name clock_spacing -spacing {M5:0.048 M6:0.064}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    assign_ndr -ndr clock_spacing -net [$net getName]
+# A partition's registers are clocked CHANNEL_CLOCK_LATENCY after its clock pin, and an SRAM is
+# clocked 35 ps ahead of the registers, which gives its inputs their 50 ps of hold without hold
+# buffers. The shortest branches set the earliest mean that the top's registers can have.
+set latency $::env(CHANNEL_CLOCK_LATENCY)
+proc branch_target {branch mean} {
+  return [expr {$mean - [dict get $branch offset]}]
+}
+set earliest 0.0
+dict for {name branch} $branches {
+  set arrival [pin_arrival [dict get $branch load]]
+  set earliest [expr {max($earliest, $arrival + [dict get $branch offset])}]
+}
+
+# tree tuning
+# The builder balances the clock gates and the free leaves coarsely: at SS their roots arrive
+# 150 ps apart, though the registers below each root stay within 20 ps. Each group is brought
+# to one target, the 80th percentile of all arrivals or the earliest mean that the branches
+# allow, whichever is later. An early group gets BUFx4f delay buffers ahead of its root. A late
+# one, mostly leaves that the builder reached over 100 um of wire, which hardly speeds up at FF,
+# gets a branch of its own from the port like a partition. Feeding those from nets higher up the
+# builder's tree loaded the upper nets and slowed every group below them.
+set ::tune_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set branch_roots {}
+set ::tune_count 0
+
+proc add_delays {root count} {
+  global tune_master tune_count
+  set inst [$root getInst]
+  lassign [$inst getLocation] x y
+  set net [$root getNet]
+  $root disconnect
+  for {set k 0} {$k < $count} {incr k} {
+    set buffer [odb::dbInst_create [ord::get_db_block] $tune_master clktune_$tune_count]
+    [$buffer findITerm A] connect $net
+    set net [clock_net clktune_$tune_count]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr tune_count
   }
+  $root connect $net
+}
+
+# takes out up to count delay buffers just above the root, and says how many it took
+proc remove_delays {root count} {
+  set removed 0
+  while {$removed < $count} {
+    set driver [clock_driver [$root getNet]]
+    if {$driver eq {} || ![string match clktune_* [$driver getName]]} {
+      break
+    }
+    set net [$root getNet]
+    $root disconnect
+    $root connect [[$driver findITerm A] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+  return $removed
+}
+
+set groups [register_groups]
+lassign [spread $groups] low high mean target
+set target [expr {max($target, $earliest)}]
+utl::info FLW 934 "registers from the builder: [format %.1f $low] to [format %.1f $high] ps, mean [format %.1f $mean] ps; target [format %.1f $target] ps (branches allow [format %.1f $earliest] ps)"
+set step 15.0
+for {set round 0} {$round < 6} {incr round} {
+  set delayed 0
+  set fed 0
+  dict for {root values} $groups {
+    if {[dict exists $branch_roots $root]} {
+      continue
+    }
+    set error [expr {$target - [tcl::mathop::+ {*}$values] / [llength $values]}]
+    set count [expr {int(round($error / $step))}]
+    if {$count > 0} {
+      add_delays $root $count
+      incr delayed
+    } elseif {$count < 0 && [remove_delays $root [expr {-$count}]] > 0} {
+      incr delayed
+    } elseif {$error < -12.0 && $round == 0} {
+      # a branch of its own from the port, timed with the others below
+      set name group_$fed
+      lassign [[$root getInst] getLocation] x y
+      set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - [pin_arrival $root]}]
+      $root disconnect
+      dict set branches $name [dict create load $root x $x y $y delays 1 offset $offset]
+      build_branch $name $root $x $y 1
+      dict set branch_roots $root 1
+      incr fed
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set groups [register_groups]
+  lassign [spread $groups] low high mean
+
+  # the new branches load the port buffer, so the partitions' shortest branches may now allow
+  # only a later mean
+  if {$round == 0} {
+    dict for {name branch} $branches {
+      if {![string match group_* $name]} {
+        set target [expr {max($target, [pin_arrival [dict get $branch load]] + [dict get $branch offset])}]
+      }
+    }
+  }
+  utl::info FLW 938 "tuning round $round: $delayed groups delayed, $fed given a branch; registers [format %.1f $low] to [format %.1f $high] ps, mean [format %.1f $mean] ps"
+  if {$delayed == 0 && $fed == 0} {
+    break
+  }
+}
+
+# each branch to its target, each with the delay per buffer that its last change showed
+for {set round 0} {$round < 8} {incr round} {
+  set settled 1
+  dict for {name branch} $branches {
+    set arrival [pin_arrival [dict get $branch load]]
+    set slope $step
+    if {[dict exists $branch last] && [lindex [dict get $branch last] 0] != [dict get $branch delays]} {
+      lassign [dict get $branch last] last_delays last_arrival
+      set slope [expr {min(30.0, max(10.0, ($arrival - $last_arrival) / ([dict get $branch delays] - $last_delays)))}]
+    }
+    set error [expr {[branch_target $branch $mean] - $arrival}]
+    set delays [expr {max(1, [dict get $branch delays] + int(round($error / $slope)))}]
+    if {$delays == [dict get $branch delays]} {
+      continue
+    }
+    set settled 0
+    dict set branches $name last [list [dict get $branch delays] $arrival]
+    dict set branches $name delays $delays
+    build_branch $name [dict get $branch load] [dict get $branch x] [dict get $branch y] $delays
+  }
+  if {$settled} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [spread [register_groups]] low high mean
+}
+dict for {name branch} $branches {
+  set arrival [pin_arrival [dict get $branch load]]
+  utl::info FLW 936 "$name clocked at [format %.1f $arrival] ps behind [dict get $branch delays] delay buffers, target [format %.1f [branch_target $branch $mean]] ps"
 }
 
 # port budgets from the built tree
 source $::env(BACKEND_SDC)
 estimate_parasitics -placement
-report_clock_latency
-puts "register clock mean [format %.1f $mean] ps before the SRAM buffers"
-foreach pin $::sram_clock_pins {
-  set name [[$pin getInst] getName]/clk
-  puts "sram clock [format %.1f [get_property [get_pins $name] arrival_max_rise]] ps $name"
-}
-foreach name {u_channel_0 u_channel_1 u_channel_2 u_channel_3} {
-  puts "partition clock pin [format %.1f [get_property [get_pins $name/core_clk] arrival_max_rise]] ps $name"
-}
+lassign [spread [register_groups]] low high mean
+utl::info FLW 939 "registers [format %.1f $low] to [format %.1f $high] ps, mean [format %.1f $mean] ps, $::tune_count tuning buffers"
+
+# the tree before repair, for its own analysis
+write_db $::env(RESULTS_DIR)/4_0_tree.odb
 
 # setup and hold repair
+# The HB delay cells are freed for hold repair alone: the platform bars every *xp* cell, and
+# BUFx2 buffers took three to four a path for the 10 to 25 ps that most hold paths lack at FF.
+unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

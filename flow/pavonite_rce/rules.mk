@@ -58,9 +58,9 @@ top-cts: top-place
 
 top-global-route: top-cts
 	@$(STAGE) $(TOP)/stamps/global_route \
-	  $(TOP)/stamps/cts $(TOP_BACKEND) \
+	  $(TOP)/stamps/cts $(TOP_BACKEND) flow/pavonite_rce/global_route_pre.tcl \
 	  -- $(TOP_RESULTS)/5_1_grt.odb \
-	  -- $(top_orfs_backend) do-5_1_grt
+	  -- $(top_orfs_backend) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pavonite_rce/global_route_pre.tcl do-5_1_grt
 
 top-route: top-global-route
 	@$(STAGE) $(TOP)/stamps/route \
