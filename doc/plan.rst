@@ -374,6 +374,12 @@ macros of a column take 140.4 um of the height, which leaves less than the 14 um
 taps needs, so every gap in a column is a hard placement blockage. The cell area and the exact
 outline on the row and track grids are to be measured at first synthesis.
 
+RTL freeze of the ``base`` revision is declared at commit d508123. The partition outline is fixed
+at 105.408 x 146.880 um (core 104.328 x 145.800 um), derived from 50% utilization of the first
+synthesis and snapped to the grids. The base placed at 48.0% in it, as ``make
+metrics-utilization-channel`` measures it. The top outline is 292.464 x 311.040 um. From the
+freeze on, an RTL change needs a reason from a report, a review finding or a failing test.
+
 Top
 ~~~
 
