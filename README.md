@@ -11,21 +11,23 @@ level, `pavonite_rce`, and four instances of one hardened stripe channel partiti
 
 ![stripe_channel after detailed routing](doc/images/stripe_channel_route.png)
 
-The picture shows one `stripe_channel` after detailed routing (run channel_route_01): the
+The picture shows one `stripe_channel` after detailed routing (run channel_route_01, before its ECO stage): the
 stripe cache, P and Q accumulator SRAMs in two columns with the datapath between them, ports on the
 west (spine) edge.
 
 ## Status
 
-The design is **not signed off**. Revision `base` is part way through its first full pass. The
-partition `stripe_channel` is routed with no router violation, has a GDS, and has been through
-the whole `signoff run`: 24 checks pass, and setup at SS (-18.1 ps on 68 endpoints), slew on three
-pins and a buffer on one scan output are open, for an ECO stage on the routed database. The top
-`pavonite_rce` has its scan chains and a first clock tree, but its tree is too deep (registers up
-to 738 ps at SS) and its global route did not converge, so it has no routed database and has not
-been through the sign-off run. RTL freeze and the fixed partition outline are still to come, and
-the `final` revision (CRC-32C) is not written yet. Every open item is in `signoff/pending` with its
-figure; the run records in `runs/` give the causes.
+The design is **not signed off**. Revision `base` is part way through its first full pass, and
+its RTL is frozen at commit d508123 with the partition outline fixed at 105.408 x 146.880 um. The
+partition `stripe_channel` is routed with no router violation, has a GDS, and has been through the
+whole `signoff run` after an ECO stage on its routed database (runs channel_eco_01 and
+channel_eco_02): setup at SS is the one item left open there. The top `pavonite_rce` is placed
+within the placed-timing target (-33.2 ps, top_place_03) and has a clock tree whose registers
+spread 467 to 570 ps at SS (top_cts_02), but its global route did not converge: nets from the
+west edge cross a partition, where only the vertical M7 is free. So the top has no routed
+database, and the flat timing, flat insertion and the top's scan and sign-off runs are still to
+come. The `final` revision (CRC-32C) is not written yet. Every open item is in `signoff/pending`
+with its figure; the run records in `runs/` give the causes.
 
 ## Targets and measured results
 
@@ -33,26 +35,26 @@ figure; the run records in `runs/` give the causes.
 |---|---|---|---|
 | core_clk, placed setup WNS at SS, partition | no worse than -50 ps | +25.0 ps, TNS 0 | channel_cts_01 (placement), commit 3f41f42 |
 | core_clk, setup WNS at global route, partition | met | +2.4 ps, no overflow | channel_cts_01, commit 3f41f42 |
-| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | setup -18.1 ps on 68 endpoints (open), hold +2.9 ps | channel_route_01 |
-| static IR drop, partition | 0.75% | 0.536% (3.75 mV), estimate | channel_route_01 |
-| router violations, partition | none | 0 | channel_route_01 |
-| core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | -143.4 ps, TNS -575 ps (missed, open) | top_place_02 |
+| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | setup -1.7 ps on 1 of 6,993 endpoints (open), hold +3.4 ps at FF | channel_eco_02, commit ef6824f |
+| static IR drop, partition | 0.75% | 0.536% (3.75 mV, VSS), estimate | channel_eco_02 |
+| router violations, partition | none | 0 | channel_eco_02 |
+| core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | -33.2 ps, TNS -49.1 ps | top_place_03, commit d508123 |
 | W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) | bench test=workload |
 | beat to accumulator write | at most 9 cycles | 6 (fixed path), 8 to the W port, checked per beat | bench, every run |
 | core_clk insertion delay, partition share | 250 ps of the 595 ps | registers 190 to 268 ps at SS, before routing (over, open) | channel_cts_01 |
-| core_clk skew | at most 100 ps, flat | partition alone 107 ps at SS before routing, SRAMs included; top 457 ps (top_cts_01); flat not measured | channel_cts_01, top_cts_01 |
+| core_clk skew | at most 100 ps, flat | partition alone 107 ps at SS before routing, SRAMs included; top registers 467 to 570 ps at SS (placement estimate); flat not measured | channel_cts_01, top_cts_02 |
 | SRAM clock ahead of the registers | 30 to 40 ps | 26 to 49 ps ahead of the mean at SS (estimate) | channel_cts_01 |
-| hold buffers, partition | counted | 1,140 after the tree, 219 more at global route | channel_cts_01 |
-| SLVT share, each level | at most 28% | 0% in the routed partition, 0% at the top (placement) | `make metrics-slvt-channel`, top_place_02 |
-| top outline and utilization | near square, channels at most 12 um | 292.46 x 311.04 um, 27.1% of the core less macros | top_place_02 |
+| hold buffers | counted | partition 1,140 after the tree, 219 more at global route; top 6,992 after the tree | channel_cts_01, top_cts_02 |
+| SLVT share, each level | at most 28% | 0% in the routed partition, 0% at the top (placement) | `make metrics-slvt-channel`, top_place_03 |
+| top outline and utilization | near square, channels at most 12 um | 292.464 x 311.040 um, 27.1% of the core less macros | top_place_03 |
 | static IR drop, top | 2.25% | not measured (no routed top) | |
-| partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, 51.7% routed, outline 103.68 x 146.88 um (not frozen yet) | `make metrics-utilization-channel`, channel_route_01 |
+| partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 105.408 x 146.880 um, fixed at RTL freeze (commit d508123) | `make metrics-utilization-channel`, channel_route_01 |
 | cells, partition | about 24,000 (plan) | 19,921 at first synthesis, Q_LANES = 32 | channel_place_01 |
-| cells, top | about 17,000 (plan) | 52,624 at first synthesis, 41,608 placed after clock gating | top_place_02 |
+| cells, top | about 17,000 (plan) | 52,624 at first synthesis, 41,473 placed after clock gating | top_place_03 |
 | SRAMs | 27 | 27 (6 per partition, 3 at the top) | RTL |
-| scan shift simulation | every chain | partition: 4 chains of 675 flops pass on the routed netlist; top not run | `make scan-sim-channel` |
+| scan shift simulation | every chain | partition: 4 chains of 675 flops pass on the routed netlist after the ECO; top not run | `make scan-sim-channel`, channel_eco_02 |
 | four-state reset simulation | no control output unknown | passes at both levels, RTL and netlist | `make reset-sim` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | top 29 of 30 and 16 of 20, partition 29 of 30 and 18 of 20 | `signoff run --only mutants`, commit d4707bf |
+| mutants caught | 85% of 30, 70% of 20 in control logic | top 29 of 30 and 16 of 20 (commit d508123), partition 29 of 30 and 18 of 20 (commit d4707bf) | `signoff run --only mutants` |
 | coverage | `signoff` coverage | passes at both levels | `signoff run --only coverage` |
 
 Cell counts are the synthesized netlists with their SRAMs, before placement buffers. Figures that
@@ -75,7 +77,7 @@ the ASAP7 platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 | `bash .ci/run` | the test command: installs the utilities it uses and runs `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset simulation and its faulty case, the partition through global placement, the top's synthesis, `signoff run --early` at both levels, and the floorplan rules with their faulty-layout case |
 | `make channel-place`, `make top-place` | a level through detailed placement, results under `build/LEVEL/` |
-| `make channel-final`, `make top-final` | a level through clock tree, routing, fill and GDS |
+| `make channel-final`, `make top-final` | a level through clock tree, routing, fill and GDS; the partition's routed database passes through the ECO stage `make channel-eco` on the way |
 | `make handoff` | the hand-off views of each level under `build/handoff/LEVEL`: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC |
 | `make signoff` | every level to GDS, `signoff run` at each level, then the own checks below |
 | `make reset-sim`, `make reset-sim-faults` | four-state Icarus simulation of each level: no control output unknown after each reset |
