@@ -21,9 +21,10 @@ The design is **not signed off**. Revision `base` is part way through its first 
 its RTL is frozen at commit d508123 with the partition outline fixed at 105.408 x 146.880 um. The
 partition `stripe_channel` is routed with no router violation, has a GDS, and has been through the
 whole `signoff run` after an ECO stage on its routed database (runs channel_eco_01 and
-channel_eco_02): setup at SS is the one item left open there. The top `pavonite_rce` is placed
-within the placed-timing target (-33.2 ps, top_place_03) and has a clock tree whose registers
-spread 467 to 570 ps at SS (top_cts_02), but its global route did not converge: nets from the
+channel_eco_02): setup at SS, -1.7 ps on one endpoint, is the one item left open there. The top
+`pavonite_rce` is placed within the placed-timing target (-33.2 ps, top_place_03) and has a clock
+tree whose registers spread 467 to 570 ps at SS (top_cts_02), but its global route did not
+converge: nets from the
 west edge cross a partition, where only the vertical M7 is free. So the top has no routed
 database, and the flat timing, flat insertion and the top's scan and sign-off runs are still to
 come. The `final` revision (CRC-32C) is not written yet. Every open item is in `signoff/pending`
