@@ -285,7 +285,7 @@ Memory             Macro              Count          Place
 ================== ================== ============== ===================
 descriptor queue   fakeram7_64x256    1              top spine, middle
 volume table       fakeram7_64x256    1              top spine, north
-completion queue   fakeram7_128x64    1              top spine, middle
+completion queue   fakeram7_128x64    1              top spine, north
 stripe cache       fakeram7_64x256    2 per channel  partition
 P accumulator      fakeram7_64x256    2 per channel  partition
 Q accumulator      fakeram7_64x256    2 per channel  partition
@@ -396,6 +396,13 @@ partition pins in the middle and north, where its SRAMs stand. The R bus rises f
 edge with one register stage beside each partition pair, which drives the left and right partition
 over equal distances because the left pair is mirrored. The four write buses come down to the
 registered 4:1 W mux near the south edge.
+
+The descriptor queue stands in the middle of the spine against the left partitions, the volume
+table at the north end against the right partitions, and the completion queue at the north end
+against the left partitions, beside the north channel that takes the ``cpl_`` port west. The
+completion queue first stood in the middle against the right partitions, and that left a 20 um gap
+for the vertical buses between the partition pairs: global route of the top (run top_cts_02) kept
+about 80 vertical overflow there after 25 rounds.
 
 ======================================= ======= ==============================================
 Ports                                   Edge    Place and layers

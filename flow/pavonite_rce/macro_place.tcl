@@ -42,11 +42,14 @@ set y [snap_near [expr {$band_center - $height / 2.0}] $grid_y]
 place_macro -macro_name [$inst getName] -location [list $spine_x0 $y] -orientation MY
 
 # completion queue
+# North end of the spine against the left partitions, mirrored so that its pins face the spine,
+# beside the north channel that takes the cpl_ port west. In the middle of the spine, beside the
+# descriptor queue, it left a 20 um gap for the vertical buses between the partition pairs, and
+# global route of top_cts_02 kept about 80 vertical overflow there after 25 rounds.
 set inst [find_macro *u_completion_queue*u_macro]
 lassign [macro_size $inst] width height
-set x [expr {$right_x - $width}]
-set y [snap_near [expr {$band_center - $height / 2.0}] $grid_y]
-place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+set y [snap_down [expr {$upper_y + $partition_height - $height}] $grid_y]
+place_macro -macro_name [$inst getName] -location [list $spine_x0 $y] -orientation MY
 
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -28,8 +28,9 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2.0 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# V6 cuts at the default pitch break the via spacing rule
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+# V6 cuts at the default pitch stand 34 nm apart, against the 45 nm of the via spacing rules;
+# a pitch of 0.34 um across the M7 strap and 0.08 um along it keeps every cut clear of them
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # V8 cuts at the default pitch break the layout's wire check
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
@@ -42,4 +43,4 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 # partitions
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells stripe_channel
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -62,14 +62,20 @@ top-global-route: top-cts
 	  -- $(TOP_RESULTS)/5_1_grt.odb \
 	  -- $(top_orfs_backend) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pavonite_rce/global_route_pre.tcl do-5_1_grt
 
+# Detailed routing is most of the top's run time, and it runs at a thread count of its own so
+# that it repeats exactly.
+TOP_ROUTE_CORES := 8
 top-route: top-global-route
 	@$(STAGE) $(TOP)/stamps/route \
 	  $(TOP)/stamps/global_route $(TOP_BACKEND) \
 	  -- $(TOP_RESULTS)/5_route.odb \
-	  -- $(top_orfs_backend) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- $(top_orfs_backend) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The top's GDS holds the routed partition's, from the partition's results whatever views the top
+# was built from.
+TOP_CHANNEL_GDS := $(CHANNEL_RESULTS)/6_final.gds
 top-final: top-route
 	@$(STAGE) $(TOP)/stamps/final \
-	  $(TOP)/stamps/route $(TOP_BACKEND) flow/pavonite_rce/final_report.tcl \
+	  $(TOP)/stamps/route $(TOP_BACKEND) flow/pavonite_rce/final_report.tcl $(TOP_CHANNEL_GDS) \
 	  -- $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
-	  -- $(top_orfs_backend) do-finish do-gds
+	  -- $(top_orfs_backend) ADDITIONAL_GDS=$(abspath $(TOP_CHANNEL_GDS)) do-finish do-gds
