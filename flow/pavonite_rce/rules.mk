@@ -79,3 +79,11 @@ top-final: top-route
 	  $(TOP)/stamps/route $(TOP_BACKEND) flow/pavonite_rce/final_report.tcl $(TOP_CHANNEL_GDS) \
 	  -- $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
 	  -- $(top_orfs_backend) ADDITIONAL_GDS=$(abspath $(TOP_CHANNEL_GDS)) do-finish do-gds
+
+# IR feed points of the top for the [power] sources of signoff/pavonite_rce.toml, from the floorplan
+.PHONY: top-bump-sources
+top-bump-sources: top-floorplan
+	@DATABASE=$(TOP_RESULTS)/2_floorplan.odb OUTPUT=$(TOP)/bump_sources.toml \
+	  openroad -exit -no_splash -threads 1 flow/pavonite_rce/bump_sources.tcl >$(TOP)/bump_sources.log 2>&1 \
+	  || { tail -n 5 $(TOP)/bump_sources.log; false; }
+	@echo "$(TOP)/bump_sources.toml: paste its lines under [power] in signoff/pavonite_rce.toml"
