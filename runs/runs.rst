@@ -14,14 +14,18 @@ top_place_03      detailed place   -33.2      -49.1      not read not run    -  
 channel_eco_01    GDS, sign-off    -8.5       -129.4     +3.5 ps  0          0       3,004.5 um2
 top_cts_02        global route     +0.7       0          +10.0 ps overflow   -       not read
 channel_eco_02    GDS, sign-off    -1.7       -1.7       +3.4 ps  0          0       3,004.8 um2
+channel_eco_03    ECO route        -6.8       -54.1      +14.5 ps 0          0       not read
+channel_eco_04    GDS, sign-off    +21.9      0          +8.3 ps  0          0       3,029.2 um2
 ================= ================ ========== ========== ======== ========== ======= ================
 
 Slack is setup at SS in ``func``. Up to detailed placement the clocks are ideal and hold is with
 ideal clocks at FF. From the clock tree on the clocks are propagated, global-route figures come
 from the flow's own report, and channel_route_01's and the ECO runs' from ``signoff run`` on the extracted layout.
-top_cts_02's slack and hold are the flow's figures after repair at the clock tree stage.
+top_cts_02's slack and hold are the flow's figures after repair at the clock tree stage;
+channel_eco_03's are the ECO stage's own extraction, with hold at FF.
 The DRC column counts the router's markers. Records: ``channel_place_01.rst``, ``top_place_01.rst``,
 ``channel_cts_01.rst``, ``top_place_02.rst``, ``channel_route_01.rst``, ``top_cts_01.rst``,
-``top_place_03.rst``, ``channel_eco_01.rst``, ``top_cts_02.rst``, ``channel_eco_02.rst``.
+``top_place_03.rst``, ``channel_eco_01.rst``, ``top_cts_02.rst``, ``channel_eco_02.rst``,
+``channel_eco_03.rst``, ``channel_eco_04.rst``.
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level; it is written
 by ``signoff run --record`` and compared by the command's ``record`` check.

@@ -122,10 +122,40 @@ report_worst_slack -max -digits 1
 # Slew repair keeps a margin because the extracted slew of a rerouted net came out up to 12%
 # above the estimate it was repaired against.
 repair_design -slew_margin 15 -cap_margin 10 -verbose
+# The launching register of a path within 10 ps of failing gets the strongest scan flop of its
+# kind. repair_timing resizes no register, and after channel_eco_02 the one path left
+# (u_realigner.fine_beat[1] to u_delta_q.q_term[102], -1.7 ps) started with 121 ps of clock to
+# output in an SDFHx1 that drives a fanout of 57 through one buffer.
+set strong_flop [[ord::get_db] findMaster SDFHx4_ASAP7_75t_R]
+set upsized {}
+# Every path within the margin counts, not only the worst one of each endpoint: with those alone
+# (channel_eco_03) the register of the path above was not among them, since another beat index
+# bit led to the same endpoints, and the path came out at -6.8 ps.
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 50 \
+                -unique_paths_to_endpoint -slack_max 10] {
+  set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+  if {$start eq {}} {
+    continue
+  }
+  # the database escapes the brackets of bus names, so the instance is taken from the timer's
+  set inst [sta::sta_to_db_inst $start]
+  if {![regexp {^SDFHx[123]_ASAP7_75t_R$} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[lsearch -exact $upsized [$inst getName]] < 0} {
+    $inst swapMaster $strong_flop
+    lappend upsized [$inst getName]
+  }
+}
+utl::info FLW 933 "[llength $upsized] launching registers upsized: $upsized"
+
 # The repaired nets are judged on placement estimates until the next extraction. With a 10 ps
 # margin the session read +10.3 ps and the extracted layout -8.5 ps, so the margin is 30 ps.
 repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Hold inside a block reads a few picoseconds worse in flat timing than in the block alone, and
+# the extracted hold of channel_eco_02 was +3.4 ps after a 10 ps repair margin, so the ECO repairs
+# hold to 15 ps.
+repair_timing -hold -hold_margin 15 -verbose
 
 # only new and resized cells move
 set added 0
