@@ -87,3 +87,12 @@ top-bump-sources: top-floorplan
 	  openroad -exit -no_splash -threads 1 flow/pavonite_rce/bump_sources.tcl >$(TOP)/bump_sources.log 2>&1 \
 	  || { tail -n 5 $(TOP)/bump_sources.log; false; }
 	@echo "$(TOP)/bump_sources.toml: paste its lines under [power] in signoff/pavonite_rce.toml"
+
+# layout picture of the routed top, for the run records
+.PHONY: top-final-image
+top-final-image: top-final
+	@$(STAGE) $(TOP)/stamps/final_image \
+	  $(TOP)/stamps/final flow/common/place_image.tcl \
+	  -- $(TOP)/final.png \
+	  -- env PLACED_DB=$(TOP_RESULTS)/6_final.odb PLACED_IMAGE=$(TOP)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -exit -threads 2 flow/common/place_image.tcl

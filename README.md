@@ -17,18 +17,17 @@ west (spine) edge.
 
 ## Status
 
-The design is **not signed off**. Revision `base` is part way through its first full pass, and
-its RTL is frozen at commit d508123 with the partition outline fixed at 105.408 x 146.880 um. The
-partition `stripe_channel` is routed with no router violation, has a GDS, and has been through the
-whole `signoff run` after an ECO stage on its routed database (runs channel_eco_01 and
-channel_eco_02): setup at SS, -1.7 ps on one endpoint, is the one item left open there. The top
-`pavonite_rce` is placed within the placed-timing target (-33.2 ps, top_place_03) and has a clock
-tree whose registers spread 467 to 570 ps at SS (top_cts_02), but its global route did not
-converge: nets from the
-west edge cross a partition, where only the vertical M7 is free. So the top has no routed
-database, and the flat timing, flat insertion and the top's scan and sign-off runs are still to
-come. The `final` revision (CRC-32C) is not written yet. Every open item is in `signoff/pending`
-with its figure; the run records in `runs/` give the causes.
+The design is **not signed off**. Revision `base` has been through its first full pass at both
+levels, and its RTL is frozen at commit d508123 with the partition outline fixed at
+105.408 x 146.880 um. The partition `stripe_channel` is signed off: after four ECO rounds on its
+routed database the whole `signoff run` gives SIGNOFF PASS (channel_eco_04, commit 92a5001). The
+top `pavonite_rce` is routed with no router violation and has a GDS that holds the partitions
+(top_route_01); its whole `signoff run` has open items: setup at SS (-15.1 ps on 9 endpoints), hold
+at FF (-11.4 ps on 83 input-port endpoints) and 36 slew pins, since the top has no ECO stage on
+its routed database yet. Flat timing across the hierarchy shows the same top-level misses, and
+the flat core_clk skew is 207.5 ps at SS against 100 ps. The top's scan shift simulation passes all
+20 chains on the final netlists. The `final` revision (CRC-32C) is not written yet. Every open item
+is in `signoff/pending` with its figure; the run records in `runs/` give the causes.
 
 ## Targets and measured results
 
@@ -36,24 +35,26 @@ with its figure; the run records in `runs/` give the causes.
 |---|---|---|---|
 | core_clk, placed setup WNS at SS, partition | no worse than -50 ps | +25.0 ps, TNS 0 | channel_cts_01 (placement), commit 3f41f42 |
 | core_clk, setup WNS at global route, partition | met | +2.4 ps, no overflow | channel_cts_01, commit 3f41f42 |
-| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | setup -1.7 ps on 1 of 6,993 endpoints (open), hold +3.4 ps at FF | channel_eco_02, commit ef6824f |
-| static IR drop, partition | 0.75% | 0.536% (3.75 mV, VSS), estimate | channel_eco_02 |
-| router violations, partition | none | 0 | channel_eco_02 |
-| core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | -33.2 ps, TNS -49.1 ps | top_place_03, commit d508123 |
+| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | setup +21.9 ps, hold +8.3 ps at FF; SIGNOFF PASS | channel_eco_04, commit 92a5001 |
+| static IR drop, partition | 0.75% | 0.453% (3.17 mV, VSS), 0.441% VDD, estimate | channel_eco_04 |
+| router violations, partition | none | 0 | channel_eco_04 |
+| core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | -15.9 ps, TNS -15.9 ps | top_route_01, commit 3fec0f8 |
 | W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) | bench test=workload |
 | beat to accumulator write | at most 9 cycles | 6 (fixed path), 8 to the W port, checked per beat | bench, every run |
-| core_clk insertion delay, partition share | 250 ps of the 595 ps | registers 190 to 268 ps at SS, before routing (over, open) | channel_cts_01 |
-| core_clk skew | at most 100 ps, flat | partition alone 107 ps at SS before routing, SRAMs included; top registers 467 to 570 ps at SS (placement estimate); flat not measured | channel_cts_01, top_cts_02 |
+| core_clk insertion delay | at most 595 ps, flat, every corner | 574.7 ps max at SS, 373.8 ps at FF (flat, routed) | `make metrics-clock`, top_route_01 |
+| core_clk skew | at most 100 ps, flat | 207.5 ps at SS, 160.7 ps at FF over 21,080 sinks (open); partition alone 32.8 ps at SS in its sign-off run | `make metrics-clock`, top_route_01; channel_eco_04 |
 | SRAM clock ahead of the registers | 30 to 40 ps | 26 to 49 ps ahead of the mean at SS (estimate) | channel_cts_01 |
-| hold buffers | counted | partition 1,140 after the tree, 219 more at global route; top 6,992 after the tree | channel_cts_01, top_cts_02 |
-| SLVT share, each level | at most 28% | 0% in the routed partition, 0% at the top (placement) | `make metrics-slvt-channel`, top_place_03 |
-| top outline and utilization | near square, channels at most 12 um | 292.464 x 311.040 um, 27.1% of the core less macros | top_place_03 |
-| static IR drop, top | 2.25% | not measured (no routed top) | |
+| hold buffers | counted | partition 1,140 after the tree, 219 at global route, 381 in the ECO; top 6,109 after the tree, 208 at global route | channel_cts_01, channel_eco_04, top_route_01 |
+| SLVT share, each level | at most 28% | 0% in the routed partition, 0% of 53,505 cells in the routed top | `make metrics-slvt`, top_route_01 |
+| top outline and utilization | near square, channels at most 12 um | 292.464 x 311.040 um, 27.1% of the core less macros | top_route_01 |
+| setup and hold at sign-off, top | not negative | setup -15.1 ps on 9 endpoints, hold -11.4 ps on 83 (open); flat: setup -15.1 ps at SS, hold -31.6 ps at FF (open) | top_route_01, commit 3fec0f8 |
+| router violations, top | none | 0 after detailed route | top_route_01 |
+| static IR drop, top | 2.25% | 3.24% VDD, 3.06% VSS at the partitions, fed at the bumps (open), estimate | top_route_01 |
 | partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 105.408 x 146.880 um, fixed at RTL freeze (commit d508123) | `make metrics-utilization-channel`, channel_route_01 |
 | cells, partition | about 24,000 (plan) | 19,921 at first synthesis, Q_LANES = 32 | channel_place_01 |
 | cells, top | about 17,000 (plan) | 52,624 at first synthesis, 41,473 placed after clock gating | top_place_03 |
 | SRAMs | 27 | 27 (6 per partition, 3 at the top) | RTL |
-| scan shift simulation | every chain | partition: 4 chains of 675 flops pass on the routed netlist after the ECO; top not run | `make scan-sim-channel`, channel_eco_02 |
+| scan shift simulation | every chain | partition: 4 chains of 675 flops; top: all 20 chains, 21,411 scan flops; both on the final netlists | `make scan-sim`, channel_eco_04, top_route_01 |
 | four-state reset simulation | no control output unknown | passes at both levels, RTL and netlist | `make reset-sim` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top 29 of 30 and 16 of 20 (commit d508123), partition 29 of 30 and 18 of 20 (commit d4707bf) | `signoff run --only mutants` |
 | coverage | `signoff` coverage | passes at both levels | `signoff run --only coverage` |
