@@ -90,8 +90,11 @@ the ASAP7 platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 
 Each flow stage is stamped with a hash of its inputs' content and the command line, so a fresh
 checkout with an old `build/` reruns only what changed. The thread count is part of the command
-line, so keep `NUM_CORES` (6) fixed. The top normally reads the partition's views from its routed
-database; `make top-final TOP_VIEWS=DIR TOP_VIEW_TARGET=` starts it from views written elsewhere.
+line, so keep `NUM_CORES` (6) and the top's detailed-route count `TOP_ROUTE_CORES` (8) fixed. The
+top normally reads the partition's views from its routed
+database; `make top-final TOP_VIEWS=DIR TOP_VIEW_TARGET=` starts it from views written elsewhere
+(top_route_01 used the views of channel_eco_02 so; its GDS and its sign-off run take the routed
+partition from the partition's own results).
 `signoff` itself is run as `signoff run signoff/LEVEL.toml`. Where `signoff` checks something,
 the project has no check of its own; the own checks above cover only what it does not measure.
 
