@@ -87,6 +87,9 @@ The whole run's failures (report excerpts)::
     PASS  power        4 of 4 items passed
     PASS  design, equiv, coverage, parasitics, corners, macros, exceptions, constrained, sdc, rtl
 
+The run's drc check (the kit's deck on the merged GDS) had not finished when these records were
+written, an hour into the run; mutants passed. So the run's verdict line is not recorded here.
+
 The structure and crossings failures were missing configuration: the top's configuration had no
 [[allow]] and no [[crossing]] entries. They were written after the run from the interface
 specification (reserved descriptor fields, response bits, AHB-Lite fields that a subordinate

@@ -24,7 +24,7 @@ routed database the whole `signoff run` gives SIGNOFF PASS (channel_eco_04, comm
 top `pavonite_rce` is routed with no router violation and has a GDS that holds the partitions
 (top_route_01); its whole `signoff run` has open items: setup at SS (-15.1 ps on 9 endpoints), hold
 at FF (-11.4 ps on 83 input-port endpoints) and 36 slew pins, since the top has no ECO stage on
-its routed database yet. Flat timing across the hierarchy shows the same top-level misses, and
+its routed database yet; the run's DRC check had not finished when this was written. Flat timing across the hierarchy shows the same top-level misses, and
 the flat core_clk skew is 207.5 ps at SS against 100 ps. The top's scan shift simulation passes all
 20 chains on the final netlists. The `final` revision (CRC-32C) is not written yet. Every open item
 is in `signoff/pending` with its figure; the run records in `runs/` give the causes.
