@@ -64,3 +64,9 @@ load_ff = 4.0
 figure = "write_rate_vs_plan"
 value = "bench_write_beats * (1024 * 32 / bench_q_lanes + 256) / (1280 * bench_write_window_cycles)"
 min = 1.0
+
+# outline fixed at base RTL freeze: 292.464 x 311.040 um, for both revisions
+[[goal]]
+figure = "die_area_um2"
+min = 90967.5
+max = 90968.5

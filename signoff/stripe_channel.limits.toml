@@ -23,3 +23,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline fixed at base RTL freeze: 105.408 x 146.880 um, for both revisions
+[[goal]]
+figure = "die_area_um2"
+min = 15482.0
+max = 15482.7
