@@ -35,6 +35,7 @@ module engine_writer
 );
 
   localparam int BUFFER_DEPTH = W_SKID_DEPTH - 1;
+  localparam int READ_COPIES = 9;
 
   // AW queue, head and spare
   logic         aw_valid;
@@ -66,7 +67,12 @@ module engine_writer
   logic [255:0] buffer_data [BUFFER_DEPTH];
   logic [31:0]  buffer_strb [BUFFER_DEPTH];
   logic         buffer_last [BUFFER_DEPTH];
-  logic [3:0]   buffer_read;
+  logic [BUFFER_DEPTH-1:0] read_select [READ_COPIES];
+  logic [READ_COPIES-1:0]  buffer_filled;
+  logic [3:0]   buffer_count_next;
+  logic [255:0] buffer_head_data;
+  logic [31:0]  buffer_head_strb;
+  logic         buffer_head_last;
   logic [3:0]   buffer_write;
   logic [3:0]   buffer_count;
   logic         head_free;
@@ -188,20 +194,49 @@ module engine_writer
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      buffer_read <= 4'd0;
       buffer_write <= 4'd0;
       buffer_count <= 4'd0;
     end else begin
       if (head_free) begin
         head_valid <= head_load;
       end
-      if (buffer_take) begin
-        buffer_read <= (buffer_read == 4'(BUFFER_DEPTH - 1)) ? 4'd0 : buffer_read + 4'd1;
-      end
       if (buffer_push) begin
         buffer_write <= (buffer_write == 4'(BUFFER_DEPTH - 1)) ? 4'd0 : buffer_write + 4'd1;
       end
-      buffer_count <= buffer_count + 4'(buffer_push) - 4'(buffer_take);
+      buffer_count <= buffer_count_next;
+    end
+  end
+
+  assign buffer_count_next = buffer_count + 4'(buffer_push) - 4'(buffer_take);
+
+  // Read pointer, one-hot, and a buffer-not-empty flag, each in one copy for every 32-bit slice
+  // of the head and one for the strobes and last. A single binary pointer drove the whole 289-bit
+  // head mux and missed setup, and the choice between buffer and merge register no longer waits
+  // for wready, which only opens the head's clock gate.
+  always_ff @(posedge core_clk) begin
+    for (int copy = 0; copy < READ_COPIES; copy++) begin
+      if (!rst_n) begin
+        read_select[copy] <= BUFFER_DEPTH'(1);
+        buffer_filled[copy] <= 1'b0;
+      end else begin
+        if (buffer_take) begin
+          read_select[copy] <= {read_select[copy][BUFFER_DEPTH-2:0], read_select[copy][BUFFER_DEPTH-1]};
+        end
+        buffer_filled[copy] <= buffer_count_next != 4'd0;
+      end
+    end
+  end
+
+  always_comb begin
+    buffer_head_data = '0;
+    buffer_head_strb = '0;
+    buffer_head_last = 1'b0;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        buffer_head_data[slice*32 +: 32] |= buffer_data[e][slice*32 +: 32] & {32{read_select[slice][e]}};
+      end
+      buffer_head_strb |= buffer_strb[e] & {32{read_select[8][e]}};
+      buffer_head_last |= buffer_last[e] & read_select[8][e];
     end
   end
 
@@ -217,17 +252,13 @@ module engine_writer
     if (!rst_n) begin
       m_axi_wstrb <= 32'd0;
       m_axi_wlast <= 1'b0;
-    end else if (head_from_buffer) begin
-      m_axi_wstrb <= buffer_strb[buffer_read];
-      m_axi_wlast <= buffer_last[buffer_read];
-    end else if (head_from_merge) begin
-      m_axi_wstrb <= merge_strb;
-      m_axi_wlast <= merge_last;
+    end else begin
+      m_axi_wstrb <= buffer_filled[8] ? buffer_head_strb : merge_strb;
+      m_axi_wlast <= buffer_filled[8] ? buffer_head_last : merge_last;
     end
-    if (head_from_buffer) begin
-      m_axi_wdata <= buffer_data[buffer_read];
-    end else if (head_from_merge) begin
-      m_axi_wdata <= merge_data;
+    for (int slice = 0; slice < 8; slice++) begin
+      m_axi_wdata[slice*32 +: 32] <= buffer_filled[slice] ? buffer_head_data[slice*32 +: 32]
+                                                          : merge_data[slice*32 +: 32];
     end
   end
 
