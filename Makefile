@@ -45,12 +45,25 @@ CHANNEL_BACKEND := flow/stripe_channel/backend.mk
 
 .PHONY: channel-synth channel-floorplan channel-global-place channel-place channel-place-image
 .PHONY: channel-cts channel-global-route channel-route channel-eco channel-final
-channel-synth:
-	@$(STAGE) $(CHANNEL)/stamps/synth \
+# The later stages follow the netlist's content without its source line attributes, so that an
+# RTL change that leaves this revision's logic alone (code of the other revision, say) reruns
+# nothing after synthesis.
+netlist_content = sed -e 's/(\* src = "[^"]*" \*)//' $(1) >$(2)
+
+.PHONY: channel-netlist
+channel-netlist:
+	@$(STAGE) $(CHANNEL)/stamps/netlist \
 	  $(sort $(wildcard rtl/common/*.sv rtl/channel/*.sv)) constraints/stripe_channel/func.sdc \
-	  $(CHANNEL_CONFIG) flow/common/scan_swap.tcl \
+	  $(CHANNEL_CONFIG) \
+	  -- $(CHANNEL_RESULTS)/1_2_yosys.v \
+	  -- $(call orfs,stripe_channel) do-yosys-canonicalize do-yosys
+	@$(call netlist_content,$(CHANNEL_RESULTS)/1_2_yosys.v,$(CHANNEL)/netlist_content.v)
+
+channel-synth: channel-netlist
+	@$(STAGE) $(CHANNEL)/stamps/synth \
+	  $(CHANNEL)/netlist_content.v $(CHANNEL_CONFIG) flow/common/scan_swap.tcl \
 	  -- $(CHANNEL_RESULTS)/1_synth.odb \
-	  -- $(call orfs,stripe_channel) do-yosys-canonicalize do-yosys do-1_synth
+	  -- $(call orfs,stripe_channel) do-1_synth
 
 channel-floorplan: channel-synth
 	@$(STAGE) $(CHANNEL)/stamps/floorplan \
@@ -92,9 +105,9 @@ channel-route: channel-global-route
 # repair on the routed database, written where the flow's fill step would write
 channel-eco: channel-route
 	@$(STAGE) $(CHANNEL)/stamps/eco \
-	  $(CHANNEL)/stamps/route flow/stripe_channel/eco.tcl constraints/stripe_channel/flow.sdc constraints/stripe_channel/func.sdc \
+	  $(CHANNEL)/stamps/route flow/common/eco.tcl constraints/stripe_channel/flow.sdc constraints/stripe_channel/func.sdc \
 	  -- $(CHANNEL_RESULTS)/6_1_fill.odb $(CHANNEL_RESULTS)/6_1_fill.sdc \
-	  -- $(call orfs_backend,stripe_channel) run RUN_SCRIPT=$(CURDIR)/flow/stripe_channel/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+	  -- $(call orfs_backend,stripe_channel) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
 
 channel-final: channel-eco
 	@$(STAGE) $(CHANNEL)/stamps/final \
@@ -136,7 +149,7 @@ include model/model.mk
 channel-views: channel-final
 	@$(STAGE) $(CHANNEL)/stamps/views \
 	  $(CHANNEL)/stamps/final flow/stripe_channel/views.tcl constraints/stripe_channel/func.sdc \
-	  -- $(addprefix $(CHANNEL_RESULTS)/stripe_channel,.lef _slow.lib _typical.lib _fast.lib) \
+	  -- $(addprefix $(CHANNEL_RESULTS)/stripe_channel,.lef _slow.lib _typical.lib _fast.lib _clock_slow.txt _clock_fast.txt) \
 	  -- bash -c 'for corner in slow typical fast; do \
 	       PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner CHANNEL_RESULTS=$(CHANNEL_RESULTS) \
 	       CONSTRAINTS=constraints/stripe_channel/func.sdc openroad -exit -no_splash flow/stripe_channel/views.tcl \

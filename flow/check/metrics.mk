@@ -72,6 +72,27 @@ metrics-clock:
 metrics-clock-%:
 	@$(call metrics_check,$(METRICS)/clock_$*.log,22,$(call clock_session,$*))
 
+# The same at the tree or global route stage of the top (CLOCK_STAGE=4_cts or 5_1_grt), on the
+# routed partition and the top's estimated parasitics, before any detailed route. The figures are
+# estimates for the tree's design and are not the check of the routed design.
+CLOCK_STAGE ?= 5_1_grt
+STAGE_DIR := $(METRICS)/stage_$(CLOCK_STAGE)
+TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(METRICS_CHANNEL_RESULTS)/stripe_channel_slow.lib
+.PHONY: metrics-clock-stage
+metrics-clock-stage:
+	@mkdir -p $(STAGE_DIR)
+	@env DATABASE=$(METRICS_TOP_RESULTS)/$(CLOCK_STAGE).odb FLOW_HOME=$(FLOW_HOME) MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	  SPEF=$(STAGE_DIR)/top.spef NETLIST=$(STAGE_DIR)/top.v \
+	  $(OPENROAD_CHECK) flow/check/stage_parasitics.tcl >$(STAGE_DIR)/parasitics.log 2>&1 \
+	  || { tail -n 5 $(STAGE_DIR)/parasitics.log; false; }
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	  ( $(call metrics_check,$(STAGE_DIR)/clock_$$corner.log,22,\
+	    env FLAT_CORNER=$$corner TOP_NETLIST=$(STAGE_DIR)/top.v TOP_SPEF=$(STAGE_DIR)/top.spef \
+	    CHANNEL_NETLIST=$(CHANNEL_NETLIST) CHANNEL_SPEF=$(CHANNEL_SPEF) FLOW_HOME=$(FLOW_HOME) \
+	    STA_THREADS=$(NUM_CORES) $(STA_CHECK) flow/check/clock_insertion.tcl) ) || failed=1; \
+	done; exit $$failed
+
 # flat setup and hold, one corner and mode a session
 FLAT_RUNS := slow-func slow-shift fast-func fast-shift
 flat_session = env FLAT_CORNER=$(word 1,$(subst -, ,$(1))) FLAT_MODE=$(word 2,$(subst -, ,$(1))) $(FLAT_INPUTS) \

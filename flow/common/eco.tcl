@@ -119,6 +119,55 @@ read_spef -corner slow $::env(RESULTS_DIR)/6_1_eco_before.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_1_eco_before.spef
 report_worst_slack -max -digits 1
 
+# SRAM clocks
+# The SRAM branches were timed on placement estimates, 35 ps ahead of the registers. Routed, the
+# registers came 17 ps later and the SRAMs up to 13 ps earlier (channel_eco_04: SRAMs 173 to
+# 198 ps, registers 238 to 273 ps at SS), so the stripe cache led by 79 ps and the partition alone
+# filled the top's 100 ps clock window. Delay buffers ahead of each SRAM's last driver bring it
+# back to SRAM_CLOCK_LEAD ahead of the registers' mean on the extracted wires.
+set sram_lead [expr {[info exists ::env(SRAM_CLOCK_LEAD)] ? $::env(SRAM_CLOCK_LEAD) : 30.0}]
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+proc register_clock_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+set register_mean [register_clock_mean]
+foreach sram [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"] {
+  set name [get_full_name $sram]
+  set clock_pin [get_pins $name/clk]
+  set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]]
+  set target [expr {$register_mean - $sram_lead}]
+  set before [get_property $clock_pin arrival_max_rise]
+  set added 0
+  while {[get_property $clock_pin arrival_max_rise] < $target - 5.0 && $added < 8} {
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set buffer [odb::dbInst_create $block $delay_master [$driver getName]_delay_$added]
+    set link [odb::dbNet_create $block [$driver getName]_delay_$added]
+    $link setSigType CLOCK
+    $input disconnect
+    $input connect $link
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $link
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+    estimate_parasitics -placement
+    read_spef -corner slow $::env(RESULTS_DIR)/6_1_eco_before.spef
+    read_spef -corner fast $::env(RESULTS_DIR)/6_1_eco_before.spef
+  }
+  utl::info FLW 934 "$name clock [format %.1f $before] to [format %.1f [get_property $clock_pin arrival_max_rise]] ps through $added delay buffers, registers' mean [format %.1f $register_mean] ps"
+}
+
 # Slew repair keeps a margin because the extracted slew of a rerouted net came out up to 12%
 # above the estimate it was repaired against.
 repair_design -slew_margin 15 -cap_margin 10 -verbose

@@ -43,6 +43,18 @@ if [ $current = yes ]; then
   exit 0
 fi
 
+# STAGE_ADOPT=1 records the hash for outputs that exist without running the command, for a
+# change to the rules that leaves every stage's real inputs as they were.
+if [ "${STAGE_ADOPT:-0}" = 1 ] && [ $current = no ]; then
+  for output in "${outputs[@]}"; do
+    [ -e "$output" ] || { echo "$name: $output is missing, nothing adopted" >&2; exit 1; }
+  done
+  mkdir -p "$(dirname "$stamp")"
+  echo "$hash" >"$stamp"
+  echo "$name: adopted"
+  exit 0
+fi
+
 rm -f "$stamp"
 start=$(date +%s)
 "$@"

@@ -72,6 +72,53 @@ proc spread {groups} {
   return [list [lindex $arrivals 0] [lindex $arrivals end] $mean [lindex $arrivals [expr {$count * 4 / 5}]]]
 }
 
+# long leaf wires
+# The builder clusters the registers below a clock gate into one leaf even when a few of them
+# lie far from the rest: two launcher data registers 130 um from their leaf came 40 ps after
+# it (top_route_01), with 176 ps of clock slew. A register farther than LEAF_REACH from its
+# leaf buffer gets a copy of that buffer beside it, fed from the same net, so its level is kept.
+set leaf_reach [expr {40.0 * $dbu}]
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] leaf_x leaf_y
+  set far {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$sink getMaster] isSequential]} {
+      continue
+    }
+    lassign [$sink getLocation] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $leaf_reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_near_$split]
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set net [clock_net [$inst getName]_near_$split]
+  [$copy findITerm Y] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  incr split
+}
+utl::info FLW 945 "$split leaf buffers copied beside registers more than 40 um away"
+
 # branches
 # Each partition and each SRAM clock pin gets a branch of its own: BUFx12f drivers no more than
 # 80 um apart on the line from the core_clk port, behind BUFx4f delay buffers at the port end. One
@@ -237,7 +284,7 @@ for {set round 0} {$round < 6} {incr round} {
       lassign [[$root getInst] getLocation] x y
       set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - [pin_arrival $root]}]
       $root disconnect
-      dict set branches $name [dict create load $root x $x y $y delays 1 offset $offset]
+      dict set branches $name [dict create load $root x $x y $y delays 1 offset $offset group $root]
       build_branch $name $root $x $y 1
       dict set branch_roots $root 1
       incr fed
@@ -264,10 +311,21 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 # each branch to its target, each with the delay per buffer that its last change showed
+# A group's branch is judged by its registers: a leaf fed from a strong branch instead of a long
+# net of the builder's loses most of its own delay, and its registers came 100 ps early when the
+# branch was timed by the leaf's input.
+proc branch_arrival {branch groups} {
+  if {[dict exists $branch group] && [dict exists $groups [dict get $branch group]]} {
+    set values [dict get $groups [dict get $branch group]]
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values] - [dict get $branch offset]}]
+  }
+  return [pin_arrival [dict get $branch load]]
+}
+set groups [register_groups]
 for {set round 0} {$round < 8} {incr round} {
   set settled 1
   dict for {name branch} $branches {
-    set arrival [pin_arrival [dict get $branch load]]
+    set arrival [branch_arrival $branch $groups]
     set slope $step
     if {[dict exists $branch last] && [lindex [dict get $branch last] 0] != [dict get $branch delays]} {
       lassign [dict get $branch last] last_delays last_arrival
@@ -288,10 +346,11 @@ for {set round 0} {$round < 8} {incr round} {
   }
   detailed_placement
   estimate_parasitics -placement
-  lassign [spread [register_groups]] low high mean
+  set groups [register_groups]
+  lassign [spread $groups] low high mean
 }
 dict for {name branch} $branches {
-  set arrival [pin_arrival [dict get $branch load]]
+  set arrival [branch_arrival $branch $groups]
   utl::info FLW 936 "$name clocked at [format %.1f $arrival] ps behind [dict get $branch delays] delay buffers, target [format %.1f [branch_target $branch $mean]] ps"
 }
 

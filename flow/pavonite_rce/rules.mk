@@ -19,10 +19,11 @@ top-netlist:
 	  constraints/pavonite_rce/func.sdc $(TOP_CONFIG) \
 	  -- $(TOP_RESULTS)/1_2_yosys.v \
 	  -- $(top_orfs) do-yosys-canonicalize do-yosys
+	@$(call netlist_content,$(TOP_RESULTS)/1_2_yosys.v,$(TOP)/netlist_content.v)
 
 top-synth: top-netlist $(TOP_VIEW_TARGET)
 	@$(STAGE) $(TOP)/stamps/synth \
-	  $(TOP)/stamps/netlist $(TOP_CONFIG) flow/common/scan_swap.tcl flow/pavonite_rce/synth.tcl $(TOP_ABSTRACT) \
+	  $(TOP)/netlist_content.v $(TOP_CONFIG) flow/common/scan_swap.tcl flow/pavonite_rce/synth.tcl $(TOP_ABSTRACT) \
 	  -- $(TOP_RESULTS)/1_synth.odb \
 	  -- $(top_orfs) do-1_synth
 
@@ -53,6 +54,7 @@ top-cts: top-place
 	@$(STAGE) $(TOP)/stamps/cts \
 	  $(TOP)/stamps/place $(TOP_BACKEND) $(addprefix flow/pavonite_rce/,cts_pre.tcl cts_post.tcl) \
 	  flow/common/scan_stitch.tcl constraints/pavonite_rce/flow.sdc constraints/pavonite_rce/func.sdc \
+	  $(TOP_VIEWS)/stripe_channel_clock_slow.txt \
 	  -- $(TOP_RESULTS)/4_cts.odb \
 	  -- $(top_orfs_backend) do-cts
 
@@ -71,14 +73,23 @@ top-route: top-global-route
 	  -- $(TOP_RESULTS)/5_route.odb \
 	  -- $(top_orfs_backend) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# repair on the routed database, as for the partition, written where the flow's fill step would
+# write, so that a small fix reroutes only the nets it touches
+.PHONY: top-eco
+top-eco: top-route
+	@$(STAGE) $(TOP)/stamps/eco \
+	  $(TOP)/stamps/route flow/common/eco.tcl constraints/pavonite_rce/flow.sdc constraints/pavonite_rce/func.sdc \
+	  -- $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc \
+	  -- $(top_orfs_backend) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+
 # The top's GDS holds the routed partition's, from the partition's results whatever views the top
 # was built from.
 TOP_CHANNEL_GDS := $(CHANNEL_RESULTS)/6_final.gds
-top-final: top-route
+top-final: top-eco
 	@$(STAGE) $(TOP)/stamps/final \
-	  $(TOP)/stamps/route $(TOP_BACKEND) flow/pavonite_rce/final_report.tcl $(TOP_CHANNEL_GDS) \
+	  $(TOP)/stamps/eco $(TOP_BACKEND) flow/pavonite_rce/final_report.tcl $(TOP_CHANNEL_GDS) \
 	  -- $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
-	  -- $(top_orfs_backend) ADDITIONAL_GDS=$(abspath $(TOP_CHANNEL_GDS)) do-finish do-gds
+	  -- $(top_orfs_backend) ADDITIONAL_GDS=$(abspath $(TOP_CHANNEL_GDS)) do-6_final.sdc do-6_report do-gds
 
 # IR feed points of the top for the [power] sources of signoff/pavonite_rce.toml, from the floorplan
 .PHONY: top-bump-sources

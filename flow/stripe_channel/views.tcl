@@ -43,6 +43,24 @@ if {$source eq "6_final"} {
   estimate_parasitics -global_routing
 }
 write_timing_model -library_name stripe_channel_$corner $views/stripe_channel_$corner.lib
+
+# clock latency behind the pin, for the top's partition branches: the registers' mean and the
+# SRAMs' earliest arrival, with the constraints' derates as the top's tree reads its own
+set total 0.0
+set count 0
+set sram_first {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
+    set sram_first [expr {$sram_first eq {} ? $arrival : min($sram_first, $arrival)}]
+  } else {
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+}
+set latency [open $views/stripe_channel_clock_$corner.txt w]
+puts $latency [format "register_mean %.1f\nsram_first %.1f" [expr {$total / $count}] $sram_first]
+close $latency
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/stripe_channel.lef
 }

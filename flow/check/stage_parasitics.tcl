@@ -1,0 +1,28 @@
+# netlist and estimated parasitics of a level's database before detailed routing, for the flat
+# clock and timing checks at the tree and global route stages
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_db $::env(DATABASE)
+foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_RVT_SS_*.lib* $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib*]] {
+  if {![string match *FAKE* $library] && ![string match *250407* $library]} {
+    read_liberty $library
+  }
+}
+foreach library $::env(MACRO_LIBS) {
+  read_liberty $library
+}
+
+# The wires are estimated from placement with the clock on M5, as the tree stage estimates them,
+# at global route too. On the global route of top_route_01 either estimate put the partitions'
+# sinks about 90 ps ahead of their routed arrival, so the figures rank trials and no more.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement -spef_file $::env(SPEF)
+# taps and end caps have no timing view
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} || [$master isFiller]} {
+    lappend physical [$master getName]
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $::env(NETLIST)
