@@ -44,10 +44,13 @@ Change
 Layer            Old                                  New
 ================ ==================================== ==========================================
 M7               0.544 um, one a rail each 10.8 um    0.544 um, one a rail each 5.4 um
-M8               1.6 um, one a rail each 20 um        three 1.6 um straps 2.6 um apart, each 20 um
-M9               1.6 um under each bump column        four 1.6 um straps 2.6 um apart under each
+M8               1.6 um, one a rail each 20 um        two 1.6 um straps 5.2 um apart, each 20 um
+M9               1.6 um under each bump column        two 1.6 um straps 5.2 um apart under each
                                                       16 um pad
 ================ ==================================== ==========================================
+
+The first trial asked for three M8 and four M9 straps 2.6 um apart; pdngen kept every other one,
+so the script now asks for the two that it builds (the same shapes, compared box by box).
 
 With the new grid the estimate is 1.47% on VDD and 1.56% on VSS. With the partition's own
 0.441% on VDD and 0.453% on VSS (channel_eco_04) the sums are 1.91% and 2.01%, against 3%. The M7 straps take about 20%

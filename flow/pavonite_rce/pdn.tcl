@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bumps
 # Each rail has a bump every 40 um in both directions, VSS offset from VDD by 20 um. The M9 straps
-# run under the bump columns, centred on the die, four under each 16 um pad.
+# run under the bump columns, centred on the die, two under each 16 um pad.
 set bump_pitch 40.0
 set bump_pad 16.0
 set strap_columns [expr {int(floor(($die_width - $bump_pad) / ($bump_pitch / 2.0))) + 1}]
@@ -24,16 +24,15 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # Each partition draws about 67 mA a rail through these straps into its M6 pins. With one strap a
 # rail on each of M7 (10.8 um pitch), M8 and M9 the drop reached 3.24% at the lower partitions
 # (top_route_01). M7 now has twice the straps, which feed the partition's M6 pins twice as often,
-# and M8 and M9 three and four straps a rail, since neither layer allows a wire over 2 um wide.
+# and M8 and M9 two straps a rail 5.2 um apart, since neither layer allows a wire over 2 um wide.
 # The estimate of top_ir_01 gives 1.47% for VDD and 1.56% for VSS.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
-foreach strap {0 1 2} {
-  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {10.0 - 1.6}] -pitch 20.0 \
-    -offset [expr {1.6 + $strap * 2.6}]
+foreach offset {1.6 6.8} {
+  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset $offset
 }
-foreach strap {0 1 2 3} {
+foreach offset {-3.9 1.3} {
   add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2.0 - 1.6}] -pitch $bump_pitch \
-    -offset [expr {$first_column - 0.8 + ($strap - 1.5) * 2.6}]
+    -offset [expr {$first_column - 0.8 + $offset}]
 }
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
