@@ -111,9 +111,10 @@ channel-eco: channel-route
 
 channel-final: channel-eco
 	@$(STAGE) $(CHANNEL)/stamps/final \
-	  $(CHANNEL)/stamps/eco $(CHANNEL_BACKEND) \
+	  $(CHANNEL)/stamps/eco $(CHANNEL_BACKEND) flow/common/unique_names.tcl \
 	  -- $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.gds \
-	  -- $(call orfs_backend,stripe_channel) do-6_final.sdc do-6_report elapsed do-gds
+	  -- $(call orfs_backend,stripe_channel) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/common/unique_names.tcl \
+	  do-6_final.sdc do-6_report elapsed do-gds
 
 channel-place-image: channel-place
 	@$(STAGE) $(CHANNEL)/stamps/place_image \

@@ -87,7 +87,7 @@ top-eco: top-route
 TOP_CHANNEL_GDS := $(CHANNEL_RESULTS)/6_final.gds
 top-final: top-eco
 	@$(STAGE) $(TOP)/stamps/final \
-	  $(TOP)/stamps/eco $(TOP_BACKEND) flow/pavonite_rce/final_report.tcl $(TOP_CHANNEL_GDS) \
+	  $(TOP)/stamps/eco $(TOP_BACKEND) flow/pavonite_rce/final_report.tcl flow/common/unique_names.tcl $(TOP_CHANNEL_GDS) \
 	  -- $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
 	  -- $(top_orfs_backend) ADDITIONAL_GDS=$(abspath $(TOP_CHANNEL_GDS)) do-6_final.sdc do-6_report do-gds
 
