@@ -66,6 +66,23 @@ foreach name [lrange $unclocked 0 [expr {$sample - 1}]] {
   puts "error: no core_clk arrival at $name"
 }
 
+# arrival histogram in 10 ps bins, by level
+set bins {}
+foreach sink $arrivals {
+  set name [lindex $sink 0]
+  set level [expr {[dict exists $srams $name] ? "SRAM" : ([lindex [split $name /] 0] in $partitions ? "partition" : "top")}]
+  set bin [expr {int(floor([lindex $sink 2] / 10.0)) * 10}]
+  dict incr bins "$bin $level"
+}
+puts "histogram of late arrivals, 10 ps bins: top, partitions, SRAMs"
+for {set bin [expr {int(floor($earliest / 10.0)) * 10}]} {$bin <= $latest} {incr bin 10} {
+  set counts {}
+  foreach level {top partition SRAM} {
+    lappend counts [expr {[dict exists $bins "$bin $level"] ? [dict get $bins "$bin $level"] : 0}]
+  }
+  puts [format "  %5d ps %6d %6d %4d" $bin {*}$counts]
+}
+
 set skew [expr {$latest - $earliest}]
 puts [format "corner %s: insertion max %.1f ps, min %.1f ps (limit %s), skew %.1f ps (limit %s)" \
   $corner $latest $earliest $insertion_limit $skew $skew_limit]

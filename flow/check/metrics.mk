@@ -67,10 +67,10 @@ CLOCK_CORNERS := slow fast
 clock_session = env FLAT_CORNER=$(1) $(FLAT_INPUTS) $(STA_CHECK) flow/check/clock_insertion.tcl
 metrics-clock:
 	@failed=0; for corner in $(CLOCK_CORNERS); do \
-	  ( $(call metrics_check,$(METRICS)/clock_$$corner.log,22,$(call clock_session,$$corner)) ) || failed=1; \
+	  ( $(call metrics_check,$(METRICS)/clock_$$corner.log,40,$(call clock_session,$$corner)) ) || failed=1; \
 	done; exit $$failed
 metrics-clock-%:
-	@$(call metrics_check,$(METRICS)/clock_$*.log,22,$(call clock_session,$*))
+	@$(call metrics_check,$(METRICS)/clock_$*.log,40,$(call clock_session,$*))
 
 # The same at the tree or global route stage of the top (CLOCK_STAGE=4_cts or 5_1_grt), on the
 # routed partition and the top's estimated parasitics, before any detailed route. The figures are
@@ -87,7 +87,7 @@ metrics-clock-stage:
 	  $(OPENROAD_CHECK) flow/check/stage_parasitics.tcl >$(STAGE_DIR)/parasitics.log 2>&1 \
 	  || { tail -n 5 $(STAGE_DIR)/parasitics.log; false; }
 	@failed=0; for corner in $(CLOCK_CORNERS); do \
-	  ( $(call metrics_check,$(STAGE_DIR)/clock_$$corner.log,22,\
+	  ( $(call metrics_check,$(STAGE_DIR)/clock_$$corner.log,40,\
 	    env FLAT_CORNER=$$corner TOP_NETLIST=$(STAGE_DIR)/top.v TOP_SPEF=$(STAGE_DIR)/top.spef \
 	    CHANNEL_NETLIST=$(CHANNEL_NETLIST) CHANNEL_SPEF=$(CHANNEL_SPEF) FLOW_HOME=$(FLOW_HOME) \
 	    STA_THREADS=$(NUM_CORES) $(STA_CHECK) flow/check/clock_insertion.tcl) ) || failed=1; \
