@@ -18,6 +18,7 @@ channel_eco_03    ECO route        -6.8       -54.1      +14.5 ps 0          0  
 channel_eco_04    GDS, sign-off    +21.9      0          +8.3 ps  0          0       3,029.2 um2
 top_route_01      GDS, sign-off    -15.1      -58.7      -11.4 ps 0          0       not read
 channel_eco_05    GDS, sign-off    +21.8      0          +8.8 ps  0          0       3,074.3 um2
+top_route_02      detailed route   +1.5       not read   met      0          15,871  not read
 ================= ================ ========== ========== ======== ========== ======= ================
 
 Slack is setup at SS in ``func``. Up to detailed placement the clocks are ideal and hold is with
@@ -29,6 +30,8 @@ The DRC column counts the router's markers. Records: ``channel_place_01.rst``, `
 ``channel_cts_01.rst``, ``top_place_02.rst``, ``channel_route_01.rst``, ``top_cts_01.rst``,
 ``top_place_03.rst``, ``channel_eco_01.rst``, ``top_cts_02.rst``, ``channel_eco_02.rst``,
 ``channel_eco_03.rst``, ``channel_eco_04.rst``, ``top_route_01.rst``, ``top_ir_01.rst`` (the top's
-grid, no layout run), ``channel_eco_05.rst``.
+grid, no layout run), ``channel_eco_05.rst``, ``top_route_02.rst``.
+top_route_02's figures are the flow's at global route; its DRC column is the router's first
+pass, since the run stopped before it ended.
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level; it is written
 by ``signoff run --record`` and compared by the command's ``record`` check.
