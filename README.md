@@ -17,17 +17,21 @@ west (spine) edge.
 
 ## Status
 
-The design is **not signed off**. Revision `base` has been through its first full pass at both
-levels, and its RTL is frozen at commit d508123 with the partition outline fixed at
-105.408 x 146.880 um. The partition `stripe_channel` is signed off: after four ECO rounds on its
-routed database the whole `signoff run` gives SIGNOFF PASS (channel_eco_04, commit 92a5001). The
-top `pavonite_rce` is routed with no router violation and has a GDS that holds the partitions
-(top_route_01); its whole `signoff run` has open items: setup at SS (-15.1 ps on 9 endpoints), hold
-at FF (-11.4 ps on 83 input-port endpoints) and 36 slew pins, since the top has no ECO stage on
-its routed database yet; the run's DRC check had not finished when this was written. Flat timing across the hierarchy shows the same top-level misses, and
-the flat core_clk skew is 207.5 ps at SS against 100 ps. The top's scan shift simulation passes all
-20 chains on the final netlists. The `final` revision (CRC-32C) is not written yet. Every open item
-is in `signoff/pending` with its figure; the run records in `runs/` give the causes.
+The design is **not signed off**. The partition `stripe_channel` of revision `base` is signed off
+in its fixed outline (105.408 x 146.880 um): the whole `signoff run` gives SIGNOFF PASS with 29
+checks (channel_eco_05, commit bd0026a), with its SRAM clocks now 18 to 24 ps ahead of its
+registers so that the flat clock window has room for the top. The top `pavonite_rce` is not signed
+off. Its last routed database (top_route_01) misses setup, hold, slew, clock slew, port skew, IR
+drop and the flat clock window, each listed in `signoff/pending`. Fixes for each are in the flow
+and the RTL: the writer's W head mux (RTL change after freeze, bench, mutants and coverage rerun),
+the top's clock tree and the partitions' latency, the top's power grid (IR estimate 1.47% VDD,
+1.56% VSS, from 3.24% and 3.06%), and an ECO stage on the routed top (`make top-eco`). The rebuilt
+top (top_route_02) meets setup at placement and global route with no overflow, and its flat clock
+window is estimated at 110.6 ps at SS and 94.3 ps at FF at global route against 100 ps. It has not
+been routed to the end: detailed route's first pass took 72 minutes, the whole route takes over
+three hours, and its cause is open. The `final` revision (CRC-32C) has its specification, RTL and
+testbench runs, but no layout. The sign-off command is named below as the project's sign-off; no
+own check stands in for any of its checks.
 
 ## Targets and measured results
 
@@ -35,26 +39,28 @@ is in `signoff/pending` with its figure; the run records in `runs/` give the cau
 |---|---|---|---|
 | core_clk, placed setup WNS at SS, partition | no worse than -50 ps | +25.0 ps, TNS 0 | channel_cts_01 (placement), commit 3f41f42 |
 | core_clk, setup WNS at global route, partition | met | +2.4 ps, no overflow | channel_cts_01, commit 3f41f42 |
-| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | setup +21.9 ps, hold +8.3 ps at FF; SIGNOFF PASS | channel_eco_04, commit 92a5001 |
-| static IR drop, partition | 0.75% | 0.453% (3.17 mV, VSS), 0.441% VDD, estimate | channel_eco_04 |
-| router violations, partition | none | 0 | channel_eco_04 |
-| core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | -15.9 ps, TNS -15.9 ps | top_route_01, commit 3fec0f8 |
+| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | setup +21.8 ps, hold +8.8 ps at FF; SIGNOFF PASS | channel_eco_05, commit bd0026a |
+| static IR drop, partition | 0.75% | 0.566% VDD (3.96 mV), 0.512% VSS, estimate | channel_eco_05 |
+| router violations, partition | none | 0 | channel_eco_05 |
+| core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | 0.0 ps; +1.5 ps at global route | top_route_02, commit 8358056 |
 | W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) | bench test=workload |
 | beat to accumulator write | at most 9 cycles | 6 (fixed path), 8 to the W port, checked per beat | bench, every run |
 | core_clk insertion delay | at most 595 ps, flat, every corner | 574.7 ps max at SS, 373.8 ps at FF (flat, routed) | `make metrics-clock`, top_route_01 |
-| core_clk skew | at most 100 ps, flat | 207.5 ps at SS, 160.7 ps at FF over 21,080 sinks (open); partition alone 32.8 ps at SS in its sign-off run | `make metrics-clock`, top_route_01; channel_eco_04 |
-| SRAM clock ahead of the registers | 30 to 40 ps | 26 to 49 ps ahead of the mean at SS (estimate) | channel_cts_01 |
-| hold buffers | counted | partition 1,140 after the tree, 219 at global route, 381 in the ECO; top 6,109 after the tree, 208 at global route | channel_cts_01, channel_eco_04, top_route_01 |
+| core_clk skew | at most 100 ps, flat | routed: 207.5 ps at SS, 160.7 ps at FF (open, top_route_01); estimated at global route: 110.6 ps at SS, 94.3 ps at FF (top_route_02); partition alone 32.4 ps at SS in its sign-off run | `make metrics-clock`, `make metrics-clock-stage`; channel_eco_05 |
+| SRAM clock ahead of the registers, partition | inside the flat window | 18 to 24 ps ahead of the mean at SS, extracted, in the ECO stage | channel_eco_05 |
+| hold buffers | counted | partition 1,140 after the tree, 219 at global route, 1,030 cells in the ECO; top 221 after the tree, 526 at global route (6,109 and 208 in top_route_01) | channel_cts_01, channel_eco_05, top_route_02 |
 | SLVT share, each level | at most 28% | 0% in the routed partition, 0% of 53,505 cells in the routed top | `make metrics-slvt`, top_route_01 |
 | top outline and utilization | near square, channels at most 12 um | 292.464 x 311.040 um, 27.1% of the core less macros | top_route_01 |
 | setup and hold at sign-off, top | not negative | setup -15.1 ps on 9 endpoints, hold -11.4 ps on 83 (open); flat: setup -15.1 ps at SS, hold -31.6 ps at FF (open) | top_route_01, commit 3fec0f8 |
 | router violations, top | none | 0 after detailed route | top_route_01 |
-| static IR drop, top | 2.25% | 3.24% VDD, 3.06% VSS at the partitions, fed at the bumps (open), estimate | top_route_01 |
+| static IR drop, top | 2.25% | sign-off: 3.24% VDD, 3.06% VSS (open, top_route_01); new grid, estimated on that layout: 1.47% VDD, 1.56% VSS | top_route_01, top_ir_01 |
+| static IR drop, top plus partition | 3% per rail | VDD 1.47% + 0.566% = 2.04%, VSS 1.56% + 0.512% = 2.07%, estimates (top figure on the new grid, not yet signed off) | top_ir_01, channel_eco_05 |
+| detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations (open) | top_route_01, top_route_02 |
 | partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 105.408 x 146.880 um, fixed at RTL freeze (commit d508123) | `make metrics-utilization-channel`, channel_route_01 |
 | cells, partition | about 20,000 (plan, corrected to the measured size) | 19,890 at synthesis, Q_LANES = 32 | channel_eco_05 |
 | cells, top | about 41,500 (plan, corrected to the measured size) | 41,473 placed after clock gating | top_place_03 |
 | SRAMs | 27 | 27 (6 per partition, 3 at the top) | RTL |
-| scan shift simulation | every chain | partition: 4 chains of 675 flops; top: all 20 chains, 21,411 scan flops; both on the final netlists | `make scan-sim`, channel_eco_04, top_route_01 |
+| scan shift simulation | every chain | partition: 4 chains of 675 flops; top: all 20 chains, 21,411 scan flops; both on the final netlists | `make scan-sim`, channel_eco_05, top_route_01 |
 | four-state reset simulation | no control output unknown | passes at both levels, RTL and netlist | `make reset-sim` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top 29 of 30 and 16 of 20 (commit d508123), partition 29 of 30 and 18 of 20 (commit d4707bf) | `signoff run --only mutants` |
 | coverage | `signoff` coverage | passes at both levels | `signoff run --only coverage` |
