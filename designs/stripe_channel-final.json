@@ -6,6 +6,7 @@
   "rtl/common/rce_sram_64x256.sv",
   "rtl/channel/channel_accumulator.sv",
   "rtl/channel/channel_control.sv",
+  "rtl/channel/channel_crc.sv",
   "rtl/channel/channel_delta_q.sv",
   "rtl/channel/channel_egress.sv",
   "rtl/channel/channel_ingress.sv",
@@ -75,7 +76,8 @@
    "+test=core_reset",
    "+test=fab_reset",
    "+test=registers",
-   "+test=random"
+   "+test=random",
+   "+test=crc"
   ],
   "defines": [
    "RCE_FINAL"

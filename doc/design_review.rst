@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the Pavonite-RCE requirements before design work, and its revised
 lock, error, W path and reset rules were reviewed again. Each finding below is a failing case that
 was worked through the plan, with its fix and the test or run that covers it. Rows R1 to R15 are
-from the first review and S1 to S6 from the second. Serious findings break function, a target or
+from the first review, S1 to S6 from the second and CRC-1 to CRC-7 from a review of the CRC-32C
+path of the ``final`` revision. Serious findings break function, a target or
 a sign-off check; minor ones cost margin or leave a case unstated.
 
 .. list-table::
@@ -162,3 +163,75 @@ a sign-off check; minor ones cost margin or leave a case unstated.
      - Register writes are gated by ``fab_rst_n`` itself, and the volume request rises one cycle
        after its command is stored.
      - bench run test=fab_reset (assertion between edges during a volume command)
+   * - CRC-1
+     - serious
+     - Read as written, "with the enable clear, the unit's registers are not clocked" also stops
+       the enable and the control bits. A CRC-on descriptor after a CRC-off one on the same
+       channel would then keep the enable at 0 and return 0, and the synchronous reset of the
+       control bits would wait for a clock edge. The priority at C's 3:1 select was not given.
+     - The RTL already clocks the enable, the first-beat flag, the stage 1 valid bit and the step
+       count on the ungated ``core_clk`` with the synchronous reset, and gates only the partials
+       and C. The plan now gives both gate conditions and the priority of a beat over the step
+       back at C's select. The proposed clear of the step count at each ``cmd_`` handshake is not
+       made, because the step count is 0 after every reset and returns to 0 at most 10 cycles
+       after a descriptor's last beat, before its ``sts_valid``.
+     - bench run test=crc (phases "CRC enable cleared" and "CRC enable set again", and the CRC-off
+       volume between CRC-on copies in "CRC known answers" and "CRC strobe edges")
+   * - CRC-2
+     - minor
+     - C had no stated hold. In a read-modify-write of two segments the LOAD_D slots of the
+       second segment, and the READ slots between steps, would load C with stale or zero
+       partials.
+     - C is clocked only when the stage 1 valid bit is set or the step count is not 0 and holds
+       otherwise, as the RTL already does. The plan now says so.
+     - bench run test=crc (phase "CRC full and partial stripes": a full stripe and a
+       read-modify-write of the same source give one word); test=rmw, every completion word
+       against the model
+   * - CRC-3
+     - minor
+     - 24 bytes from source offset 8 to destination offset 0: the interface's FLUSH rule, stated
+       in source beats, sends no FLUSH, so no beat would be emitted. The top does send one.
+     - The realigner text counts emitting DATA slots: S - 1 when the source offset is greater,
+       else S, and one FLUSH when the destination beats exceed that number, as the planner
+       computes it. No RTL change.
+     - bench run test=crc (phase "CRC known answers": 32 bytes from source offset 19 to
+       destination offset 3, two source and two destination beats, against 0x62A8AB43)
+   * - CRC-4
+     - minor
+     - The plan gave the ``final`` partition 54% in Floorplan and near 58% in CRC-32C. The base's
+       2,820 um2 at 48.0% of 5,874 um2 plus the unit's 611 um2 gives 58.4%.
+     - One figure, derived in Floorplan, Partition: 58.4% and about 24,000 cells (the base's
+       measured 19,890 plus the unit's 3,970, not the 28,000 proposed from the first estimate of
+       24,000). The requirements' 54% and 2,000 cells stay as their estimate.
+     - not yet covered by a run: the ``final`` partition has not been placed, and the floorplan
+       check's utilization window of 45 to 55% is that of ``base``
+   * - CRC-5
+     - minor
+     - A source beat that feeds destination strips 0 and 1: the interface left the order of the
+       two reads free, while the CRC-32C needs the bytes in address order.
+     - The interface row states that the read for the lower destination strip comes first, as the
+       planner walks the segments of a step by increasing data strip index. No RTL change.
+     - bench run test=crc (phase "CRC known answers": 32 bytes whose first source beat feeds
+       destination strips 1 and 2, against 0x46DD794E)
+   * - CRC-6
+     - minor
+     - The partition's ``core_rst_n`` can be low for one edge only, so "from the second edge at
+       which ``core_rst_n`` is sampled 0" gave no outcome, and the partition ports had no opening
+       rule after a reset.
+     - Reset of the partition in the interface counts from the first edge r that samples
+       ``core_rst_n`` 0: ``sts_crc``, ``cmd_ready``, ``sts_valid`` and ``wr_valid`` are 0 from
+       edge r + 1, ``cmd_ready`` rises at edge 1 after the release and a handshake at edge r + 1
+       is discarded, as the base channel does. No RTL change.
+     - bench run test=crc (phase "CRC after the core reset": a reset in mid-descriptor on every
+       channel, then known answers); the one-edge reset and a handshake at edge r + 1 are not yet
+       covered by a bench run
+   * - CRC-7
+     - minor
+     - The plan put every connection of the unit under ``RCE_FINAL``, which would take
+       ``sts_crc`` and ``cmd_data[6]`` off the ``base`` partition and its pins.
+     - The plan and the interface state one port list for both revisions, with ``sts_crc`` tied
+       to 0 and ``cmd_data[6]`` unloaded in ``base`` and their pins placed at the ``base`` freeze.
+       Only the unit and its connections inside the partition stand under the define, as in the
+       RTL. No RTL change.
+     - floorplan stage of ``base``, whose pin order stops on a missing or extra port; not yet
+       covered by a run of ``final``

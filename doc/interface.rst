@@ -170,6 +170,15 @@ Statuses 1 to 4 are checked in that order, the first that applies is returned, a
 issues no AXI transfer. With statuses 5 to 7 every planned transfer of the descriptor still
 takes place, and the completion carries the highest status seen.
 
+CRC word. In ``final``, with the CRC enable bit of the descriptor's volume entry set, bits [63:32]
+hold the CRC-32C (Castagnoli, reflected polynomial 0x82F63B78, initial value and final XOR
+0xFFFFFFFF) of the source bytes [src, src + length) in increasing address order, as the R channel
+returned them. The check value of the nine ASCII bytes "123456789" is 0xE3069283. The bytes of an
+R beat with SLVERR or DECERR count as received, so the word is also given with READ_ERROR,
+WRITE_ERROR and PROTOCOL. It is 0 with statuses 1 to 4, with the enable bit clear, and always in
+``base``. The enable bit is read with the rest of the entry when the descriptor leaves the
+descriptor queue.
+
 Volume entry
 ~~~~~~~~~~~~
 
@@ -237,7 +246,8 @@ are zero after a core reset.
 Partition ports
 ---------------
 
-Every partition port is on ``core_clk`` and on the spine edge.
+Every partition port is on ``core_clk`` and on the spine edge. The port list is the same in both
+revisions.
 
 =================== ==== ===== ====================================================================
 Port                Dir  Width Description
@@ -246,7 +256,8 @@ Port                Dir  Width Description
 ``core_rst_n``      in   1     the top's first reset stage; registered once more inside
 ``cmd_valid``       in   1     descriptor setup, once per descriptor, before its first slot
 ``cmd_ready``       out  1     1 when the channel holds no descriptor
-``cmd_data``        in   7     [4:0] rot - 1, [5] raid6, [6] CRC enable (``final`` only)
+``cmd_data``        in   7     [4:0] rot - 1, [5] raid6, [6] CRC enable (``final``; unloaded in
+                               ``base``, where the top drives 0)
 ``rd_valid``        in   1     a slot, at most one per cycle
 ``rd_kind``         in   3     slot kind
 ``rd_beat``         in   7     beat index within the 4 KB buffers
@@ -270,7 +281,8 @@ Port                Dir  Width Description
                                pipeline
 ``sts_err``         out  1     with ``sts_valid``: a slot with ``rd_err`` was taken during the
                                descriptor
-``sts_crc``         out  32    with ``sts_valid``: the CRC-32C in ``final``, 0 in ``base``
+``sts_crc``         out  32    with ``sts_valid``: the CRC-32C in ``final`` (below), 0 in
+                               ``base``
 ``scan_in``         in   4     chains 0 to 3 of the partition
 ``scan_out``        out  4
 ``scan_en``         in   1
@@ -298,8 +310,12 @@ mod 32) + 1, from 1 to 32. The channel keeps the data of the previous DATA slot 
 the carry. With cat the 64-byte vector whose bytes 0 to 31 are the carry and bytes 32 to 63 the
 current beat, destination byte b is cat[b + rot], so an aligned copy (rot = 32) passes the current
 beat. When the source offset within its beat is greater than the destination offset, the first
-source slot of a segment only fills the carry. A FLUSH slot emits the last destination beat of a
-segment whose destination needs one beat more than its source.
+source slot of a segment only fills the carry. A segment of L bytes from source offset so to
+destination offset do (each within its beat) has S = ceil((so + L) / 32) DATA slots and
+D = ceil((do + L) / 32) destination beats. Its DATA slots emit S - 1 beats when so > do and S beats
+otherwise. When D is greater than that number, one FLUSH slot follows the last DATA slot and emits
+the last destination beat. For example, 24 bytes from source offset 8 to destination offset 0 take
+one DATA slot, which only fills the carry, and one FLUSH slot.
 
 Emitted beat. For an emitted destination beat with data N, strobe mask M (bytes ``rd_strb_lo`` to
 ``rd_strb_hi``), beat index j and coefficient g_i = 2^i (bytewise GF(2^8), polynomial 0x11D):
@@ -320,6 +336,50 @@ Timing. ``wr_valid`` follows the ``rd_valid`` of its slot (an emitting DATA or F
 READ slot) by exactly 5 cycles. With ``Q_LANES`` = 16 an emitting RAID 6 slot takes two cycles, and
 the top sends the channel no slot in the next cycle. LOAD slots and DATA slots that do not emit
 give no W beat.
+
+Reset of the partition
+~~~~~~~~~~~~~~~~~~~~~~
+
+Let edge r be the first ``core_clk`` edge at which the partition samples ``core_rst_n`` 0, and
+edge 0 the first edge after it at which ``core_rst_n`` is sampled 1 (edge r + 1 for the shortest
+reset). The second reset stage falls at edge r and rises at edge 0, and every channel register
+with a reset takes its reset value at each edge from r + 1 to 0. ``cmd_ready``, ``sts_valid``, ``wr_valid`` and
+``sts_crc`` are therefore 0 from edge r + 1, and ``cmd_ready`` rises at edge 1, so the first
+``cmd_`` handshake can happen at edge 2. Between edges r and r + 1 the outputs keep their values. A
+handshake at edge r + 1 is discarded, and so are slots from edge r + 1 to edge 0. The top's side of
+the port is reset by the same stage at the same edges, so neither side keeps a transfer from
+them.
+
+CRC-32C of the channel
+~~~~~~~~~~~~~~~~~~~~~~
+
+In ``final`` the channel computes the CRC-32C of the completion's CRC word over the bytes of its
+emitted destination beats (emitting DATA and FLUSH slots) that lie within ``rd_strb_lo`` to
+``rd_strb_hi``, in the order of the beats and, within a beat, from byte 0 up. The strobes count as
+given, even where the read-error rule writes the beat with strobes 0. LOAD, READ and non-emitting
+DATA slots add nothing. The register starts from 0xFFFFFFFF at the descriptor's first emitted beat
+and runs across all of its segments and steps.
+
+The channel relies on a rule that the top's slot stream keeps: only the first emitted beat of a
+descriptor has ``rd_strb_lo`` other than 0, and only the last has ``rd_strb_hi`` other than 31.
+Every other emitted beat has all 32 strobes.
+
+====================== ===================================================================
+Case                   ``sts_crc``
+====================== ===================================================================
+with ``sts_valid``     the CRC-32C of the descriptor when ``cmd_data[6]`` was 1 at its
+                       ``cmd_`` handshake, else 0
+other cycles           the running value of the current or last descriptor, or 0 with the
+                       enable clear, which is not checked
+after a core reset     0 from edge r + 1 (Reset of the partition, above) until the next
+                       ``cmd_`` handshake, however short the reset
+====================== ===================================================================
+
+The value is final 15 cycles after the ``rd_valid`` of the descriptor's last emitting slot, and
+from then on is stable until the next ``cmd_`` handshake. ``sts_valid`` comes 5 cycles
+after ``rd_desc_last``, and the last slot of a descriptor is the last READ slot of its last step,
+at least 16 slots after its last emitting slot, so the value is final at ``sts_valid``. The
+channel's ``sts_valid`` timing and its beat timing are the same in both revisions.
 
 Where requests meet
 -------------------
@@ -345,7 +405,9 @@ Where requests meet
      - The step locks the stripe once, exclusive, and reads and writes it under that entry. The
        result is as for any other copy.
    * - A source beat that feeds two destination strips
-     - It is read twice, once per segment. The order of the two reads is free.
+     - It is read twice, once per segment. The read for the lower destination strip comes first,
+       at the AXI port and in the channel's slots, because the segments of a step run by
+       increasing data strip index and the CRC-32C follows the order of the emitted beats.
    * - Volume table write against a descriptor's lookup
      - A descriptor reads its volume entry once, when it leaves the descriptor queue, and sees it
        whole, either as before the write or as after it. A lookup takes the SRAM ahead of a
@@ -362,11 +424,13 @@ Where requests meet
        the descriptor queue is full. No completion is lost.
    * - Core reset alone, in mid-traffic
      - Every descriptor queued or in flight ends without a completion, and queued completions are
-       lost. The AXI side is reset with it, since ``core_rst_n`` is ARESETn. The 64 volume valid
-       bits are cleared, so firmware must write the volume table again. CPL_COUNT and ERR_COUNT
-       return to 0. A VOL_CMD write while the core domain is in reset gets ERROR, and other
-       registers answer normally. A volume command that is crossing when the reset asserts may
-       take effect or not, and firmware repeats it once STATUS[0] reads 0.
+       lost. A channel's CRC of a descriptor cut off by the reset is dropped, and the next
+       descriptor's CRC starts from the initial value. The AXI side is reset with it, since
+       ``core_rst_n`` is ARESETn. The 64 volume valid bits are cleared, so firmware must write
+       the volume table again. CPL_COUNT and ERR_COUNT return to 0. A VOL_CMD write while the
+       core domain is in reset gets ERROR, and other registers answer normally. A volume command
+       that is crossing when the reset asserts may take effect or not, and firmware repeats it
+       once STATUS[0] reads 0.
    * - Fab reset alone, in mid-traffic
      - The registers return to their reset values, except the held volume entry, its index and
        its operation, which keep their value. A pending volume request is dropped. The core side

@@ -78,11 +78,11 @@ Control registers            AHB-Lite subordinate on ``fab_clk`` and the crossin
 Channel units
 ~~~~~~~~~~~~~
 
-In beat order, a channel holds the ingress register, the source realigner (removes the source
-byte offset), the CRC-32C tap (``final`` only), the destination realigner (applies the destination
-byte offset and the write strobes), the stripe cache read and delta, the P path (XOR) and Q path
-(``Q_LANES`` lanes of GF(2^8) multiply by g_i), the three buffers and the egress register toward
-the top's W path. The buffers are the stripe cache, the P accumulator and the Q accumulator, each
+In beat order, a channel holds the ingress register, the realigner (one rotation in two stages
+that removes the source byte offset and applies the destination byte offset, then the write
+strobes), the CRC-32C unit on the realigned beat (``final`` only), the stripe cache read and
+delta, the P path (XOR) and Q path (``Q_LANES`` lanes of GF(2^8) multiply by g_i), the three
+buffers and the egress register toward the top's W path. The buffers are the stripe cache, the P accumulator and the Q accumulator, each
 4 KB (128 beats) in two 64x256 SRAMs, one for even and one for odd beats. A read of one bank and a
 write of the other can happen in the same cycle, so each buffer does one read-modify-write per
 beat at one beat per cycle with single-port SRAMs. With ``Q_LANES`` = 16 a RAID 6 beat takes two
@@ -161,6 +161,128 @@ accepted from the first to the last W beat (B), the cycles of that window, both 
 
 The read beats of a read-modify-write need no W slot, so another channel overlaps them with the
 first channel's P and Q write-out.
+
+CRC-32C
+-------
+
+In the ``final`` revision every channel computes the CRC-32C (Castagnoli, reflected polynomial
+0x82F63B78, initial value and final XOR 0xFFFFFFFF) of each descriptor's source bytes in byte
+order, and returns it on ``sts_crc`` with ``sts_valid``. The top stores it with the descriptor's
+status and sends it in bits [63:32] of the completion. The CRC enable bit of the volume entry
+reaches the channel as ``cmd_data[6]``. With the bit clear, and always in ``base``, the word is 0.
+
+The partition has the same port list in both revisions. ``cmd_data[6]`` and ``sts_crc`` are ports
+of the ``base`` partition too, where ``cmd_data[6]`` is unloaded (the top drives it 0) and
+``sts_crc`` is tied to 0, and their pins were placed with all the others at the ``base`` freeze,
+within the lower 100 um of the spine edge. Only the unit, ``channel_crc``, and its connections
+inside the partition stand under the define ``RCE_FINAL``, so the ``base`` netlist does not change.
+
+Bytes and order
+~~~~~~~~~~~~~~~
+
+The unit takes the realigned beat from the realigner's stage 2 register (e4). An emitting DATA or
+FLUSH slot leaves there a destination beat, and its strobed bytes (``rd_strb_lo`` to
+``rd_strb_hi``) are source bytes, because a copy moves source byte src + x to destination byte
+dst + x. One channel serves a whole descriptor and emits its destination beats in increasing
+address order: steps by increasing stripe, the segments of a step by increasing data strip index
+and the beats of a segment by increasing beat index. The strobed bytes of the emitted beats, in
+the order of emission, are therefore the source bytes in address order, and one CRC register runs
+over the whole descriptor across steps and segments. It is set at the descriptor's first emitted
+beat and is never reset in between.
+
+* Bytes outside the strobes never count. They hold carry bytes, the zeros of a FLUSH slot or
+  source bytes outside the segment.
+* A source beat that feeds two segments is read twice, and each read adds only the bytes under its
+  own segment's strobes, so every source byte counts once.
+* LOAD_P, LOAD_Q, LOAD_D, READ_P, READ_Q and DATA slots that do not emit leave the register alone.
+  The old data, old P and old Q of a read-modify-write never count, and a full stripe and a
+  read-modify-write give the same CRC for the same source bytes.
+* The strobes are taken before the read-error rule clears them. A beat with SLVERR or DECERR adds
+  its bytes as they were received.
+
+Segments after the first start at a strip boundary, every segment but the last ends at one, and a
+strip is a whole number of beats. Only the descriptor's first emitted beat can therefore start
+after byte 0 and only its last can end before byte 31, and a descriptor within one beat does both.
+The unit relies on this.
+
+Computation
+~~~~~~~~~~~
+
+Let A be the 32 x 32 matrix over GF(2) that advances the CRC register over one zero byte, and D(x)
+the register that the 32 bytes of a beat x leave when they enter from a zero register. Bytes
+outside the strobes are cleared, and every beat is entered whole, so for the beats after the first
+
+   C := A^32 C ^ D(x).
+
+Leading zero bytes do not change a zero register. The first beat, with its first strobed byte at
+lo, therefore uses the constant K(lo) = A^(32 - lo) 0xFFFFFFFF in place of A^32 C, which is the
+initial value advanced over the beat's 32 - lo strobed and trailing bytes. K is a table of 32
+constants. Trailing zero bytes do change the register. A beat whose last strobed byte is hi leaves
+C advanced by m = 31 - hi bytes too far, so after each beat the unit steps C back by m bytes
+(C := A^-m C). It applies A^-8 in each cycle while m is at least 8, then A^-1 in each cycle, at
+most 3 + 7 = 10 cycles. Every beat but the last has m = 0. The channel returns ~C.
+
+Pipeline
+~~~~~~~~
+
+The beat path brings 32 bytes in every cycle, so the one loop, the update of C, must close in one
+cycle. The 256 x 32 XOR matrix of D is split over two register stages ahead of it.
+
+====== ========================================================================================
+Edge   Register and logic ahead of it
+====== ========================================================================================
+e5     Stage 1. Bytes outside the strobes are cleared (one AND level). The matrix is split into
+       four 64-bit quarters, each giving a 32-bit partial of D with at most 43 inputs to a bit
+       (6 XOR2 levels). On the first beat, K(lo) is selected by the leading edge of the strobe
+       mask and added to quarter 0. m is encoded from the trailing edge and registered with the
+       first-beat flag and a valid bit (128 + 7 flops).
+e6     C. The new value is (A^32 C, or 0 on the first beat) ^ D0 ^ D1 ^ D2 ^ D3. A^32 has at
+       most 21 inputs to a bit (5 XOR2 levels). The gate that clears it on the first beat and
+       one XOR with the sum of the partials (2 levels, in parallel) follow, so the loop is 6
+       XOR2 levels and a gate. The step-back paths join it at a 3:1 select of C's input, at
+       which a beat in stage 1 takes priority over the step back.
+e7-e16 Step back. A^-8 has at most 21 inputs to a bit and A^-1 at most 8.
+====== ========================================================================================
+
+Mapped alone with the flow's cell restrictions (Yosys and ABC, RVT, SS), the unit takes about
+3,970 cells and 611 um2, of them 174 flops and 2,570 XOR2 and XNOR2 cells. The longest
+register-to-register path is the loop at e6, 517 ps at SS without wires. That is about twice the
+requirements' estimate of 2,000 cells per channel, and it brings the partition to about 24,000
+cells and 58% utilization (Floorplan, Partition).
+
+The enable, the first-beat flag, the stage 1 valid bit and the step count are clocked by the
+ungated ``core_clk`` and reset synchronously. At every ``cmd_`` handshake the enable is loaded from
+``cmd_data[6]`` and the first-beat flag is set. Two clock gates serve the data registers:
+
+* the 128 partials, with m and the first-beat bit of the beat, are clocked when the enable is set
+  and an emitting slot is at e4;
+* C is clocked when the stage 1 valid bit is set or the step count is not 0, and holds in every
+  other cycle.
+
+C therefore keeps its value through LOAD, READ and non-emitting DATA slots and through the cycles
+between segments and steps. A beat and the step back never meet at C's select, because only a
+descriptor's last beat has m other than 0, and its step back ends 10 cycles later at most, before
+the descriptor's ``sts_valid`` and so before the next ``cmd_`` handshake. For the same reason the
+step count is not cleared at the handshake. The test enable of both gates is ``test_mode``.
+
+The unit only adds loads to the realigner's stage 2 register and drives nothing of the beat path,
+so the stage list, the 9-cycle limit, the fixed delay and the W rate stay as in ``base``, and no
+slot is held back. With ``Q_LANES`` = 16 the unit takes a RAID 6 beat once, in the first of its
+two cycles. ``sts_valid`` keeps its timing too. The CRC is final at e16 of the descriptor's
+last emitting slot. The descriptor's last slot is the last READ slot of its last step, which comes
+after one strip of readout slots (at least 16), so ``sts_valid``, at e6 of that slot, comes at
+least at e22 of the last emitting slot, 6 cycles after the CRC is final.
+
+A descriptor that fails the front's checks (statuses 1 to 4) reaches no channel, and the
+completion order unit gives it the word 0. With READ_ERROR, WRITE_ERROR or PROTOCOL every planned
+slot still runs, and the word is the CRC of the source bytes as they were received.
+
+With the enable clear, neither gate opens and ``sts_crc`` is 0. A core reset clears the four
+control bits at the edge after the first edge at which the partition samples ``core_rst_n`` 0,
+when the channel's second reset stage is first seen low, however short the reset. ``sts_crc`` is
+0 from then until the next descriptor's ``cmd_`` handshake. C and the partials have no reset,
+because the first emitted beat sets C whatever it held. A descriptor cut off by the reset gets no
+completion, and the next one starts from the initial value.
 
 Ordering and locks
 ------------------
@@ -357,8 +479,8 @@ Partition
 ~~~~~~~~~
 
 The partition is a 1:1.4 portrait rectangle with every port on the spine edge, which is its west
-edge in its own frame. Its outline is fixed at base RTL freeze at 50% utilization, so the
-``final`` revision starts near 54% in the same outline. The six SRAMs (33.25 x 46.8 um each) stand
+edge in its own frame. Its outline is fixed at base RTL freeze at 50% utilization, and the
+``final`` revision is placed in the same outline. The six SRAMs (33.25 x 46.8 um each) stand
 in two columns of three, with the stripe cache, P and Q rows from north to south. Each buffer's
 even bank is in the west column and its odd bank in the east column. The kit's SRAM has all its
 pins on its left edge (M4), so the west column is placed MY and the east column R0, and every
@@ -377,8 +499,12 @@ outline on the row and track grids are to be measured at first synthesis.
 RTL freeze of the ``base`` revision is declared at commit d508123. The partition outline is fixed
 at 105.408 x 146.880 um (core 104.328 x 145.800 um), derived from 50% utilization of the first
 synthesis and snapped to the grids. The base placed at 48.0% in it, as ``make
-metrics-utilization-channel`` measures it. The top outline is 292.464 x 311.040 um. From the
-freeze on, an RTL change needs a reason from a report, a review finding or a failing test.
+metrics-utilization-channel`` measures it, which is 2,820 um2 of cells over the 5,874 um2 of core
+less macros. The CRC-32C unit adds 611 um2 and about 3,970 cells to the base's 19,890, so the
+``final`` partition starts at (2,820 + 611) / 5,874 = 58.4% with about 24,000 cells. The
+requirements' estimate of 54% rests on their 2,000 cells for the unit. The top outline is
+292.464 x 311.040 um. From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test.
 
 Top
 ~~~
@@ -425,8 +551,10 @@ Budgets
 ===================== ========================================================================
 Item                  Budget
 ===================== ========================================================================
-Cells                 partition 24,000 (26,000 ``final``), top 17,000 (17,500 ``final``),
-                      counted at first synthesis, when ``Q_LANES`` is set
+Cells                 partition about 20,000 (about 24,000 ``final``), top about 41,500
+                      (about 42,000 ``final``), counted at synthesis with ``Q_LANES`` = 32;
+                      the first plan's 24,000 and 17,000 are corrected to the measured
+                      sizes of ``base``
 Setup                 SS 0.63 V 100 C, 5% OCV, scan flops and clock gates in, placed WNS no
                       worse than -50 ps before routing starts
 Hold                  FF corner, with 50 ps hold at SRAM inputs

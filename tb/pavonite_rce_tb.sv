@@ -385,6 +385,55 @@ module pavonite_rce_tb;
     return copy(volume_index, 0, 0, 1);
   endfunction
 
+  // Final runs fix the CRC enable where a case needs it. Base keeps the drawn bit, which its
+  // completions must ignore.
+  function automatic volume_t with_crc(volume_t volume, bit enable);
+    if (FINAL_REVISION) begin
+      volume.crc_enable = enable;
+    end
+    return volume;
+  endfunction
+
+  // test bytes in both memories, with the parity of their stripes kept consistent
+  function automatic void place_bytes(volume_t volume, longint unsigned logical, bit [7:0] bytes [$]);
+    beat_t p;
+    beat_t q;
+    longint unsigned first_stripe;
+    longint unsigned last_stripe;
+    foreach (bytes[index]) begin
+      bit [39:0] address;
+      beat_t value;
+      address = data_address(volume, logical + index);
+      value = expected[beat_of(address)];
+      value[8 * address[4:0] +: 8] = bytes[index];
+      write_both(beat_of(address), value);
+    end
+    first_stripe = logical / stripe_bytes(volume);
+    last_stripe = (logical + bytes.size() - 1) / stripe_bytes(volume);
+    for (longint unsigned stripe = first_stripe; stripe <= last_stripe; stripe++) begin
+      for (int unsigned beat = 0; beat < strip_bytes(volume) / 32; beat++) begin
+        stripe_parity(volume, stripe, beat, 1'b0, p, q);
+        write_both(beat_of(parity_address(volume, stripe, 1'b0, beat * 32)), p);
+        if (volume.raid6) begin
+          write_both(beat_of(parity_address(volume, stripe, 1'b1, beat * 32)), q);
+        end
+      end
+    end
+  endfunction
+
+  // copy with a known CRC word, which is 0 unless the final revision and the volume enable it
+  task automatic post_known(descriptor_t descriptor, bit [31:0] value);
+    u_port.known_crc[descriptor.tag] = FINAL_REVISION && volumes[descriptor.volume].crc_enable ? value : 32'h0;
+    post(descriptor);
+  endtask
+
+  task automatic check_known(string what);
+    if (u_port.known_crc.size() != 0) begin
+      error($sformatf("%s: %0d completions with a known CRC word never came", what, u_port.known_crc.size()));
+    end
+    u_port.known_crc.delete();
+  endtask
+
   // the end of a phase: every completion in, the AXI port quiet, then the checks
   task automatic wait_done(int unsigned limit, string what);
     for (int unsigned cycle = 0; cycle < limit; cycle++) begin
@@ -428,11 +477,17 @@ module pavonite_rce_tb;
              what, history.size(), write_log.size(), read_log.size(), bounded, exact);
     compare_memory(live);
     check_counters();
+    if (FINAL_REVISION) begin
+      $display("%s: %0d nonzero CRC words matched the model, %0d words matched a known answer",
+               what, u_port.crc_words, u_port.known_words);
+    end
   endtask
 
   function automatic void start_phase();
     clear_logs();
     u_memory.write_ids_seen = 0;
+    u_port.crc_words = 0;
+    u_port.known_words = 0;
   endfunction
 
   task automatic set_timing(int unsigned stall, int unsigned gap, int unsigned latency_min, int unsigned latency_max,
@@ -531,7 +586,7 @@ module pavonite_rce_tb;
     longint unsigned first_cycle;
     longint unsigned last_cycle;
     set_timing(0, 0, 8, 8, 4, 0);
-    volume = make_volume(1, 10, 12, 12, 0);
+    volume = with_crc(make_volume(1, 10, 12, 12, 0), 1);
     add_volume(5, volume);
     stripe = stripe_bytes(volume);
     start_phase();
@@ -737,9 +792,9 @@ module pavonite_rce_tb;
     longint unsigned stripe;
     longint unsigned strip;
     set_timing(0, 10, 4, 12, 6, 0);
-    volume = make_volume(1, 6, 9, 24, 0);
+    volume = with_crc(make_volume(1, 6, 9, 24, 0), 1);
     add_volume(30, volume);
-    add_volume(31, make_volume(0, 4, 9, 12, 0));
+    add_volume(31, with_crc(make_volume(0, 4, 9, 12, 0), 1));
     stripe = stripe_bytes(volume);
     strip = strip_bytes(volume);
     start_phase();
@@ -792,7 +847,7 @@ module pavonite_rce_tb;
     int unsigned transfers;
     descriptor_t descriptor;
     set_timing(0, 0, 4, 8, 4, 10);
-    good = make_volume(0, 4, 9, 16, 0);
+    good = with_crc(make_volume(0, 4, 9, 16, 0), 1);
     add_volume(9, good);
     size = volume_bytes(good);
 
@@ -872,8 +927,8 @@ module pavonite_rce_tb;
     real fraction;
     int unsigned transfers;
     set_timing(0, 10, 4, 10, 6, 0);
-    first = make_volume(1, 6, 10, 16, 0);
-    second = make_volume(0, 5, 9, 24, 0);
+    first = with_crc(make_volume(1, 6, 10, 16, 0), 1);
+    second = with_crc(make_volume(0, 5, 9, 24, 0), 0);
     for (int round = 0; round < 2; round++) begin
       live.delete();
       live_index.delete();
@@ -1174,6 +1229,245 @@ module pavonite_rce_tb;
     check_phase("random");
   endtask
 
+  // The known answers are the check value of "123456789" and the four 32-byte CRC examples of the
+  // Internet Small Computer Systems Interface (iSCSI) specification, appendix B.4. They are placed
+  // as source bytes across beat, strip and stripe boundaries and copied to destinations that start
+  // and end at other byte lanes.
+  task automatic post_known_answers(volume_t six, volume_t five, volume_t wide, volume_t plain);
+    bit [7:0] digits [$];
+    bit [7:0] zeros [$];
+    bit [7:0] ones [$];
+    bit [7:0] ascending [$];
+    bit [7:0] descending [$];
+    string text;
+    text = "123456789";
+    for (int index = 0; index < text.len(); index++) begin
+      digits.push_back(text[index]);
+    end
+    for (int index = 0; index < 32; index++) begin
+      zeros.push_back(8'h00);
+      ones.push_back(8'hff);
+      ascending.push_back(8'(index));
+      descending.push_back(8'(31 - index));
+    end
+
+    place_bytes(six, 508, digits);
+    place_bytes(six, 4 * 2048 + 96, zeros);
+    place_bytes(five, 2 * 4096 + 1024 - 13, ones);
+    place_bytes(five, 5 * 4096 + 4096 - 16, ascending);
+    place_bytes(five, 3 * 4096 + 40, descending);
+    place_bytes(wide, 8192 - 4, digits);
+    place_bytes(plain, 96, zeros);
+
+    post_known(copy(40, 508, 3 * 2048 + 29, 9), 32'he306_9283);
+    post_known(copy(40, 508, 6 * 2048 + 64 + 7, 9), 32'he306_9283);
+    post_known(copy(40, 4 * 2048 + 96, 7 * 2048 + 64, 32), 32'h8a91_36aa);
+    post_known(copy(40, 4 * 2048 + 96, 7 * 2048 + 512 + 200, 32), 32'h8a91_36aa);
+    post_known(copy(41, 2 * 4096 + 1024 - 13, 8 * 4096 + 3, 32), 32'h62a8_ab43);
+    post_known(copy(41, 5 * 4096 + 4096 - 16, 9 * 4096 + 2048 - 7, 32), 32'h46dd_794e);
+    post_known(copy(41, 3 * 4096 + 40, 11 * 4096 - 20, 32), 32'h113f_db5c);
+    post_known(copy(43, 8192 - 4, 2 * 8192 + 4096 - 5, 9), 32'he306_9283);
+    post_known(copy(42, 96, 5 * 1024 + 1, 32), 32'h8a91_36aa);
+  endtask
+
+  // CRC-32C of the completion word
+  task automatic run_crc();
+    volume_t six;
+    volume_t five;
+    volume_t plain;
+    volume_t wide;
+    volume_t bad;
+    descriptor_t descriptor;
+    descriptor_t full;
+    descriptor_t partial;
+    bit [31:0] status;
+    int unsigned transfers;
+    set_timing(0, 10, 4, 12, 6, 0);
+    six = make_volume(1, 6, 9, 24, 0);
+    six.crc_enable = 1;
+    five = make_volume(0, 5, 10, 12, 0);
+    five.crc_enable = 1;
+    plain = make_volume(1, 4, 9, 16, 0);
+    plain.crc_enable = 0;
+    wide = make_volume(0, 3, 12, 4, 0);
+    wide.crc_enable = 1;
+    add_volume(40, six);
+    add_volume(41, five);
+    add_volume(42, plain);
+    add_volume(43, wide);
+
+    start_phase();
+    post_known_answers(six, five, wide, plain);
+    check_phase("CRC known answers");
+    check_known("CRC known answers");
+
+    // Every first and last strobed byte, within one beat and across two to four beats. Sources lie
+    // in the lower half of a volume and destinations in the upper half.
+    set_timing(5, 10, 4, 16, 8, 5);
+    start_phase();
+    for (int unsigned low = 0; low < 32; low++) begin
+      int unsigned index;
+      volume_t volume;
+      longint unsigned half;
+      longint unsigned length;
+      longint unsigned high;
+      longint unsigned source;
+      longint unsigned destination;
+      index = 40 + low % 2;
+      volume = volumes[index];
+      half = volume_bytes(volume) / 2;
+      length = 1 + (7 * low) % (32 - low);
+      source = random_data() % (half - length);
+      destination = half + 32 * ((low * 389) % (half / 32 - 4)) + low;
+      post(copy(index, source, destination, length));
+      index = 41 - low % 2;
+      volume = volumes[index];
+      half = volume_bytes(volume) / 2;
+      high = (11 * low + 5) % 32;
+      length = (1 + low % 3) * 32 + high - low + 1;
+      source = random_data() % (half - length);
+      destination = half + 32 * ((low * 577 + 13) % (half / 32 - 8)) + low;
+      post(copy(index, source, destination, length));
+      if (low % 4 == 3) begin
+        post(copy(42, random_data() % 4000, 8 * 1024 + low, 40));
+      end
+    end
+    check_phase("CRC strobe edges");
+
+    // full and partial stripes, multi-stripe copies on all four channels, and the enable clear
+    set_timing(10, 20, 4, 20, 10, 10);
+    start_phase();
+    full = copy(40, 0, 12 * 2048, 3 * 2048);
+    partial = copy(40, 0, 16 * 2048 + 13, 3 * 2048);
+    post(full);
+    post(copy(42, 0, 8 * 1024, 3 * 1024));
+    post(partial);
+    post(copy(41, 4096 + 7, 6 * 4096 + 19, 2 * 4096 + 1500));
+    post(copy(43, 0, 2 * 8192, 8192));
+    post(copy(42, 77, 12 * 1024 + 300, 1500));
+    post(copy(43, 8192 + 100, 3 * 8192 + 4000, 5000));
+    post(random_copy(40, 3000, 1'b1));
+    post(random_copy(41, 6000, 1'b0));
+    post(random_copy(42, 2000, 1'b0));
+    check_phase("CRC full and partial stripes");
+    if (u_port.received_crc[full.tag] != u_port.received_crc[partial.tag] ||
+        (FINAL_REVISION && u_port.received_crc[full.tag] == 0)) begin
+      error($sformatf("CRC: full-stripe copy gave %08h and read-modify-write copy of the same source %08h",
+                      u_port.received_crc[full.tag], u_port.received_crc[partial.tag]));
+    end
+
+    // the enable is taken per descriptor from the entry
+    six.crc_enable = 0;
+    write_entry(40, encode_volume(six, 256'h0));
+    start_phase();
+    post(copy(40, 2048 + 5, 14 * 2048 + 60, 3000));
+    post(copy(41, 100, 7 * 4096, 200));
+    post(copy(40, 3 * 2048, 20 * 2048, 2048));
+    check_phase("CRC enable cleared");
+    six.crc_enable = 1;
+    write_entry(40, encode_volume(six, 256'h0));
+    start_phase();
+    post(copy(40, 2048 + 5, 14 * 2048 + 60, 3000));
+    post(copy(42, 100, 14 * 1024, 200));
+    check_phase("CRC enable set again");
+
+    // error descriptors on an enabled volume give the word 0 and no transfer
+    set_timing(0, 10, 4, 12, 6, 0);
+    bad = six;
+    bad.valid = 0;
+    write_entry(44, encode_volume(bad, 256'h0));
+    start_phase();
+    transfers = u_memory.transfers;
+    descriptor = copy(40, 0, 4096, 64);
+    descriptor.opcode = 2;
+    post_known(descriptor, 32'h0);
+    post_known(copy(44, 0, 4096, 64), 32'h0);
+    post_known(copy(40, volume_bytes(six) - 10, 0, 20), 32'h0);
+    post_known(copy(40, 0, 4096, 0), 32'h0);
+    post_known(copy(40, 1000, 1010, 100), 32'h0);
+    wait_done(20000, "CRC error descriptors");
+    if (u_memory.transfers != transfers) begin
+      error($sformatf("CRC error descriptors issued %0d AXI bursts", u_memory.transfers - transfers));
+    end
+    check_phase("CRC error descriptors");
+    check_known("CRC error descriptors");
+
+    // read and write errors, with the word over the bytes as received
+    start_phase();
+    read_error[beat_of(data_address(six, 8 * 2048 + 512 + 64))] = 2;
+    post(copy(40, 8 * 2048, 20 * 2048, 2048));
+    read_error[beat_of(data_address(six, 9 * 2048 + 128))] = 3;
+    post(copy(40, 9 * 2048 + 70, 21 * 2048 + 2 * 512 + 9, 200));
+    read_error[beat_of(parity_address(six, 22, 1'b0, 64))] = 2;
+    post(copy(40, 10 * 2048 + 5, 22 * 2048 + 40, 300));
+    write_error[beat_of(data_address(six, 23 * 2048 + 32))] = 2;
+    post(copy(40, 11 * 2048, 23 * 2048, 300));
+    read_error[beat_of(data_address(five, 4 * 4096 + 1000))] = 2;
+    post(copy(41, 4 * 4096 + 1000, 10 * 4096 + 1024 - 20, 100));
+    check_phase("CRC with AXI errors");
+    read_error.delete();
+    write_error.delete();
+
+    // core reset in mid-descriptor on every channel, then known answers from the initial value
+    set_timing(0, 10, 4, 10, 6, 0);
+    start_phase();
+    post(copy(40, 0, 12 * 2048 + 100, 6 * 2048));
+    post(copy(41, 0, 6 * 4096 + 7, 4 * 4096));
+    post(copy(43, 5, 2 * 8192 + 3, 8192 + 100));
+    post(copy(40, 6 * 2048 + 17, 19 * 2048, 4 * 2048));
+    for (int cycle = 0; cycle < 20000 && write_log.size() < 150; cycle++) begin
+      @(negedge core_clk);
+    end
+    @(posedge core_clk);
+    #(core_period * 0.35);
+    $display("CRC: core reset asserted at %0.3f ns with %0d of %0d descriptors completed, %0d W beats",
+             $realtime, u_port.completed, u_port.accepted, write_log.size());
+    if (u_port.accepted - u_port.completed < 4) begin
+      error($sformatf("CRC: %0d descriptors in flight at the core reset, expected 4", u_port.accepted - u_port.completed));
+    end
+    core_rst_n = 0;
+    u_port.kill();
+    u_port.desc_valid = 0;
+    u_port.hold = 1;
+    for (int index = 0; index < 64; index++) begin
+      volumes[index].valid = 0;
+    end
+    for (int poll = 0; poll < 40; poll++) begin
+      ahb_read(REG_STATUS, status);
+      if (status[0]) begin
+        break;
+      end
+    end
+    core_cycles(10);
+    @(posedge core_clk);
+    core_rst_n <= 1;
+    for (int poll = 0; poll < 40; poll++) begin
+      ahb_read(REG_STATUS, status);
+      if (!status[0]) begin
+        break;
+      end
+    end
+    if (status[0]) begin
+      error("CRC: STATUS[0] still shows the core domain in reset after the release");
+    end
+    live.delete();
+    live_index.delete();
+    dram.delete();
+    expected.delete();
+    add_volume(40, six);
+    add_volume(41, five);
+    add_volume(42, plain);
+    add_volume(43, wide);
+    @(negedge core_clk);
+    u_port.hold = 0;
+    start_phase();
+    post_known_answers(six, five, wide, plain);
+    post(copy(40, 2048 + 5, 14 * 2048 + 60, 3000));
+    post(copy(41, 4096 + 7, 6 * 4096 + 19, 4096));
+    check_phase("CRC after the core reset");
+    check_known("CRC after the core reset");
+  endtask
+
   // dispatch
   initial begin
     string test;
@@ -1200,6 +1494,11 @@ module pavonite_rce_tb;
     data_seed ^= seed * 64'h9e37_79b9_7f4a_7c15;
     u_memory.random_state ^= seed * 64'hc2b2_ae3d_27d4_eb4f;
     u_port.random_state ^= seed * 64'h1656_67b1_9e37_79f9;
+    if (FINAL_REVISION) begin
+      $display("revision final");
+    end else begin
+      $display("revision base");
+    end
     self_test();
     power_on();
     case (test)
@@ -1214,6 +1513,7 @@ module pavonite_rce_tb;
       "fab_reset":         run_fab_reset();
       "registers":         run_registers();
       "random":            run_random();
+      "crc":               run_crc();
       default:             error($sformatf("unknown test %s", test));
     endcase
     $display("FIGURE cycles %0d", core_cycle);

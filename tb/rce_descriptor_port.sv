@@ -23,6 +23,12 @@ module rce_descriptor_port
   int unsigned stall_percent = 0;
 
   completion_t outstanding [$];
+
+  // CRC words that a test knows by value, by tag, and the word of every completion taken
+  bit [31:0]   known_crc [bit [7:0]];
+  bit [31:0]   received_crc [bit [7:0]];
+  int unsigned crc_words;
+  int unsigned known_words;
   bit          killed [256];
   int unsigned accepted;
   int unsigned completed;
@@ -41,6 +47,8 @@ module rce_descriptor_port
     accepted = 0;
     completed = 0;
     completed_errors = 0;
+    crc_words = 0;
+    known_words = 0;
     cpl_waiting = 0;
     cpl_held = 0;
     since_release = 0;
@@ -63,6 +71,10 @@ module rce_descriptor_port
   function automatic void kill();
     foreach (outstanding[index]) begin
       killed[outstanding[index].tag] = 1;
+      known_crc.delete(outstanding[index].tag);
+    end
+    foreach (waiting[index]) begin
+      known_crc.delete(waiting[index].tag);
     end
     outstanding.delete();
     waiting.delete();
@@ -111,11 +123,24 @@ module rce_descriptor_port
         end else begin
           completion_t completion;
           completion = outstanding.pop_front();
-          if (cpl_data[7:0] != completion.tag || cpl_data[11:8] != completion.status || cpl_data[31:12] != 0 ||
-              cpl_data[63:32] != completion.crc) begin
+          if (cpl_data[7:0] != completion.tag || cpl_data[11:8] != completion.status || cpl_data[31:12] != 0) begin
             error($sformatf("completion: 0x%016h, expected tag %0d status %0d reserved word %08h",
                             cpl_data, completion.tag, completion.status, completion.crc));
+          end else if (cpl_data[63:32] != completion.crc) begin
+            error($sformatf("completion: tag %0d status %0d has CRC word %08h, the model gives %08h",
+                            completion.tag, completion.status, cpl_data[63:32], completion.crc));
+          end else if (completion.crc != 0) begin
+            crc_words++;
           end
+          if (known_crc.exists(cpl_data[7:0])) begin
+            if (cpl_data[63:32] != known_crc[cpl_data[7:0]]) begin
+              error($sformatf("completion: tag %0d has CRC word %08h, the known answer is %08h",
+                              cpl_data[7:0], cpl_data[63:32], known_crc[cpl_data[7:0]]));
+            end
+            known_words++;
+            known_crc.delete(cpl_data[7:0]);
+          end
+          received_crc[cpl_data[7:0]] = cpl_data[63:32];
           completed++;
           if (completion.status != 0) begin
             completed_errors++;

@@ -72,6 +72,13 @@ package rce_ref_model;
   // W beat of a written-through data beat, counted in core_clk edges from its R handshake
   localparam int WRITE_THROUGH_EDGES = 9;
 
+  // revision under test, from the define that selects the design's revision
+`ifdef RCE_FINAL
+  localparam bit FINAL_REVISION = 1;
+`else
+  localparam bit FINAL_REVISION = 0;
+`endif
+
   // the DRAM as the design sees it, and as the in-order model expects it
   beat_t dram [beat_address_t];
   beat_t expected [beat_address_t];
@@ -201,6 +208,15 @@ package rce_ref_model;
       crc = crc[0] ? ((crc >> 1) ^ 32'h82f6_3b78) : (crc >> 1);
     end
     return crc;
+  endfunction
+
+  function automatic bit [31:0] crc32c_text(string text);
+    bit [31:0] crc;
+    crc = 32'hffff_ffff;
+    for (int index = 0; index < text.len(); index++) begin
+      crc = crc32c_byte(crc, text[index]);
+    end
+    return ~crc;
   endfunction
 
   // volume entry format
@@ -440,6 +456,16 @@ package rce_ref_model;
     return value[8 * address[4:0] +: 8];
   endfunction
 
+  // CRC word of a copy, over the source bytes as the design receives them in address order
+  function automatic bit [31:0] source_crc(volume_t volume, longint unsigned source, longint unsigned length);
+    bit [31:0] crc;
+    crc = 32'hffff_ffff;
+    for (longint unsigned offset = 0; offset < length; offset++) begin
+      crc = crc32c_byte(crc, received_byte(volume, source + offset));
+    end
+    return ~crc;
+  endfunction
+
   // the last source beat that the realigner consumes for destination beat first (cur slot)
   function automatic longint signed current_source(longint signed shift, longint unsigned first);
     longint signed position;
@@ -478,12 +504,10 @@ package rce_ref_model;
     read_failed = 0;
     write_failed = 0;
 
-    // source bytes as received, for the completion's CRC
-    crc = 32'hffff_ffff;
-    if (volume.crc_enable) begin
-      for (longint unsigned offset = 0; offset < length; offset++) begin
-        crc = crc32c_byte(crc, received_byte(volume, source + offset));
-      end
+    // source bytes as received, taken before the copy writes anything
+    crc = 0;
+    if (FINAL_REVISION && volume.crc_enable) begin
+      crc = source_crc(volume, source, length);
     end
 
     first_stripe = destination / stripe_bytes(volume);
@@ -593,11 +617,7 @@ package rce_ref_model;
     end else if (read_failed) begin
       completion.status = STATUS_READ_ERROR;
     end
-`ifdef RCE_FINAL
-    if (volume.crc_enable) begin
-      completion.crc = ~crc;
-    end
-`endif
+    completion.crc = crc;
     return completion;
   endfunction
 
@@ -788,13 +808,33 @@ package rce_ref_model;
     string     text;
     volume_t   volume;
     longint unsigned logical;
-    text = "123456789";
-    crc = 32'hffff_ffff;
-    for (int index = 0; index < text.len(); index++) begin
-      crc = crc32c_byte(crc, text[index]);
+
+    // Every completion word is judged by this CRC, so a wrong check value stops the run. The second
+    // check runs the text from logical byte 508 of a RAID 6 volume with 512-byte strips, across a beat
+    // and a strip boundary, so a wrong byte lane or address order in the model fails too.
+    crc = crc32c_text("123456789");
+    if (crc != 32'he306_9283) begin
+      error($sformatf("model: CRC-32C check value %08h, expected e3069283", crc));
+      finish_run();
+      return;
     end
-    if (~crc != 32'he306_9283) begin
-      error($sformatf("model: CRC-32C check value %08h", ~crc));
+    volume = '{valid: 1, raid6: 1, crc_enable: 1, disks: 6, strip_log2: 9, stride_log2: 13,
+               base: 40'h20_0000_0000, stripes: 8};
+    text = "123456789";
+    for (int index = 0; index < text.len(); index++) begin
+      bit [39:0] address;
+      address = data_address(volume, 508 + index);
+      if (!expected.exists(beat_of(address))) begin
+        expected[beat_of(address)] = {32{8'ha5}};
+      end
+      expected[beat_of(address)][8 * address[4:0] +: 8] = text[index];
+    end
+    crc = source_crc(volume, 508, text.len());
+    expected.delete();
+    if (crc != 32'he306_9283) begin
+      error($sformatf("model: CRC-32C of the text across a strip boundary %08h, expected e3069283", crc));
+      finish_run();
+      return;
     end
     if (gf_power_of_two(8) != 8'h1d || gf_power_of_two(255) != 8'h01) begin
       error("model: GF(2^8) powers of two");

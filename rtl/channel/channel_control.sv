@@ -15,6 +15,9 @@ module channel_control (
   input  logic        slot_valid,
   input  logic        slot_err,
   input  logic        slot_done,
+`ifdef RCE_FINAL
+  input  logic [31:0] source_crc,
+`endif
 
   output logic        sts_valid,
   output logic        sts_err,
@@ -74,6 +77,10 @@ module channel_control (
     end
   end
 
+`ifdef RCE_FINAL
+  assign sts_crc = source_crc;
+`else
   assign sts_crc = '0;
+`endif
 
 endmodule

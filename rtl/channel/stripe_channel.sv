@@ -109,6 +109,9 @@ module stripe_channel
   logic         delta_wlast;
   logic [255:0] p_term;
   logic [255:0] q_term;
+`ifdef RCE_FINAL
+  logic [31:0]  source_crc;
+`endif
 
   // reset, descriptor and status
   channel_control u_control (
@@ -125,6 +128,9 @@ module stripe_channel
     .slot_valid   (ingress_valid),
     .slot_err     (ingress_err),
     .slot_done    (delta_done),
+`ifdef RCE_FINAL
+    .source_crc   (source_crc),
+`endif
     .sts_valid    (sts_valid),
     .sts_err      (sts_err),
     .sts_crc      (sts_crc)
@@ -223,6 +229,21 @@ module stripe_channel
     .flag_error   (fine_error),
     .flag_bad     (cache_bad)
   );
+
+`ifdef RCE_FINAL
+  // source bytes of the realigned beat, from e4
+  channel_crc u_crc (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .start        (cmd_valid & cmd_ready),
+    .start_enable (cmd_data[6]),
+    .beat_emit    (fine_emit),
+    .beat_data    (fine_data),
+    .beat_mask    (fine_mask),
+    .crc          (source_crc)
+  );
+`endif
 
   // e5, fed by the realigned beat
   channel_delta_q u_delta_q (
