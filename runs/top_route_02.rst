@@ -96,7 +96,8 @@ to 70% at global route with a few bins of 80 to 90% in the bottom row, against 6
 top_route_01's routed database, and the most pins in a bin of a row fell from 1,500 to 1,860 to
 1,100 to 1,650. The first pass still met only 9% fewer violations and took a third longer. The new M7 straps, twice as many over the whole die with their V6 via arrays, are the other
 change in the router's way; which of the two cost the time has not been separated. The run was
-stopped in its second pass before landing; it has no routed database, and the slack, hold, slew
+stopped in its second pass, at 30% with 11,692 violations after 21 minutes (top_route_01: 12,712
+at 30% after 19 minutes), since it could not end before landing; it has no routed database, and the slack, hold, slew
 and IR of this layout are not known.
 
 Open

@@ -28,8 +28,8 @@ the top's clock tree and the partitions' latency, the top's power grid (IR estim
 1.56% VSS, from 3.24% and 3.06%), and an ECO stage on the routed top (`make top-eco`). The rebuilt
 top (top_route_02) meets setup at placement and global route with no overflow, and its flat clock
 window is estimated at 110.6 ps at SS and 94.3 ps at FF at global route against 100 ps. It has not
-been routed to the end: detailed route's first pass took 72 minutes, the whole route takes over
-three hours, and its cause is open. The `final` revision (CRC-32C) has its specification, RTL and
+been routed to the end: detailed route's first pass took 72 minutes (54 in top_route_01, whose
+whole route took 3 h 45 min), and the cause of that time is open. The `final` revision (CRC-32C) has its specification, RTL and
 testbench runs, but no layout. The sign-off command is named below as the project's sign-off; no
 own check stands in for any of its checks.
 
