@@ -65,8 +65,8 @@ verdict                SIGNOFF PASS             SIGNOFF PASS
 ====================== ======================== ========================
 
 Power and IR drop rest on the typical-only SRAM views and are estimates. The scan shift simulation
-passes on the final netlist (``make scan-sim-channel SCAN_STAGE=6_final``). The run was not made
-with ``--record``, so ``signoff.csv`` still holds channel_eco_04's figures; the run's record check
-compared against them and passed. The stamps of the stages before the ECO were recorded without
+passes on the final netlist (``make scan-sim-channel SCAN_STAGE=6_final``). The whole run was then
+repeated with ``--record`` (``-j 6``), again SIGNOFF PASS, and ``signoff.csv`` now holds
+channel_eco_05's figures. The stamps of the stages before the ECO were recorded without
 rerunning them (``STAGE_ADOPT``), after the netlist was rebuilt from the current RTL and its
 content, source attributes aside, matched channel_eco_04's exactly.

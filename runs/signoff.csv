@@ -3,15 +3,15 @@ stripe_channel-base,bench_cycles,7966
 stripe_channel-base,bench_q_lanes,32
 stripe_channel-base,bench_write_beats,7680
 stripe_channel-base,bench_write_window_cycles,7680
-stripe_channel-base,cell_area_um2,3029.17
+stripe_channel-base,cell_area_um2,3074.3
 stripe_channel-base,core_area_um2,15211
 stripe_channel-base,die_area_um2,15482.3
 stripe_channel-base,excepted_endpoints,0
 stripe_channel-base,exceptions,4
-stripe_channel-base,hold_slack_ns,0.008334
+stripe_channel-base,hold_slack_ns,0.008805
 stripe_channel-base,period_ns,1
-stripe_channel-base,power_mw,46.7585
-stripe_channel-base,setup_slack_ns,0.021916
+stripe_channel-base,power_mw,46.8494
+stripe_channel-base,setup_slack_ns,0.02176
 stripe_channel-base,synth_cells,19890
 stripe_channel-base,timed_endpoints,14580
-stripe_channel-base,wire_length_um,261202
+stripe_channel-base,wire_length_um,261923
