@@ -9,18 +9,28 @@ STAGE := flow/common/stage.sh
 # The platform sets its own list, so this one goes on the command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# revision: base, or final with the CRC-32C under RCE_FINAL
+# Both revisions share the flow scripts and settings. The final one has its own results (the
+# flow's variant) and stamps, and base keeps the command lines it was built with.
+REV ?= base
+ifeq ($(filter $(REV),base final),)
+$(error REV is base or final, not $(REV))
+endif
+REV_ARGS := $(if $(filter final,$(REV)),FLOW_VARIANT=final VERILOG_DEFINES='-D RCE_FINAL')
+REV_DIR := $(if $(filter final,$(REV)),/final)
+
 # $(call orfs,LEVEL): OpenROAD-flow-scripts on one level, results under build/LEVEL
 orfs = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) \
   NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' $(REV_ARGS)
 
 # $(call orfs_backend,LEVEL): the same from the clock tree on, with flow/LEVEL/backend.mk
 orfs_backend = $(subst config.mk,backend.mk,$(call orfs,$(1)))
 
 # $(call results,LEVEL)
-results = build/$(1)/results/asap7/$(1)/base
+results = build/$(1)/results/asap7/$(1)/$(REV)
 
 .PHONY: synth floorplan place ci ci-place
 synth: channel-synth
@@ -38,7 +48,7 @@ ci:
 	  flow/check/ci.sh
 
 # stripe channel partition
-CHANNEL := build/stripe_channel
+CHANNEL := build/stripe_channel$(REV_DIR)
 CHANNEL_RESULTS := $(call results,stripe_channel)
 CHANNEL_CONFIG := flow/stripe_channel/config.mk
 CHANNEL_BACKEND := flow/stripe_channel/backend.mk
@@ -129,10 +139,10 @@ FLOORPLAN_CHECK = openroad -python -exit flow/check/check_floorplan.py
 check-floorplan: check-floorplan-channel check-floorplan-top
 check-floorplan-channel:
 	@$(FLOORPLAN_CHECK) stripe_channel $(CHANNEL_RESULTS)/3_3_place_gp.odb $(CHANNEL_CONFIG) 2>&1 \
-	  | grep -v '^\[WARNING ORD-0039\]' | tee build/stripe_channel/floorplan_check.txt | tail -n 1 | grep -q 'CHECK PASS'
+	  | grep -v '^\[WARNING ORD-0039\]' | tee $(CHANNEL)/floorplan_check.txt | tail -n 1 | grep -q 'CHECK PASS'
 check-floorplan-top:
 	@$(FLOORPLAN_CHECK) pavonite_rce $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) 2>&1 \
-	  | grep -v '^\[WARNING ORD-0039\]' | tee build/pavonite_rce/floorplan_check.txt | tail -n 1 | grep -q 'CHECK PASS'
+	  | grep -v '^\[WARNING ORD-0039\]' | tee $(TOP)/floorplan_check.txt | tail -n 1 | grep -q 'CHECK PASS'
 check-floorplan-faults:
 	@mkdir -p build/check
 	@openroad -python -exit tests/cases/floorplan_faults.py $(CHANNEL_RESULTS)/3_3_place_gp.odb build/check/faulty_channel.odb >build/check/faults.log 2>&1
@@ -158,7 +168,7 @@ channel-views: channel-final
 
 # hand-off views of each level under build/handoff/LEVEL: GDS, LEF, Liberty at each corner,
 # netlist, SPEF and the SDC of both modes
-HANDOFF := build/handoff
+HANDOFF := build/handoff/$(REV)
 FAKERAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 handoff_libs_stripe_channel := $(FAKERAM_LIBS)
 handoff_libs_pavonite_rce := $(FAKERAM_LIBS) $(abspath $(CHANNEL_RESULTS))/stripe_channel_CORNER.lib
@@ -188,8 +198,8 @@ $(VIEWS): handoff
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks
 SIGNOFF_CORES ?= 6
 signoff: channel-views top-final
-	signoff run signoff/stripe_channel.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/pavonite_rce.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/stripe_channel.toml -D rev=$(REV) -j $(SIGNOFF_CORES)
+	signoff run signoff/pavonite_rce.toml -D rev=$(REV) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory reset-sim scan-sim metrics
 
 # top level
@@ -201,3 +211,4 @@ SCAN_STAGE ?= 6_final
 include flow/check/reset_sim.mk
 include flow/check/scan.mk
 include flow/check/metrics.mk
+include flow/check/compare.mk

@@ -6,9 +6,9 @@ design = "designs/stripe_channel-$rev.json"
 rev = "base"
 
 [files]
-synth = "build/stripe_channel/results/asap7/stripe_channel/base/1_2_yosys.v"
-odb = "build/stripe_channel/results/asap7/stripe_channel/base/6_final.odb"
-gds = "build/stripe_channel/results/asap7/stripe_channel/base/6_final.gds"
+synth = "build/stripe_channel/results/asap7/stripe_channel/$rev/1_2_yosys.v"
+odb = "build/stripe_channel/results/asap7/stripe_channel/$rev/6_final.odb"
+gds = "build/stripe_channel/results/asap7/stripe_channel/$rev/6_final.gds"
 
 [[mode]]
 name = "func"

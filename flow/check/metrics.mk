@@ -1,8 +1,8 @@
 # results and inputs
-METRICS := build/metrics
+METRICS := build/metrics$(REV_DIR)
 METRICS_FAULTS := $(METRICS)/faults
-METRICS_CHANNEL_RESULTS ?= build/stripe_channel/results/asap7/stripe_channel/base
-METRICS_TOP_RESULTS ?= build/pavonite_rce/results/asap7/pavonite_rce/base
+METRICS_CHANNEL_RESULTS ?= build/stripe_channel/results/asap7/stripe_channel/$(REV)
+METRICS_TOP_RESULTS ?= build/pavonite_rce/results/asap7/pavonite_rce/$(REV)
 FLOW_HOME ?= /opt/orfs/flow
 
 

@@ -1,6 +1,6 @@
 # four-state reset simulation of each level, and a channel without one reset that it must reject
 RESET_SIM := flow/check/reset_sim.sh
-RESET_SIM_VARIANT ?= base
+RESET_SIM_VARIANT ?= $(REV)
 RESET_SIM_LEVELS := stripe_channel pavonite_rce
 RESET_SIM_FAULT := tests/cases/reset_sim_holding_no_reset.ys
 RESET_SIM_FAULT_LOG := build/resetsim/faults.txt

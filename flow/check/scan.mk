@@ -1,6 +1,6 @@
 # scan shift simulation of every chain, on the stitched netlists, and a broken chain that it must reject
 SCAN_SIM := flow/check/scan_sim.sh
-SCAN_SIM_DIR ?= build/scan_sim
+SCAN_SIM_DIR ?= build/scan_sim$(REV_DIR)
 SCAN_SIM_THREADS ?= $(NUM_CORES)
 SCAN_STAGE ?= 3_place
 CHANNEL_SCAN_DB ?= $(CHANNEL_RESULTS)/$(SCAN_STAGE).odb

@@ -1,7 +1,7 @@
 # top level
 # The netlist needs only the partition's ports; from the database on, the partition enters as its
 # abstract (LEF, slow and fast Liberty) from TOP_VIEWS.
-TOP := build/pavonite_rce
+TOP := build/pavonite_rce$(REV_DIR)
 TOP_RESULTS := $(call results,pavonite_rce)
 TOP_CONFIG := flow/pavonite_rce/config.mk
 TOP_VIEWS ?= $(CHANNEL_RESULTS)

@@ -25,11 +25,7 @@ if { $macro_count != 6 } {
 }
 set column_height [expr { 3 * $macro_height }]
 
-# grids
-# Widths step by 1.728 um and heights by 8.64 um, where the site, the row and every routing pitch
-# up to M7 repeat, so that a mirrored copy stays on the tracks of the top.
-set x_step 1.728
-set y_step 8.64
+# taps
 set row_height 0.27
 set tap_area [expr { 0.108 * $row_height }]
 set tap_distance 25.0
@@ -37,22 +33,20 @@ set tap_distance 25.0
 # The rows stand two rows and ten sites inside the outline, so that the edge rails keep their vias.
 set inset 0.54
 
-# outline at 50% utilization, 1:1.4 as near as the grids allow
-# The height is the grid step nearest to 1.4 times the ideal width, and at least the SRAM column's.
-# The width then brings utilization to 50% or just below. Taps stand at both ends of each row
-# between the SRAM columns and every 25 um along it.
-set utilization 0.5
-set aspect 1.4
-set width [expr { sqrt(($macro_area + $cell_area / $utilization) / $aspect) }]
-set lowest [expr { ceil(($column_height + 2 * $inset) / $y_step) * $y_step }]
-set height [expr { max($lowest, round($aspect * $width / $y_step) * $y_step) }]
-set rows [expr { round(($height - 2 * $inset) / $row_height) }]
-foreach pass {1 2} {
-  set strip [expr { $width - 2 * $inset - 2 * $macro_width }]
-  set taps [expr { $rows * (2 + ceil($strip / $tap_distance)) * $tap_area }]
-  set wanted [expr { $macro_area + ($cell_area + $taps) / $utilization }]
-  set width [expr { ceil(($wanted / ($height - 2 * $inset) + 2 * $inset) / $x_step) * $x_step }]
+# outline
+# Fixed at the base freeze, where it gave 50% utilization or just below at 1:1.4. The width is
+# 61 steps of 1.728 um and the height 17 of 8.64 um, where the site, the row and every routing
+# pitch up to M7 repeat, so that a mirrored copy stays on the tracks of the top. Both revisions
+# keep it, so the final one starts fuller. Taps stand at both ends of each row between the SRAM
+# columns and every 25 um along it.
+set width 105.408
+set height 146.880
+if { $height < $column_height + 2 * $inset } {
+  utl::error FLW 911 "the outline is lower than the SRAM columns"
 }
+set rows [expr { round(($height - 2 * $inset) / $row_height) }]
+set strip [expr { $width - 2 * $inset - 2 * $macro_width }]
+set taps [expr { $rows * (2 + ceil($strip / $tap_distance)) * $tap_area }]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $inset $inset [expr { $width - $inset }] [expr { $height - $inset }]]
