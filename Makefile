@@ -166,8 +166,8 @@ channel-views: channel-final
 	       CONSTRAINTS=constraints/stripe_channel/func.sdc openroad -exit -no_splash flow/stripe_channel/views.tcl \
 	       >$(CHANNEL)/views_$$corner.log 2>&1 || exit 1; done'
 
-# hand-off views of each level under build/handoff/LEVEL: GDS, LEF, Liberty at each corner,
-# netlist, SPEF and the SDC of both modes
+# hand-off views of each level under build/handoff/REV/LEVEL: GDS, LEF, Liberty at each corner,
+# netlist, SPEF, the SDC of both modes and the report of the level's last sign-off run
 HANDOFF := build/handoff/$(REV)
 FAKERAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 handoff_libs_stripe_channel := $(FAKERAM_LIBS)
@@ -178,8 +178,12 @@ handoff = mkdir -p $(HANDOFF)/$(1) && \
   cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
   cp $(call results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v && \
   cp $(call results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef && \
-  cp constraints/$(1)/func.sdc $(HANDOFF)/$(1)/$(1)_func.sdc && \
-  cp constraints/$(1)/shift.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc && \
+  for mode in func shift; do \
+    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL=$(1) LEVEL_RESULTS=$(call results,$(1)) \
+    MACRO_LIBS="$(handoff_libs_$(1))" CONSTRAINTS=constraints/$(1)/$$mode.sdc SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc \
+    openroad -exit -no_splash flow/common/handoff_sdc.tcl >$(HANDOFF)/$(1)/sdc_$$mode.log 2>&1 || exit 1; done && \
+  mkdir -p $(HANDOFF)/$(1)/signoff && \
+  cp build/signoff/$(1)-$(REV)/report.json $(HANDOFF)/$(1)/signoff/ && \
   for corner in slow typical fast; do \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner LEVEL=$(1) \
     LEVEL_RESULTS=$(call results,$(1)) VIEW_DIR=$(HANDOFF)/$(1) MACRO_LIBS="$(handoff_libs_$(1))" \
@@ -196,8 +200,16 @@ handoff-top: top-final channel-views
 $(VIEWS): handoff
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks
+# make signoff builds both revisions, one after the other, and then compares their layouts;
+# make signoff REV=base or REV=final builds that one alone.
 SIGNOFF_CORES ?= 6
-signoff: channel-views top-final
+SIGNOFF_REVISIONS := $(if $(filter command line,$(origin REV)),$(REV),base final)
+.PHONY: signoff-revision
+signoff:
+	@for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-revision REV=$$revision || exit 1; done
+	@if [ "$(SIGNOFF_REVISIONS)" = "base final" ]; then $(MAKE) --no-print-directory compare-layout compare-layout-faults; fi
+signoff-revision: channel-views top-final
 	signoff run signoff/stripe_channel.toml -D rev=$(REV) -j $(SIGNOFF_CORES)
 	signoff run signoff/pavonite_rce.toml -D rev=$(REV) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory reset-sim scan-sim metrics
