@@ -212,7 +212,13 @@ signoff:
 signoff-revision: channel-views top-final
 	signoff run signoff/stripe_channel.toml -D rev=$(REV) -j $(SIGNOFF_CORES)
 	signoff run signoff/pavonite_rce.toml -D rev=$(REV) -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory reset-sim scan-sim metrics
+	$(MAKE) --no-print-directory reset-sim scan-sim metrics rebuild-report
+
+# wall time of each stage's last run and peak memory, per level
+.PHONY: rebuild-report
+rebuild-report:
+	@flow/check/rebuild_report.sh stripe_channel $(CHANNEL)/stamps build/stripe_channel/logs/asap7/stripe_channel/$(REV)
+	@flow/check/rebuild_report.sh pavonite_rce $(TOP)/stamps build/pavonite_rce/logs/asap7/pavonite_rce/$(REV)
 
 # top level
 TOP_RULES ?= flow/pavonite_rce/rules.mk
