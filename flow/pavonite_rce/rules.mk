@@ -65,8 +65,9 @@ top-global-route: top-cts
 	  -- $(top_orfs_backend) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pavonite_rce/global_route_pre.tcl do-5_1_grt
 
 # Detailed routing is most of the top's run time, and it runs at a thread count of its own so
-# that it repeats exactly.
-TOP_ROUTE_CORES := 8
+# that it repeats exactly. It runs after the partition, so it has the machine to itself. It peaks
+# near 26 GB at 8 threads, and a second level routed beside it can run the machine out of memory.
+TOP_ROUTE_CORES := 12
 top-route: top-global-route
 	@$(STAGE) $(TOP)/stamps/route \
 	  $(TOP)/stamps/global_route $(TOP_BACKEND) \
