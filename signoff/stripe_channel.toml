@@ -22,6 +22,14 @@ sdc = ["constraints/stripe_channel/shift.sdc"]
 name = "fakeram7_64x256"
 model = ["tb/fakeram7_64x256.sv"]
 
+# The top never raises cmd_valid while cmd_ready is low and waits for the last B response after
+# sts_valid, so its bench cannot see the partition's handshake and status rules. This bench drives
+# the ports directly.
+[[extra_bench]]
+top = "stripe_channel_tb"
+files = ["tb/stripe_channel_tb.sv"]
+plusargs = ["+test=descriptors", "+test=descriptors +seed=2", "+test=resets"]
+
 # partition port budgets: 350 ps outside the partition, 650 ps inside, from the top's floorplan
 [[timing.port]]
 name = ["*"]

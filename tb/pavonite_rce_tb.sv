@@ -786,7 +786,7 @@ module pavonite_rce_tb;
     check_phase("back-pressure");
   endtask
 
-  // SLVERR and DECERR on reads and writes
+  // SLVERR and DECERR on reads and writes, and R beats out of protocol
   task automatic run_axi_errors();
     volume_t volume;
     longint unsigned stripe;
@@ -836,6 +836,15 @@ module pavonite_rce_tb;
     post(copy(31, 0, 6 * stripe_bytes(live[1]), stripe_bytes(live[1])));
     read_error[beat_of(parity_address(live[1], 8, 1'b0, 32))] = 2;
     post(copy(31, 2 * stripe_bytes(live[1]) + 17, 8 * stripe_bytes(live[1]) + 3, 200));
+
+    // R beats out of protocol, taken as if correct: a nonzero ID on a source beat of a full stripe,
+    // rlast early inside an old P burst, and rlast missing at the end of a source burst
+    protocol_error[beat_of(data_address(volume, 10 * stripe + strip + 96))] = 1;
+    post(copy(30, 10 * stripe, 22 * stripe, stripe));
+    protocol_error[beat_of(parity_address(volume, 23, 1'b0, 256))] = 2;
+    post(copy(30, 11 * stripe + 3, 23 * stripe + 40, 400));
+    protocol_error[beat_of(data_address(live[1], 4 * stripe_bytes(live[1]) + 512 - 32))] = 2;
+    post(copy(31, 4 * stripe_bytes(live[1]), 10 * stripe_bytes(live[1]), stripe_bytes(live[1])));
     check_phase("AXI errors");
   endtask
 

@@ -278,8 +278,8 @@ module rce_axi_memory
           beat_address_t address;
           address = read_bursts[0].start + 35'(read_beat);
           rvalid <= 1;
-          rid <= 0;
-          rlast <= read_beat == read_bursts[0].beats - 1;
+          rid <= protocol_error.exists(address) && protocol_error[address] == 1 ? 4'h9 : 4'h0;
+          rlast <= (read_beat == read_bursts[0].beats - 1) ^ (protocol_error.exists(address) && protocol_error[address] == 2);
           rresp <= read_error.exists(address) ? read_error[address] : 2'b00;
           rdata <= read_error.exists(address) ? ~dram[address] : dram[address];
         end else begin

@@ -68,6 +68,7 @@ package rce_ref_model;
   localparam int STATUS_OVERLAP = 4;
   localparam int STATUS_READ_ERROR = 5;
   localparam int STATUS_WRITE_ERROR = 6;
+  localparam int STATUS_PROTOCOL = 7;
 
   // W beat of a written-through data beat, counted in core_clk edges from its R handshake
   localparam int WRITE_THROUGH_EDGES = 9;
@@ -86,6 +87,9 @@ package rce_ref_model;
   // injected responses, by beat address (2 = SLVERR, 3 = DECERR)
   bit [1:0] read_error [beat_address_t];
   bit [1:0] write_error [beat_address_t];
+
+  // R beats returned out of protocol, by beat address (1 = nonzero ID, 2 = rlast inverted)
+  bit [1:0] protocol_error [beat_address_t];
 
   // volume table as firmware programmed it
   volume_t volumes [64];
@@ -111,6 +115,7 @@ package rce_ref_model;
     expected.delete();
     read_error.delete();
     write_error.delete();
+    protocol_error.delete();
     clear_logs();
     for (int index = 0; index < 64; index++) begin
       volumes[index] = '{default: 0};
@@ -444,6 +449,10 @@ package rce_ref_model;
     return read_error.exists(beat_of(address));
   endfunction
 
+  function automatic bit read_breaks_protocol(bit [39:0] address);
+    return protocol_error.exists(beat_of(address));
+  endfunction
+
   // one source byte as the design receives it
   function automatic bit [7:0] received_byte(volume_t volume, longint unsigned logical);
     bit [39:0] address;
@@ -486,6 +495,7 @@ package rce_ref_model;
     longint unsigned last_stripe;
     bit              read_failed;
     bit              write_failed;
+    bit              protocol_failed;
     bit [31:0]       crc;
 
     completion.tag = descriptor.tag;
@@ -503,6 +513,7 @@ package rce_ref_model;
     aligned = (shift & 31) == 0;
     read_failed = 0;
     write_failed = 0;
+    protocol_failed = 0;
 
     // source bytes as received, taken before the copy writes anything
     crc = 0;
@@ -534,6 +545,9 @@ package rce_ref_model;
           if (!full && read_fails(address)) begin
             read_failed = 1;
           end
+          if (!full && read_breaks_protocol(address)) begin
+            protocol_failed = 1;
+          end
           if (write_error.exists(beat_of(address))) begin
             write_failed = 1;
           end
@@ -555,6 +569,9 @@ package rce_ref_model;
         for (longint signed beat = source_start - (source_start & 31); beat < source_end; beat += 32) begin
           if (read_fails(data_address(volume, beat))) begin
             read_failed = 1;
+          end
+          if (read_breaks_protocol(data_address(volume, beat))) begin
+            protocol_failed = 1;
           end
         end
 
@@ -588,6 +605,9 @@ package rce_ref_model;
               read_failed = 1;
               bad = 1;
             end
+            if (read_breaks_protocol(address)) begin
+              protocol_failed = 1;
+            end
             if (read_fails(parity_address(volume, stripe, 1'b0, offset))) begin
               bad = 1;
             end
@@ -612,7 +632,9 @@ package rce_ref_model;
       recompute_parity(volume, stripe);
     end
 
-    if (write_failed) begin
+    if (protocol_failed) begin
+      completion.status = STATUS_PROTOCOL;
+    end else if (write_failed) begin
       completion.status = STATUS_WRITE_ERROR;
     end else if (read_failed) begin
       completion.status = STATUS_READ_ERROR;
@@ -709,7 +731,7 @@ package rce_ref_model;
       foreach (history[entry]) begin
         longint unsigned place;
         if (history[entry].status != STATUS_OK && history[entry].status != STATUS_READ_ERROR &&
-            history[entry].status != STATUS_WRITE_ERROR) begin
+            history[entry].status != STATUS_WRITE_ERROR && history[entry].status != STATUS_PROTOCOL) begin
           continue;
         end
         if (history[entry].accepted >= write.cycle || (history[entry].done && history[entry].completed < write.cycle)) begin
