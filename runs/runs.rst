@@ -1,25 +1,27 @@
 Runs
 ====
 
-================= ================ ========== ========== ======== ========== ======= ================
-Run               Stage reached    WNS (ps)   TNS (ps)   Hold     Overflow   DRC     Standard cells
-================= ================ ========== ========== ======== ========== ======= ================
-channel_place_01  detailed place   +52.9      0          +0.6 ps  not run    -       2,783.9 um2
-top_place_01      detailed place   -150.8     -455.3     not read not run    -       6,922.6 um2
-channel_cts_01    global route     +2.4       0          met      0          -       not read
-top_place_02      detailed place   -143.4     -575.3     not read not run    -       6,932.4 um2
-channel_route_01  GDS, sign-off    -18.1      -753.7     +2.9 ps  0          0       3,035.6 um2
-top_cts_01        global route     not read   not read   not read overflow   -       not read
-top_place_03      detailed place   -33.2      -49.1      not read not run    -       6,922.9 um2
-channel_eco_01    GDS, sign-off    -8.5       -129.4     +3.5 ps  0          0       3,004.5 um2
-top_cts_02        global route     +0.7       0          +10.0 ps overflow   -       not read
-channel_eco_02    GDS, sign-off    -1.7       -1.7       +3.4 ps  0          0       3,004.8 um2
-channel_eco_03    ECO route        -6.8       -54.1      +14.5 ps 0          0       not read
-channel_eco_04    GDS, sign-off    +21.9      0          +8.3 ps  0          0       3,029.2 um2
-top_route_01      GDS, sign-off    -15.1      -58.7      -11.4 ps 0          0       not read
-channel_eco_05    GDS, sign-off    +21.8      0          +8.8 ps  0          0       3,074.3 um2
-top_route_02      detailed route   +1.5       not read   met      0          15,871  not read
-================= ================ ========== ========== ======== ========== ======= ================
+====================== ================ ========== ========== ======== ========== ======= ================
+Run                    Stage reached    WNS (ps)   TNS (ps)   Hold     Overflow   DRC     Standard cells
+====================== ================ ========== ========== ======== ========== ======= ================
+channel_place_01       detailed place   +52.9      0          +0.6 ps  not run    -       2,783.9 um2
+top_place_01           detailed place   -150.8     -455.3     not read not run    -       6,922.6 um2
+channel_cts_01         global route     +2.4       0          met      0          -       not read
+top_place_02           detailed place   -143.4     -575.3     not read not run    -       6,932.4 um2
+channel_route_01       GDS, sign-off    -18.1      -753.7     +2.9 ps  0          0       3,035.6 um2
+top_cts_01             global route     not read   not read   not read overflow   -       not read
+top_place_03           detailed place   -33.2      -49.1      not read not run    -       6,922.9 um2
+channel_eco_01         GDS, sign-off    -8.5       -129.4     +3.5 ps  0          0       3,004.5 um2
+top_cts_02             global route     +0.7       0          +10.0 ps overflow   -       not read
+channel_eco_02         GDS, sign-off    -1.7       -1.7       +3.4 ps  0          0       3,004.8 um2
+channel_eco_03         ECO route        -6.8       -54.1      +14.5 ps 0          0       not read
+channel_eco_04         GDS, sign-off    +21.9      0          +8.3 ps  0          0       3,029.2 um2
+top_route_01           GDS, sign-off    -15.1      -58.7      -11.4 ps 0          0       not read
+channel_eco_05         GDS, sign-off    +21.8      0          +8.8 ps  0          0       3,074.3 um2
+top_route_02           detailed route   +1.5       not read   met      0          15,871  not read
+channel_rebuild_01     GDS, sign-off    +21.8      0          +8.8 ps  0          0       3,074.3 um2
+channel_final_grt_01   global route     +2.2       0          +10.0 ps 0          -       3,377.4 um2
+====================== ================ ========== ========== ======== ========== ======= ================
 
 Slack is setup at SS in ``func``. Up to detailed placement the clocks are ideal and hold is with
 ideal clocks at FF. From the clock tree on the clocks are propagated, global-route figures come
@@ -30,7 +32,8 @@ The DRC column counts the router's markers. Records: ``channel_place_01.rst``, `
 ``channel_cts_01.rst``, ``top_place_02.rst``, ``channel_route_01.rst``, ``top_cts_01.rst``,
 ``top_place_03.rst``, ``channel_eco_01.rst``, ``top_cts_02.rst``, ``channel_eco_02.rst``,
 ``channel_eco_03.rst``, ``channel_eco_04.rst``, ``top_route_01.rst``, ``top_ir_01.rst`` (the top's
-grid, no layout run), ``channel_eco_05.rst``, ``top_route_02.rst``.
+grid, no layout run), ``channel_eco_05.rst``, ``top_route_02.rst``, ``channel_rebuild_01.rst``,
+``channel_final_grt_01.rst``.
 top_route_02's figures are the flow's at global route; its DRC column is the router's first
 pass, since the run stopped before it ended.
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level; it is written

@@ -87,8 +87,11 @@ the ASAP7 platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 | `make ci` | `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset simulation and its faulty case, the partition through global placement, the top's synthesis, `signoff run --early` at both levels, and the floorplan rules with their faulty-layout case |
 | `make channel-place`, `make top-place` | a level through detailed placement, results under `build/LEVEL/` |
 | `make channel-final`, `make top-final` | a level through clock tree, routing, fill and GDS; the partition's routed database passes through the ECO stage `make channel-eco` on the way |
-| `make handoff` | the hand-off views of each level under `build/handoff/LEVEL`: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC |
-| `make signoff` | every level to GDS, `signoff run` at each level, then the own checks below |
+| `make ... REV=final` | any target on revision `final` (CRC-32C); `REV=base` is the default, and each revision has its own results and stamps |
+| `make handoff` | the hand-off views of each level under `build/handoff/REV/LEVEL`: GDS, LEF, Liberty at each corner, netlist, SPEF, the SDC of both modes with the port budgets resolved, and the level's sign-off report |
+| `make signoff` | both revisions, one after the other: every level to GDS, `signoff run` at each level, the own checks below and the rebuild report; then the layout comparison of `final` against `base`. `make signoff REV=base` or `REV=final` builds one |
+| `make compare-layout`, `make compare-layout-faults` | outline, every pin's layer and rectangle, SRAM and partition placement of `final` against `base` at each level (`COMPARE_STAGE`, default the final stage), and a moved pin that it must reject |
+| `make rebuild-report` | wall time of each stage's last run and peak memory, per level |
 | `make reset-sim`, `make reset-sim-faults` | four-state Icarus simulation of each level: no control output unknown after each reset |
 | `make scan-sim`, `make scan-sim-faults` | scan shift simulation through every chain of the partition and all 20 of the top |
 | `make metrics`, `make metrics-faults` | SLVT share, utilization, flat insertion delay and skew, flat timing |
@@ -97,7 +100,7 @@ the ASAP7 platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 
 Each flow stage is stamped with a hash of its inputs' content and the command line, so a fresh
 checkout with an old `build/` reruns only what changed. The thread count is part of the command
-line, so keep `NUM_CORES` (6) and the top's detailed-route count `TOP_ROUTE_CORES` (8) fixed. The
+line, so keep `NUM_CORES` (6) and the top's detailed-route count `TOP_ROUTE_CORES` (12) fixed. The
 top normally reads the partition's views from its routed
 database; `make top-final TOP_VIEWS=DIR TOP_VIEW_TARGET=` starts it from views written elsewhere
 (top_route_01 used the views of channel_eco_02 so; its GDS and its sign-off run take the routed
