@@ -12,9 +12,10 @@ TOP_FINAL_DB ?= $(METRICS_TOP_RESULTS)/6_final.odb
 CHANNEL_PLACED_DB ?= $(METRICS_CHANNEL_RESULTS)/3_place.odb
 TOP_PLACED_DB ?= $(METRICS_TOP_RESULTS)/3_place.odb
 
-# The partition outline is fixed at 50% utilization of the base, measured after placement.
-CHANNEL_UTILIZATION_MIN ?= 48
-CHANNEL_UTILIZATION_MAX ?= 52
+# The partition outline is fixed at 50% utilization of the base, measured after placement. The
+# final revision keeps that outline and is specified to start near 54%.
+CHANNEL_UTILIZATION_MIN ?= $(if $(filter final,$(REV)),52,48)
+CHANNEL_UTILIZATION_MAX ?= $(if $(filter final,$(REV)),56,52)
 
 # flat design; a SPEF given as none gives estimates, which never pass
 TOP_NETLIST ?= $(METRICS_TOP_RESULTS)/6_final.v
