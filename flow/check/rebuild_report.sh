@@ -35,5 +35,5 @@ if [ "$peak" -eq 0 ]; then
   echo "REBUILD REPORT FAIL"
   exit 1
 fi
-printf "%s %-14s %6.1f GB\n" "$level" "peak memory" "$(echo "$peak / 1048576" | bc -l)"
+awk -v level="$level" -v peak="$peak" 'BEGIN { printf "%s %-14s %6.1f GB\n", level, "peak memory", peak / 1048576 }'
 echo "REBUILD REPORT PASS"
