@@ -9,6 +9,12 @@ level, `pavonite_rce`, and four instances of one hardened stripe channel partiti
 [doc/interface.rst](doc/interface.rst), and the review of the plan in
 [doc/design_review.rst](doc/design_review.rst).
 
+<img src="runs/images/top_route_01.png" alt="pavonite_rce routed, top_route_01" width="320">
+
+The whole block after detailed routing in top_route_01, the last top routed to the end: the four
+partitions, the spine between them with the descriptor queue, volume table and completion queue
+SRAMs, and the AXI ports on the south edge.
+
 ![stripe_channel after detailed routing](doc/images/stripe_channel_route.png)
 
 The picture shows one `stripe_channel` after detailed routing (run channel_route_01, before its ECO stage): the
@@ -17,21 +23,24 @@ west (spine) edge.
 
 ## Status
 
-The design is **not signed off**. The partition `stripe_channel` of revision `base` is signed off
-in its fixed outline (105.408 x 146.880 um): the whole `signoff run` gives SIGNOFF PASS with 29
-checks (channel_eco_05, commit bd0026a), with its SRAM clocks now 18 to 24 ps ahead of its
-registers so that the flat clock window has room for the top. The top `pavonite_rce` is not signed
-off. Its last routed database (top_route_01) misses setup, hold, slew, clock slew, port skew, IR
-drop and the flat clock window, each listed in `signoff/pending`. Fixes for each are in the flow
-and the RTL: the writer's W head mux (RTL change after freeze, bench, mutants and coverage rerun),
-the top's clock tree and the partitions' latency, the top's power grid (IR estimate 1.47% VDD,
-1.56% VSS, from 3.24% and 3.06%), and an ECO stage on the routed top (`make top-eco`). The rebuilt
-top (top_route_02) meets setup at placement and global route with no overflow, and its flat clock
-window is estimated at 110.6 ps at SS and 94.3 ps at FF at global route against 100 ps. It has not
-been routed to the end: detailed route's first pass took 72 minutes (54 in top_route_01, whose
-whole route took 3 h 45 min), and the cause of that time is open. The `final` revision (CRC-32C) has its specification, RTL and
-testbench runs, but no layout. The sign-off command is named below as the project's sign-off; no
-own check stands in for any of its checks.
+The design is **not signed off**, and release 1.0 is not declared. The partition `stripe_channel`
+of revision `base` is signed off in its fixed outline (105.408 x 146.880 um): the whole
+`signoff run` gives SIGNOFF PASS with 29 checks (channel_eco_05, commit bd0026a), and a rebuild of
+the partition from an empty build folder gave SIGNOFF PASS again with every recorded figure
+unchanged (channel_rebuild_01, commit 66a9481). The top `pavonite_rce` is not signed off. Its last
+signed-off attempt (top_route_01) misses setup, hold, slew, clock slew, port skew, IR drop and the
+flat clock window, each listed in `signoff/pending`. The top was rebuilt with the current tree,
+grid and writer (top_route_03, on views of the rebuilt partition taken at global route). It met
+setup at placement and global route with no overflow, and its detailed route ran at the time of the
+record (see top_route_03), so its slack, hold, slew and IR after routing are not yet measured.
+
+Revision `final` (CRC-32C) has its specification, RTL, reference model and bench runs, and passes
+the mutant and coverage bars at both levels. Its partition is placed and globally routed in the
+base outline with identical pins and SRAM placement (channel_final_grt_01), at 57.5% against the
+specified near 54%, because its CRC unit is about twice the estimated size. Neither level of
+`final` is routed or signed off yet. The make targets for both revisions, the layout comparison, the
+hand-off set and the rebuild report are in place. The sign-off command is named below as the
+project's sign-off; no own check stands in for any of its checks.
 
 ## Targets and measured results
 
@@ -39,7 +48,7 @@ own check stands in for any of its checks.
 |---|---|---|---|
 | core_clk, placed setup WNS at SS, partition | no worse than -50 ps | +25.0 ps, TNS 0 | channel_cts_01 (placement), commit 3f41f42 |
 | core_clk, setup WNS at global route, partition | met | +2.4 ps, no overflow | channel_cts_01, commit 3f41f42 |
-| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | setup +21.8 ps, hold +8.8 ps at FF; SIGNOFF PASS | channel_eco_05, commit bd0026a |
+| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | setup +21.8 ps, hold +8.8 ps at FF; SIGNOFF PASS, and again on the rebuild from an empty build folder | channel_eco_05, commit bd0026a; channel_rebuild_01, commit 66a9481 |
 | static IR drop, partition | 0.75% | 0.566% VDD (3.96 mV), 0.512% VSS, estimate | channel_eco_05 |
 | router violations, partition | none | 0 | channel_eco_05 |
 | core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | 0.0 ps; +1.5 ps at global route | top_route_02, commit 8358056 |
@@ -48,22 +57,24 @@ own check stands in for any of its checks.
 | core_clk insertion delay | at most 595 ps, flat, every corner | 574.7 ps max at SS, 373.8 ps at FF (flat, routed) | `make metrics-clock`, top_route_01 |
 | core_clk skew | at most 100 ps, flat | routed: 207.5 ps at SS, 160.7 ps at FF (open, top_route_01); estimated at global route: 110.6 ps at SS, 94.3 ps at FF (top_route_02); partition alone 32.4 ps at SS in its sign-off run | `make metrics-clock`, `make metrics-clock-stage`; channel_eco_05 |
 | SRAM clock ahead of the registers, partition | inside the flat window | 18 to 24 ps ahead of the mean at SS, extracted, in the ECO stage | channel_eco_05 |
-| hold buffers | counted | partition 1,140 after the tree, 219 at global route, 1,030 cells in the ECO; top 221 after the tree, 526 at global route (6,109 and 208 in top_route_01) | channel_cts_01, channel_eco_05, top_route_02 |
+| hold buffers | counted | partition 1,140 after the tree, 219 at global route, 1,030 cells in the ECO; top 1,115 after the tree (7,149 hold cells placed, +1.0% area, 9,339 endpoints before repair, most of them scan inputs) and 451 at global route; top_route_02 had 221 and 526 | channel_cts_01, channel_eco_05, top_route_02, top_route_03 |
 | SLVT share, each level | at most 28% | 0% in the routed partition, 0% of 53,505 cells in the routed top | `make metrics-slvt`, top_route_01 |
 | top outline and utilization | near square, channels at most 12 um | 292.464 x 311.040 um, 27.1% of the core less macros | top_route_01 |
 | setup and hold at sign-off, top | not negative | setup -15.1 ps on 9 endpoints, hold -11.4 ps on 83 (open); flat: setup -15.1 ps at SS, hold -31.6 ps at FF (open) | top_route_01, commit 3fec0f8 |
 | router violations, top | none | 0 after detailed route | top_route_01 |
 | static IR drop, top | 2.25% | sign-off: 3.24% VDD, 3.06% VSS (open, top_route_01); new grid, estimated on that layout: 1.47% VDD, 1.56% VSS | top_route_01, top_ir_01 |
 | static IR drop, top plus partition | 3% per rail | VDD 1.47% + 0.566% = 2.04%, VSS 1.56% + 0.512% = 2.07%, estimates (top figure on the new grid, not yet signed off) | top_ir_01, channel_eco_05 |
-| detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations (open) | top_route_01, top_route_02 |
+| detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations; top_route_03: first pass 42 min, 16,190 violations, second pass 2,034 (see its record for the end) | top_route_01, top_route_02, top_route_03 |
 | partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 105.408 x 146.880 um, fixed at RTL freeze (commit d508123) | `make metrics-utilization-channel`, channel_route_01 |
+| final partition in the base outline | outline, pins and SRAMs as base; starts near 54% | identical outline, 635 pins and 6 SRAMs (`make compare-layout` at global route); 57.5% placed (open, in `signoff/pending`) | channel_final_grt_01, commit 5ae0890 |
 | cells, partition | about 20,000 (plan, corrected to the measured size) | 19,890 at synthesis, Q_LANES = 32 | channel_eco_05 |
 | cells, top | about 41,500 (plan, corrected to the measured size) | 41,473 placed after clock gating | top_place_03 |
 | SRAMs | 27 | 27 (6 per partition, 3 at the top) | RTL |
 | scan shift simulation | every chain | partition: 4 chains of 675 flops; top: all 20 chains, 21,411 scan flops; both on the final netlists | `make scan-sim`, channel_eco_05, top_route_01 |
 | four-state reset simulation | no control output unknown | passes at both levels, RTL and netlist | `make reset-sim` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | top 29 of 30 and 16 of 20 (commit d508123), partition 29 of 30 and 18 of 20 (commit d4707bf) | `signoff run --only mutants` |
-| coverage | `signoff` coverage | passes at both levels | `signoff run --only coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | base: top 29 of 30 and 16 of 20 (commit d508123), partition 29 of 30 and 18 of 20 (commit d4707bf); final: top 29 of 30 and 17 of 20, partition 30 of 30 and 20 of 20 with its own bench (28 and 18 without it) (commit 5ae0890) | `signoff run --only mutants` |
+| coverage | `signoff` coverage | passes at both levels and both revisions; final top lines 98.9%, branches 98.6% | `signoff run --only coverage` |
+| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | partition of base: 2 h 50 min from an empty build folder, sharing the machine with the top, 11.9 GB peak; top: not yet measured to the end | `make rebuild-report`, channel_rebuild_01 |
 
 Cell counts are the synthesized netlists with their SRAMs, before placement buffers. Figures that
 rest on the SRAMs' typical-only timing views are estimates.
