@@ -700,8 +700,8 @@ fix. The table holds those rows and the other open items of the project's status
      - 3 h 45 min at 8 threads with a first pass of 54 min and 17,478 violations
        (top_route_01), then a first pass of 72 min and 15,871 violations (top_route_02)
      - top_route_01, top_route_02
-     - The cause is open. top_route_02 was stopped in its second pass and has no routed
-       database, so its slack, hold, slew and IR are not known.
+     - top_route_03 routed to no violations in 2 h 45 min at 12 threads on a shared machine.
+       Its ECO stage, sign-off and IR are not yet run.
    * - top sign-off on the current views
      - none
      -

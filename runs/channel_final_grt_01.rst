@@ -46,10 +46,17 @@ The CRC unit adds 4,636 cells at synthesis, about twice the specification's 2,00
 partition starts at 57.5% and not near 54%. Placement, tree and global route still close with the
 same margins as the base.
 
+Detailed route
+--------------
+
+The route was started a second time beside the top's, with the lowest priority, and ended with
+no violations after 1 h 39 min at 6 threads (peak 9.9 GB)::
+
+    make channel-eco REV=final
+
 Not run
 -------
 
-Detailed route, the ECO stage and sign-off of the final partition: its route was started beside
-the top's and stopped at its second pass, when the top's route ran the machine out of memory
-(top_route_03). The utilization script's window (48 to 52%) is the base's; the final partition
-is outside it by design of the fixed outline.
+The ECO stage of the final partition was running at the time of this record, so its slack,
+hold, IR and sign-off are not known. The utilization script's window for ``final`` is the
+specification's near 54% (52 to 56%), and the placed 57.5% misses it (``signoff/pending``).

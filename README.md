@@ -31,14 +31,16 @@ unchanged (channel_rebuild_01, commit 66a9481). The top `pavonite_rce` is not si
 signed-off attempt (top_route_01) misses setup, hold, slew, clock slew, port skew, IR drop and the
 flat clock window, each listed in `signoff/pending`. The top was rebuilt with the current tree,
 grid and writer (top_route_03, on views of the rebuilt partition taken at global route). It met
-setup at placement and global route with no overflow, and its detailed route ran at the time of the
-record (see top_route_03), so its slack, hold, slew and IR after routing are not yet measured.
+setup at placement and global route with no overflow, and detailed route ended with no violations
+in 2 h 45 min. Before its ECO stage an own quick extraction gives setup +55.7 ps at SS and hold
+-56.2 ps at FF (-75.0 ps at SS), with no slew violator. Its ECO stage had not finished when this
+was written, so the top's sign-off, IR and flat clock figures on the current tree and grid are not
+yet measured.
 
 Revision `final` (CRC-32C) has its specification, RTL, reference model and bench runs, and passes
 the mutant and coverage bars at both levels. Its partition is placed and globally routed in the
 base outline with identical pins and SRAM placement (channel_final_grt_01), at 57.5% against the
-specified near 54%, because its CRC unit is about twice the estimated size. Neither level of
-`final` is routed or signed off yet. The make targets for both revisions, the layout comparison, the
+specified near 54%, because its CRC unit is about twice the estimated size. Its partition is routed with no violations, and neither level of `final` is signed off yet. The make targets for both revisions, the layout comparison, the
 hand-off set and the rebuild report are in place. The sign-off command is named below as the
 project's sign-off; no own check stands in for any of its checks.
 
@@ -64,7 +66,7 @@ project's sign-off; no own check stands in for any of its checks.
 | router violations, top | none | 0 after detailed route | top_route_01 |
 | static IR drop, top | 2.25% | sign-off: 3.24% VDD, 3.06% VSS (open, top_route_01); new grid, estimated on that layout: 1.47% VDD, 1.56% VSS | top_route_01, top_ir_01 |
 | static IR drop, top plus partition | 3% per rail | VDD 1.47% + 0.566% = 2.04%, VSS 1.56% + 0.512% = 2.07%, estimates (top figure on the new grid, not yet signed off) | top_ir_01, channel_eco_05 |
-| detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations; top_route_03: first pass 42 min, 16,190 violations, second pass 2,034 (see its record for the end) | top_route_01, top_route_02, top_route_03 |
+| detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations; top_route_03: 2 h 45 min at 12 threads on a shared machine, 0 violations after 18 passes, first pass 37 min with 16,190 (route time still open: the spine's pin density) | top_route_01, top_route_02, top_route_03 |
 | partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 105.408 x 146.880 um, fixed at RTL freeze (commit d508123) | `make metrics-utilization-channel`, channel_route_01 |
 | final partition in the base outline | outline, pins and SRAMs as base; starts near 54% | identical outline, 635 pins and 6 SRAMs (`make compare-layout` at global route); 57.5% placed (open, in `signoff/pending`) | channel_final_grt_01, commit 5ae0890 |
 | cells, partition | about 20,000 (plan, corrected to the measured size) | 19,890 at synthesis, Q_LANES = 32 | channel_eco_05 |
