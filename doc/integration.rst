@@ -701,7 +701,8 @@ fix. The table holds those rows and the other open items of the project's status
        (top_route_01), then a first pass of 72 min and 15,871 violations (top_route_02)
      - top_route_01, top_route_02
      - top_route_03 routed to no violations in 2 h 45 min at 12 threads on a shared machine.
-       Its ECO stage, sign-off and IR are not yet run.
+       Its ECO stage stopped on a routing error (GRT-0703), and its sign-off and IR are not
+       yet run.
    * - top sign-off on the current views
      - none
      -

@@ -77,8 +77,26 @@ the platform's rules, the rebuilt partition's routed views, ``func``::
     FF  worst slack max 250.4  tns max 0.0   worst slack min -56.2   tns min -11090.2
 
 Setup holds at both corners with no slew violator. Hold misses on scan inputs and on the
-completion unit's B-channel registers behind the AXI input ports. The ECO stage repairs hold on
-this database and had not finished at the time of this record.
+completion unit's B-channel registers behind the AXI input ports.
+
+ECO stage
+---------
+
+``make top-final TOP_VIEWS=build/views/channel_grt TOP_VIEW_TARGET= TOP_ROUTE_CORES=12``, the
+first run of the shared ECO script on a routed top, stopped in its setup repair::
+
+    [INFO FLW-0934] u_completion_queue.u_sram.u_macro clock 338.4 to 478.2 ps through 8 delay buffers, registers' mean 496.0 ps
+    [INFO RSZ-0038] Inserted 60 buffers in 71 nets.
+    [INFO FLW-0933] 21 launching registers upsized: ...
+         170* |       2 |      60 |       17 |      0 |     3 |    +0.0% |   15.896 | ...
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 203 GRT-0703
+
+The setup repair works toward its 30 ps margin (+15.9 ps reached, 102 endpoints below it) and
+reads its changes with global-route parasitics. One of its changes left a pin that the global
+route data of the routed top does not reach. Which pin, and why the partition's runs of the same
+script never met it, is not yet found, so the top has no ECO database, final stage or sign-off run
+from this layout.
 
 .. image:: images/top_route_03.png
    :width: 320
@@ -86,6 +104,6 @@ this database and had not finished at the time of this record.
 Not run
 -------
 
-The ECO stage, the final stage, the sign-off run, the flat timing and clock scripts and the IR
-analysis on this layout. The top was built from views taken at the partition's global route, so it
+The final stage, the sign-off run, the flat timing and clock scripts and the IR analysis on this
+layout, since the ECO stage stopped. The top was built from views taken at the partition's global route, so it
 is not the top built from the signed-off partition that the sign-off needs.

@@ -33,9 +33,8 @@ flat clock window, each listed in `signoff/pending`. The top was rebuilt with th
 grid and writer (top_route_03, on views of the rebuilt partition taken at global route). It met
 setup at placement and global route with no overflow, and detailed route ended with no violations
 in 2 h 45 min. Before its ECO stage an own quick extraction gives setup +55.7 ps at SS and hold
--56.2 ps at FF (-75.0 ps at SS), with no slew violator. Its ECO stage had not finished when this
-was written, so the top's sign-off, IR and flat clock figures on the current tree and grid are not
-yet measured.
+-56.2 ps at FF (-75.0 ps at SS), with no slew violator. Its ECO stage stopped in its setup repair on a routing error (GRT-0703, top_route_03), so the
+top's sign-off, IR and flat clock figures on the current tree and grid are not yet measured.
 
 Revision `final` (CRC-32C) has its specification, RTL, reference model and bench runs, and passes
 the mutant and coverage bars at both levels. Its partition is placed and globally routed in the
