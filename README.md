@@ -77,6 +77,14 @@ project's sign-off; no own check stands in for any of its checks.
 | coverage | `signoff` coverage | passes at both levels and both revisions; final top lines 98.9%, branches 98.6% | `signoff run --only coverage` |
 | rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | partition of base: 2 h 50 min from an empty build folder, sharing the machine with the top, 11.9 GB peak; top: not yet measured to the end | `make rebuild-report`, channel_rebuild_01 |
 
+Four mutants of `final` survive at the top, each inside a channel where the top's ports cannot
+reach it: the inverted test pin of `u_channel_0`'s carry clock gate (seen only with another slot
+kind between two DATA slots of one segment), `u_channel_2`'s `cmd_ready` out of reset at 1, a
+stuck `delta_done` in `u_channel_1`, and a lost reset of `coarse_load_p` in `u_channel_1`. The
+partition's own bench kills the first three kinds at its level. The top's remaining coverage gaps
+are the writer's spare AW path, the lock table's `release_two` and `!range_write` branches and
+default case arms.
+
 Cell counts are the synthesized netlists with their SRAMs, before placement buffers. Figures that
 rest on the SRAMs' typical-only timing views are estimates.
 
