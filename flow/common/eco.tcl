@@ -51,8 +51,15 @@ report_extracted before
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+# ECO_REPAIR_FIRST=1 (the top): the repairs run before the incremental global route starts, and
+# the nets that they change are marked for it afterwards. With the global routes loaded,
+# repair_timing on the routed top stopped on GRT-0703 (no routing segment reaches a pin position,
+# top_route_03); on Steiner trees it does not consult them.
+set repair_first [expr {[info exists ::env(ECO_REPAIR_FIRST)] && $::env(ECO_REPAIR_FIRST)}]
+if {!$repair_first} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+}
 
 # cells and net pins before the changes
 foreach inst [$block getInsts] {
@@ -231,16 +238,14 @@ foreach name [array names locked] {
 check_placement -verbose
 utl::info FLW 931 "$added cells added, $resized resized"
 
-global_route -end_incremental
-
-# rewire every net whose pins changed, moved or were resized
+# every net whose pins changed, moved or were resized
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists placed($name)] || [lrange $placed($name) 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     set moved($name) 1
   }
 }
-set rewired 0
+set changed_nets {}
 foreach net [$block getNets] {
   set changed [expr {![info exists pins([$net getName])] || $pins([$net getName]) ne [net_pins $net]}]
   foreach iterm [$net getITerms] {
@@ -249,7 +254,38 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {$changed && [$net getWire] ne "NULL"} {
+  if {$changed} {
+    lappend changed_nets $net
+  }
+}
+
+# With the repairs first, the incremental global route starts now, and each changed net is
+# marked for it by taking one of its pins off and putting it back.
+if {$repair_first} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  set marked 0
+  foreach net $changed_nets {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr marked
+  }
+  utl::info FLW 935 "$marked changed nets marked for the incremental global route"
+}
+global_route -end_incremental
+
+# rewire every changed net
+set rewired 0
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rewired
   }

@@ -75,13 +75,15 @@ top-route: top-global-route
 	  -- $(top_orfs_backend) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # repair on the routed database, as for the partition, written where the flow's fill step would
-# write, so that a small fix reroutes only the nets it touches
+# write, so that a small fix reroutes only the nets it touches. The repairs run before the
+# incremental global route starts (ECO_REPAIR_FIRST): with its routes loaded, the setup repair of
+# top_route_03 stopped on GRT-0703.
 .PHONY: top-eco
 top-eco: top-route
 	@$(STAGE) $(TOP)/stamps/eco \
 	  $(TOP)/stamps/route flow/common/eco.tcl constraints/pavonite_rce/flow.sdc constraints/pavonite_rce/func.sdc \
 	  -- $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc \
-	  -- $(top_orfs_backend) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+	  -- $(top_orfs_backend) NUM_CORES=$(TOP_ROUTE_CORES) ECO_REPAIR_FIRST=1 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
 
 # The top's GDS holds the routed partition's, from the partition's results whatever views the top
 # was built from.
