@@ -293,13 +293,59 @@ foreach net $changed_nets {
 utl::info FLW 932 "wires of $rewired nets destroyed"
 
 # the route stage's settings
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
+set ::route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
+proc eco_detailed_route {} {
+  detailed_route {*}$::route_args
+}
+
+# The router can stop on DRT-1231 (a pin without an access point) on a net that the repairs did not
+# touch, next to the cells that they placed (the final partition's u_delta_q.delta_data[171] SI
+# pin, channel_final_eco_01). The wires of every net on that pin's cell are taken out and the
+# route runs again, up to five times; any other error stops the stage.
+proc route_with_access_retries {} {
+  set block [ord::get_db_block]
+  set log $::env(LOG_DIR)/6_1_eco_route.txt
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {tee -file $log eco_detailed_route} error]} {
+      return
+    }
+    if {$error ne "DRT-1231" || $attempt == 5} {
+      error $error
+    }
+    set stream [open $log]
+    set pins {}
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $stream
+    if {[llength $pins] == 0} {
+      error "DRT-1231 without a pin name in $log"
+    }
+    set cleared 0
+    foreach pin $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 on $pin, whose cell is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    utl::info FLW 937 "DRT-1231 on [join $pins {, }]: wires of $cleared nets taken out, route attempt [expr {$attempt + 2}]"
+  }
+}
+route_with_access_retries
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
-  detailed_route {*}$route_args
+  route_with_access_retries
   incr antenna_rounds
 }
 

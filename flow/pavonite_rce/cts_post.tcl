@@ -121,9 +121,11 @@ utl::info FLW 945 "$split leaf buffers copied beside registers more than 40 um a
 
 # branches
 # Each partition and each SRAM clock pin gets a branch of its own: BUFx12f drivers no more than
-# 80 um apart on the line from the core_clk port, behind BUFx4f delay buffers at the port end. One
-# BUFx24 at the port feeds them all, so that they load the port and one another the same whatever
-# their length.
+# 80 um apart on the line from the core_clk port, behind BUFx4f delay buffers that start at the
+# port end. One BUFx24 at the port feeds them all, so that they load the port and one another the
+# same whatever their length. The delay buffers stand 3 um apart along the branch: stacked within
+# 2% of its length, some 650 of them crowded the port, and each rebuild's legalization moved a
+# branch's arrival by up to 35 ps, so that the branches never settled (top_route_04).
 set ::branch_driver [$db findMaster BUFx12f_ASAP7_75t_L]
 set ::branch_delay [$db findMaster BUFx4f_ASAP7_75t_L]
 set port_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
@@ -161,7 +163,8 @@ proc build_branch {name load x y delays} {
     set net [clock_net clkbranch_${name}_$step]
     [$inst findITerm Y] connect $net
     if {$step < $delays} {
-      set fraction [expr {0.02 * ($step + 1) / $delays}]
+      # delay buffers 3 um apart along the branch from the port, within its first half
+      set fraction [expr {min(0.5 * ($step + 1) / $delays, 3.0 * $dbu * ($step + 1) / max($length, 1.0))}]
     } else {
       set fraction [expr {double($step - $delays + 1) / $drivers}]
     }
@@ -216,7 +219,9 @@ dict for {name branch} $branches {
 # allow, whichever is later. An early group gets BUFx4f delay buffers ahead of its root. A late
 # one, mostly leaves that the builder reached over 100 um of wire, which hardly speeds up at FF,
 # gets a branch of its own from the port like a partition. Feeding those from nets higher up the
-# builder's tree loaded the upper nets and slowed every group below them.
+# builder's tree loaded the upper nets and slowed every group below them. A group that would undo
+# its last change while within 22 ps of the target keeps it, since one delay buffer more or less
+# swung 35 groups to and fro in every round.
 set ::tune_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set branch_roots {}
 set ::tune_count 0
@@ -264,6 +269,7 @@ lassign [spread $groups] low high mean target
 set target [expr {max($target, $earliest)}]
 utl::info FLW 934 "registers from the builder: [format %.1f $low] to [format %.1f $high] ps, mean [format %.1f $mean] ps; target [format %.1f $target] ps (branches allow [format %.1f $earliest] ps)"
 set step 15.0
+set last_change {}
 for {set round 0} {$round < 6} {incr round} {
   set delayed 0
   set fed 0
@@ -273,6 +279,12 @@ for {set round 0} {$round < 6} {incr round} {
     }
     set error [expr {$target - [tcl::mathop::+ {*}$values] / [llength $values]}]
     set count [expr {int(round($error / $step))}]
+    if {[dict exists $last_change $root] && $count * [dict get $last_change $root] < 0 && abs($error) < 1.5 * $step} {
+      set count 0
+    }
+    if {$count != 0} {
+      dict set last_change $root $count
+    }
     if {$count > 0} {
       add_delays $root $count
       incr delayed
@@ -322,10 +334,13 @@ proc branch_arrival {branch groups} {
   return [pin_arrival [dict get $branch load]]
 }
 set groups [register_groups]
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 16} {incr round} {
   set settled 1
+  set changed 0
+  set worst 0.0
   dict for {name branch} $branches {
     set arrival [branch_arrival $branch $groups]
+    set worst [expr {max($worst, abs([branch_target $branch $mean] - $arrival))}]
     set slope $step
     if {[dict exists $branch last] && [lindex [dict get $branch last] 0] != [dict get $branch delays]} {
       lassign [dict get $branch last] last_delays last_arrival
@@ -333,14 +348,26 @@ for {set round 0} {$round < 8} {incr round} {
     }
     set error [expr {[branch_target $branch $mean] - $arrival}]
     set delays [expr {max(1, [dict get $branch delays] + int(round($error / $slope)))}]
+    # A branch within 10 ps of its target stays, and one that would undo its last change stays
+    # unless it is more than 20 ps off: legalizing a rebuilt branch moves its arrival by up to
+    # 15 ps either way, and without these rules branches swung between two counts to the end.
+    if {abs($error) < 10.0} {
+      continue
+    }
+    if {[dict exists $branch last] && abs($error) < 20.0 &&
+        ($delays - [dict get $branch delays]) * ([dict get $branch delays] - [lindex [dict get $branch last] 0]) < 0} {
+      continue
+    }
     if {$delays == [dict get $branch delays]} {
       continue
     }
     set settled 0
+    incr changed
     dict set branches $name last [list [dict get $branch delays] $arrival]
     dict set branches $name delays $delays
     build_branch $name [dict get $branch load] [dict get $branch x] [dict get $branch y] $delays
   }
+  utl::info FLW 946 "branch round $round: $changed branches rebuilt, worst error [format %.1f $worst] ps, mean [format %.1f $mean] ps"
   if {$settled} {
     break
   }
