@@ -194,36 +194,43 @@ the neighbouring storage blocks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 27 27
+   :widths: 28 10 20 21 21
 
    * - Figure
      - Limit
      - Routed, top_route_01
      - Global route estimate, top_route_02
+     - Global route estimate, top_route_04
    * - earliest arrival, SS
      -
      - 367.2 ps
      - 398.2 ps
+     - 421.8 ps
    * - latest arrival, SS
      - 595 ps
      - 574.7 ps
      - 508.8 ps
+     - 509.3 ps
    * - skew, SS
      - 100 ps
      - 207.5 ps
      - 110.6 ps
+     - 87.5 ps
    * - earliest arrival, FF
      -
      - not recorded
      - 222.3 ps
+     - 243.0 ps
    * - latest arrival, FF
      - 595 ps
      - 373.8 ps
      - 316.6 ps
+     - 321.4 ps
    * - skew, FF
      - 100 ps
      - 160.7 ps
      - 94.3 ps
+     - 78.4 ps
 
 Neither column is final. top_route_01 is the last routed top. It was built with the previous tree
 on the partition views of channel_eco_02, with the routed partition of channel_eco_04 inside, whose
@@ -233,9 +240,11 @@ and the run was stopped in detailed route. On
 top_route_01 the global route estimate had not matched the routed arrivals. In top_route_02 the
 bulk of the sinks of both levels lies within 460 to 510 ps at SS, and 54 of the top's registers,
 the earliest among them the reader's AR registers, lie 20 to 50 ps ahead of it and set the window.
-The mean arrival of the top's registers on the current tree is not recorded. Figures for balancing
-must be taken again from the top that is signed off, which is to be built from the views of
-channel_eco_05.
+top_route_04 is the top built from the routed partition's views with the current tree, whose
+branches now settle within 18.2 ps of their targets: at global route its top registers lie within
+490.3 to 531.5 ps at SS on the tree stage's estimate (mean 509.8 ps), and the early end of the
+flat window is the top's SRAMs, clocked ahead on purpose. It is not yet routed. Figures for
+balancing must be taken again from the top that is signed off.
 
 The ``fab_clk`` insertion delay and skew are not yet measured on the current tree. The only
 figure, 170.0 to 289.3 ps at SS with 119.3 ps of skew, is a placement estimate of the first tree
