@@ -1,4 +1,5 @@
-include = "signoff/stripe_channel.limits.toml"
+# the limits, and what differs between the revisions
+include = ["signoff/stripe_channel.limits.toml", "signoff/stripe_channel-$rev.toml"]
 name = "stripe_channel-$rev"
 design = "designs/stripe_channel-$rev.json"
 
@@ -45,12 +46,3 @@ stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chains are stitched in the layout"
 
 # base revision: the CRC-32C is not built, so its enable bit is unread and its status word is zero
-[[allow]]
-what = "unread_input"
-names = ["cmd_data[6]"]
-reason = "cmd_data[6] enables the CRC-32C of the final revision; base has no CRC, so the bit is not read"
-
-[[allow]]
-what = "constant_output"
-names = ["sts_crc"]
-reason = "sts_crc is zero in the base revision, so that the pins exist in both revisions"
