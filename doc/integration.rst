@@ -9,9 +9,9 @@ NoC router. The block ``pavonite_rce`` is one hard macro for ASAP7 at 1.0 GHz (S
 It contains four instances of the hardened partition ``stripe_channel`` around a spine of top
 logic, and 27 SRAMs, three in the spine and six in each partition. It comes in two revisions with
 one outline and one pin map, ``base`` and ``final``. ``final`` adds a CRC-32C of the source bytes to
-each completion. The ``base`` partition is signed off (channel_eco_05). The top is not signed off,
-and ``final`` has not been laid out beyond the partition's floorplan, so several figures below are
-not final and are marked so.
+each completion. The partition is signed off in both revisions (channel_eco_05 for ``base``,
+channel_final_eco_01 for ``final``). The top is not signed off in either revision, so several
+figures below are not final and are marked so.
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates. This holds for all power
 and IR drop figures and for timing paths through an SRAM. Timing of the top from its own sign-off
@@ -710,27 +710,31 @@ fix. The table holds those rows and the other open items of the project's status
        (top_route_01), then a first pass of 72 min and 15,871 violations (top_route_02)
      - top_route_01, top_route_02
      - top_route_03 routed to no violations in 2 h 45 min at 12 threads on a shared machine.
-       Its ECO stage stopped on a routing error (GRT-0703), and its sign-off and IR are not
-       yet run.
+       Its ECO stage, which stopped on GRT-0703 there, now repairs before the incremental global
+       route (top_eco_01); its router on the top needs about 29 GB and more than 1 h 40 min for
+       2,960 hold buffers.
    * - top sign-off on the current views
      - none
-     -
-     - the top is to be built from the views of channel_eco_05, through its ECO stage and a whole
-       sign-off run
+     - top_route_04
+     - The top built from the routed partition's views (top_route_04) stands at global route; its
+       detailed route, ECO stage and whole sign-off run are still to come.
    * - verdict of the top's whole sign-off run
      - not recorded
      - top_route_01
      - Its DRC check had not finished when the record was written. The structure and crossings
        entries were added afterwards and pass alone, and the whole run has not been repeated.
    * - ``final`` layout
-     - partition floorplan only, at 57.7%, matching ``base`` (commit c5bcfb8)
-     - no run record
-     - Its placed utilization, timing, power and IR at both levels, and the comparison with
-       ``base`` of the routed levels, are not yet measured.
+     - partition signed off at 57.5% placed, setup +17.1 ps, hold +10.7 ps, 48.01 mW, IR 0.541%
+       VDD and 0.649% VSS; outline, pins and SRAMs identical to ``base``
+     - channel_final_eco_01
+     - The top of ``final`` has no routed layout; its timing, power and IR and the comparison of
+       the routed top with ``base`` are not yet measured. The partition's ECO route left 1,079
+       router markers in the datapath column that the sign-off's sampled DRC did not find.
    * - hand-off views
-     - none built
-     -
-     - ``make handoff`` has not been run for either revision
+     - the partition's set of each revision (``make handoff-channel``, ``make handoff-channel
+       REV=final``); no top set
+     - channel_rebuild_01, channel_final_eco_01
+     - ``make handoff`` needs a top through its final stage, which neither revision has
 
 The following figures are not yet measured or not recorded:
 
@@ -741,4 +745,4 @@ The following figures are not yet measured or not recorded:
 * the top's total power at any workload, and the power of either level at workloads other than the
   sustained 8+2 RAID 6 run,
 * the length of each of the top's four scan chains,
-* all layout figures of the ``final`` revision past the partition's floorplan.
+* all layout figures of the ``final`` revision's top past its global route.

@@ -108,3 +108,10 @@ databases::
     pass macros: 6 SRAMs identical in name, master, location, orientation and status (FIRM)
     info cells: base 24318 of 24318 standard cells placed, final 29014 of 29014 (+4696 placed), fill and decap not counted
     COMPARE PASS
+
+.. image:: images/channel_final_eco_01.png
+   :width: 320
+
+The final partition after its ECO and final stages (``flow/common/place_image.tcl`` on
+``6_final.odb``): the SRAM columns on the left and right, the datapath between them, the spine
+edge on the west. The column between x = 20 and 80 um carries the router's remaining markers.
