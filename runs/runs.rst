@@ -25,6 +25,7 @@ top_route_03           detailed route   +55.7      0          -56.2 ps 0        
 top_route_04           global route     +0.02      0          +10.0 ps 0          -       not read
 channel_final_eco_01   GDS, sign-off    +17.1      0          +10.7 ps 0          1,079   3,648.9 um2
 top_final_grt_01       global route     +0.66      0          +10.0 ps 0          -       not read
+top_eco_01             ECO, final       -21.2      -31.4      -74.1 ps 0          6       not read
 ====================== ================ ========== ========== ======== ========== ======= ================
 
 Slack is setup at SS in ``func``. Up to detailed placement the clocks are ideal and hold is with
@@ -37,7 +38,8 @@ The DRC column counts the router's markers. Records: ``channel_place_01.rst``, `
 ``top_place_03.rst``, ``channel_eco_01.rst``, ``top_cts_02.rst``, ``channel_eco_02.rst``,
 ``channel_eco_03.rst``, ``channel_eco_04.rst``, ``top_route_01.rst``, ``top_ir_01.rst`` (the top's
 grid, no layout run), ``channel_eco_05.rst``, ``top_route_02.rst``, ``channel_rebuild_01.rst``,
-``channel_final_grt_01.rst``, ``top_route_03.rst``, ``top_route_04.rst``, ``channel_final_eco_01.rst``, ``top_final_grt_01.rst``. The figures of
+``channel_final_grt_01.rst``, ``top_route_03.rst``, ``top_route_04.rst``, ``channel_final_eco_01.rst``, ``top_final_grt_01.rst``, ``top_eco_01.rst``. top_eco_01's slack and hold are the sign-off's
+timing checks (hold at FF) on a database with 3,630 unrouted nets. The figures of
 top_route_04 and top_final_grt_01 are the flow's at global route. channel_final_eco_01's DRC column is the router's markers at the end of its ECO stage;
 the sign-off's DRC check passed on the windows that it ran. The WNS and hold of channel_final_grt_01 are
 the global route's; top_route_03's are an own quick extraction of the routed database before its

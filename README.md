@@ -23,25 +23,44 @@ west (spine) edge.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared. The partition `stripe_channel`
-of revision `base` is signed off in its fixed outline (105.408 x 146.880 um): the whole
-`signoff run` gives SIGNOFF PASS with 29 checks (channel_eco_05, commit bd0026a), and a rebuild of
-the partition from an empty build folder gave SIGNOFF PASS again with every recorded figure
-unchanged (channel_rebuild_01, commit 66a9481). The top `pavonite_rce` is not signed off. Its last
-signed-off attempt (top_route_01) misses setup, hold, slew, clock slew, port skew, IR drop and the
-flat clock window, each listed in `signoff/pending`. The top was rebuilt with the current tree,
-grid and writer (top_route_03, on views of the rebuilt partition taken at global route). It met
-setup at placement and global route with no overflow, and detailed route ended with no violations
-in 2 h 45 min. Before its ECO stage an own quick extraction gives setup +55.7 ps at SS and hold
--56.2 ps at FF (-75.0 ps at SS), with no slew violator. Its ECO stage stopped in its setup repair on a routing error (GRT-0703, top_route_03), so the
-top's sign-off, IR and flat clock figures on the current tree and grid are not yet measured.
+The design is **not signed off**, and release 1.0 is not declared. Both revisions of the partition
+`stripe_channel` are signed off in the fixed base outline (105.408 x 146.880 um): `base` with
+SIGNOFF PASS and 29 checks (channel_eco_05, commit bd0026a; again from an empty build folder with
+every recorded figure unchanged, channel_rebuild_01, commit 66a9481), and `final` (CRC-32C) with
+SIGNOFF PASS and 28 checks (channel_final_eco_01, commit 3820c9c), its outline, 635 pins and six
+SRAMs identical to base's (`make compare-layout` on the final databases). The final partition
+misses its specified utilization (57.5% placed against near 54%, `signoff/pending`), and its
+ECO route ended with 1,079 router markers in the datapath column that the sign-off's DRC deck,
+run on 36 of 165 windows, did not find.
 
-Revision `final` (CRC-32C) has its specification, RTL, reference model and bench runs, and passes
-the mutant and coverage bars at both levels. Its partition is placed and globally routed in the
-base outline with identical pins and SRAM placement (channel_final_grt_01), at 57.5% against the
-specified near 54%, because its CRC unit is about twice the estimated size. Its partition is routed with no violations, and neither level of `final` is signed off yet. The make targets for both revisions, the layout comparison, the
-hand-off set and the rebuild report are in place. The sign-off command is named below as the
-project's sign-off; no own check stands in for any of its checks.
+The top `pavonite_rce` is not signed off in either revision. Its last whole sign-off run
+(top_route_01) misses setup, hold, slew, clock slew, port skew, IR drop and the flat clock window,
+each listed in `signoff/pending`. Since then:
+
+- The top's ECO stage no longer stops on GRT-0703: it repairs before the incremental global route
+  starts (commit d6b5fa9, top_eco_01). On top_route_03's routed database it added 3,630 cells
+  (2,960 hold buffers) and passed the incremental global route. Its router took 3 h at 29.8 GB and ended with 6
+  violations after 51 passes; the stage's own extraction then reads setup +4.2 ps, hold -17.2 ps
+  and no slew violator. The sign-off's timing, clock and IR checks on it (not a whole run) fail: the
+  nets of the 3,630 new cells were not routed (so this ordering is not yet a working ECO stage),
+  hold misses by up to 105 ps at a spine SRAM's inputs, setup by 21.2 ps on 3 endpoints, clock slew
+  is 77.6 ps at 14 pins. IR passes with the resized grid: 1.79% VDD and 1.25% VSS against 2.25%
+  (2.36% and 1.76% with the partition's own drop), and port skew at FF passes (top_eco_01).
+- The top's clock tree now settles: its branches end within 18.2 ps of their targets instead of
+  20 to 50 ps, and the flat window on global-route estimates is 87.5 ps at SS and 78.4 ps at FF
+  (102.7 and 86.8 ps before; commit 8e33677, top_route_04).
+- top_route_04 is the top built by the committed rules from the routed partition's views, as the
+  sign-off needs; it stands at global route (0 overflow, setup +0.02 ps). Its detailed route (2 h
+  45 min, 28 GB) and ECO stage (more than 1 h 40 min, 29 GB on top_route_03) did not fit this
+  session beside the ECO stage of top_route_03.
+- The final revision's top is built through global route on the signed-off final partition
+  (top_final_grt_01): 0 overflow, setup +0.66 ps, its outline, 1,137 pins, SRAMs and partitions
+  identical to base's at global route; flat window 100.2 ps at SS (0.2 ps over) and 71.4 ps at FF
+  on estimates. It is not routed.
+
+The make targets for both revisions, the layout comparison, the hand-off set and the rebuild report
+are in place. The sign-off command is named below as the project's sign-off; no own check stands
+in for any of its checks.
 
 ## Targets and measured results
 
@@ -49,25 +68,25 @@ project's sign-off; no own check stands in for any of its checks.
 |---|---|---|---|
 | core_clk, placed setup WNS at SS, partition | no worse than -50 ps | +25.0 ps, TNS 0 | channel_cts_01 (placement), commit 3f41f42 |
 | core_clk, setup WNS at global route, partition | met | +2.4 ps, no overflow | channel_cts_01, commit 3f41f42 |
-| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | setup +21.8 ps, hold +8.8 ps at FF; SIGNOFF PASS, and again on the rebuild from an empty build folder | channel_eco_05, commit bd0026a; channel_rebuild_01, commit 66a9481 |
-| static IR drop, partition | 0.75% | 0.566% VDD (3.96 mV), 0.512% VSS, estimate | channel_eco_05 |
+| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | base: setup +21.8 ps, hold +8.8 ps at FF; SIGNOFF PASS, and again on the rebuild from an empty build folder. final: setup +17.1 ps, hold +10.7 ps; SIGNOFF PASS | channel_eco_05, commit bd0026a; channel_rebuild_01, commit 66a9481; channel_final_eco_01, commit 3820c9c |
+| static IR drop, partition | 0.75% | base: 0.566% VDD (3.96 mV), 0.512% VSS; final: 0.541% VDD, 0.649% VSS (4.54 mV); estimates | channel_eco_05; channel_final_eco_01 |
 | router violations, partition | none | 0 | channel_eco_05 |
 | core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | 0.0 ps; +1.5 ps at global route | top_route_02, commit 8358056 |
 | W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) | bench test=workload |
 | beat to accumulator write | at most 9 cycles | 6 (fixed path), 8 to the W port, checked per beat | bench, every run |
 | core_clk insertion delay | at most 595 ps, flat, every corner | 574.7 ps max at SS, 373.8 ps at FF (flat, routed) | `make metrics-clock`, top_route_01 |
-| core_clk skew | at most 100 ps, flat | routed: 207.5 ps at SS, 160.7 ps at FF (open, top_route_01); estimated at global route: 110.6 ps at SS, 94.3 ps at FF (top_route_02); partition alone 32.4 ps at SS in its sign-off run | `make metrics-clock`, `make metrics-clock-stage`; channel_eco_05 |
+| core_clk skew | at most 100 ps, flat | routed: 207.5 ps at SS, 160.7 ps at FF (open, top_route_01); estimated at global route: 110.6 ps at SS, 94.3 ps at FF (top_route_02), 87.5 ps at SS, 78.4 ps at FF with the settled tree (top_route_04); partition alone 32.4 ps at SS in its sign-off run | `make metrics-clock`, `make metrics-clock-stage`; channel_eco_05; top_route_04, commit 8e33677 |
 | SRAM clock ahead of the registers, partition | inside the flat window | 18 to 24 ps ahead of the mean at SS, extracted, in the ECO stage | channel_eco_05 |
 | hold buffers | counted | partition 1,140 after the tree, 219 at global route, 1,030 cells in the ECO; top 1,115 after the tree (7,149 hold cells placed, +1.0% area, 9,339 endpoints before repair, most of them scan inputs) and 451 at global route; top_route_02 had 221 and 526 | channel_cts_01, channel_eco_05, top_route_02, top_route_03 |
 | SLVT share, each level | at most 28% | 0% in the routed partition, 0% of 53,505 cells in the routed top | `make metrics-slvt`, top_route_01 |
 | top outline and utilization | near square, channels at most 12 um | 292.464 x 311.040 um, 27.1% of the core less macros | top_route_01 |
 | setup and hold at sign-off, top | not negative | setup -15.1 ps on 9 endpoints, hold -11.4 ps on 83 (open); flat: setup -15.1 ps at SS, hold -31.6 ps at FF (open) | top_route_01, commit 3fec0f8 |
 | router violations, top | none | 0 after detailed route | top_route_01 |
-| static IR drop, top | 2.25% | sign-off: 3.24% VDD, 3.06% VSS (open, top_route_01); new grid, estimated on that layout: 1.47% VDD, 1.56% VSS | top_route_01, top_ir_01 |
-| static IR drop, top plus partition | 3% per rail | VDD 1.47% + 0.566% = 2.04%, VSS 1.56% + 0.512% = 2.07%, estimates (top figure on the new grid, not yet signed off) | top_ir_01, channel_eco_05 |
+| static IR drop, top | 2.25% | sign-off IR check: 3.24% VDD, 3.06% VSS on the old grid (top_route_01); 1.79% VDD, 1.25% VSS on the resized grid, on top_route_03's ECO database (not the top to be signed off); estimates | top_route_01, top_eco_01 |
+| static IR drop, top plus partition | 3% per rail | VDD 1.79% + 0.566% = 2.36%, VSS 1.25% + 0.512% = 1.76%, estimates (top figure from top_eco_01, not the top to be signed off) | top_eco_01, channel_eco_05 |
 | detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations; top_route_03: 2 h 45 min at 12 threads on a shared machine, 0 violations after 18 passes, first pass 37 min with 16,190 (route time still open: the spine's pin density) | top_route_01, top_route_02, top_route_03 |
 | partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 105.408 x 146.880 um, fixed at RTL freeze (commit d508123) | `make metrics-utilization-channel`, channel_route_01 |
-| final partition in the base outline | outline, pins and SRAMs as base; starts near 54% | identical outline, 635 pins and 6 SRAMs (`make compare-layout` at global route); 57.5% placed (open, in `signoff/pending`) | channel_final_grt_01, commit 5ae0890 |
+| final partition in the base outline | outline, pins and SRAMs as base; starts near 54% | identical outline, 635 pins and 6 SRAMs (`make compare-layout` on the final databases); 57.5% placed (open, in `signoff/pending`); SIGNOFF PASS | channel_final_eco_01, commit 3820c9c |
 | cells, partition | about 20,000 (plan, corrected to the measured size) | 19,890 at synthesis, Q_LANES = 32 | channel_eco_05 |
 | cells, top | about 41,500 (plan, corrected to the measured size) | 41,473 placed after clock gating | top_place_03 |
 | SRAMs | 27 | 27 (6 per partition, 3 at the top) | RTL |
