@@ -676,8 +676,8 @@ fix. The table holds those rows and the other open items of the project's status
    * - top slew, ``func`` and ``shift``, SS
      - 36 pins over, worst 378.8 ps (320 ps)
      - top_route_01
-     - the top's ECO stage (``make top-eco``, 15 ps slew margin) is written but has not run on a
-       routed top
+     - 2 pins over, worst 334.5 ps, after the top's ECO stage on top_route_03's database
+       (top_eco_01), whose new cells' nets were left unrouted
    * - clock slew, ``func`` and ``shift``, TT
      - 176.4 ps at 2 of 10,611 clock pins on a 130 um leaf wire (60 ps)
      - top_route_01
@@ -700,11 +700,12 @@ fix. The table holds those rows and the other open items of the project's status
    * - IR drop VDD, top
      - 3.24% (22.7 mV) at ``u_channel_0`` (2.25%)
      - top_route_01
-     - grid resized, estimated at 1.47% (top_ir_01), not signed off on a routed top
+     - grid resized; the sign-off's IR check gives 1.79% on top_route_03's ECO database
+       (top_eco_01), not the top to be signed off
    * - IR drop VSS, top
      - 3.06% (21.4 mV) at ``u_channel_1`` (2.25%)
      - top_route_01
-     - estimated at 1.56% (top_ir_01), not signed off
+     - 1.25% by the sign-off's IR check on top_route_03's ECO database (top_eco_01)
    * - top detailed route time
      - 3 h 45 min at 8 threads with a first pass of 54 min and 17,478 violations
        (top_route_01), then a first pass of 72 min and 15,871 violations (top_route_02)
