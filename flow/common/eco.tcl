@@ -260,27 +260,82 @@ foreach net [$block getNets] {
 }
 
 # With the repairs first, the incremental global route starts now, and each changed net is
-# marked for it by taking one of its pins off and putting it back.
+# marked for it by taking one of its pins off and putting it back. A net made by the repairs has
+# no guides and is unknown to the global router, and marking gave it none (3,630 nets left
+# unrouted in top_eco_01), so it is made again under its own name once the router listens. Some
+# port nets are made anew under their old names, so the guides decide and not the name.
+proc remake_net {net} {
+  set name [$net getName]
+  $net rename ${name}_eco_old
+  set fresh [odb::dbNet_create [ord::get_db_block] $name]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  return $fresh
+}
+proc routable {net} {
+  expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}
+}
 if {$repair_first} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
   set marked 0
+  set remade 0
+  set kept_nets {}
   foreach net $changed_nets {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
+    if {![routable $net]} {
+      lappend kept_nets $net
+    } elseif {[llength [$net getGuides]] == 0} {
+      lappend kept_nets [remake_net $net]
+      incr remade
+    } else {
+      lappend kept_nets $net
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne {}} {
+        $iterm disconnect
+        $iterm connect $net
+        incr marked
+      }
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 0} {
-      continue
-    }
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-    incr marked
   }
-  utl::info FLW 935 "$marked changed nets marked for the incremental global route"
+  set changed_nets $kept_nets
+  utl::info FLW 935 "$marked changed nets marked and $remade new nets made again for the incremental global route"
 }
 global_route -end_incremental
+
+# A changed net still without guides gets one more round, and the stage stops if that leaves any,
+# since the router would leave it open.
+if {$repair_first} {
+  set unguided {}
+  foreach net $changed_nets {
+    if {[routable $net] && [llength [$net getGuides]] == 0} {
+      lappend unguided $net
+    }
+  }
+  if {[llength $unguided] > 0} {
+    utl::warn FLW 938 "[llength $unguided] changed nets without guides, made again: [lrange [lmap net $unguided {$net getName}] 0 9]"
+    global_route -start_incremental
+    set kept_nets {}
+    foreach net $changed_nets {
+      lappend kept_nets [expr {$net in $unguided ? [remake_net $net] : $net}]
+    }
+    set changed_nets $kept_nets
+    global_route -end_incremental
+    foreach net $changed_nets {
+      if {[routable $net] && [llength [$net getGuides]] == 0} {
+        error "FLW-0938: [$net getName] has no guides after a second incremental global route"
+      }
+    }
+  }
+}
 
 # rewire every changed net
 set rewired 0
