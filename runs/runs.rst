@@ -22,10 +22,11 @@ top_route_02           detailed route   +1.5       not read   met      0        
 channel_rebuild_01     GDS, sign-off    +21.8      0          +8.8 ps  0          0       3,074.3 um2
 channel_final_grt_01   detailed route   +2.2       0          +10.0 ps 0          0       3,377.4 um2
 top_route_03           detailed route   +55.7      0          -56.2 ps 0          0       6,751.1 um2
-top_route_04           global route     +0.02      0          +10.0 ps 0          -       not read
+top_route_04           detailed route   +0.02      0          +10.0 ps 0          0       not read
 channel_final_eco_01   GDS, sign-off    +17.1      0          +10.7 ps 0          1,079   3,648.9 um2
 top_final_grt_01       global route     +0.66      0          +10.0 ps 0          -       not read
 top_eco_01             ECO, final       -21.2      -31.4      -74.1 ps 0          6       not read
+top_eco_02             ECO route        -66.7      -1,117.6   -59.8 ps 0          stopped not read
 ====================== ================ ========== ========== ======== ========== ======= ================
 
 Slack is setup at SS in ``func``. Up to detailed placement the clocks are ideal and hold is with
@@ -38,9 +39,11 @@ The DRC column counts the router's markers. Records: ``channel_place_01.rst``, `
 ``top_place_03.rst``, ``channel_eco_01.rst``, ``top_cts_02.rst``, ``channel_eco_02.rst``,
 ``channel_eco_03.rst``, ``channel_eco_04.rst``, ``top_route_01.rst``, ``top_ir_01.rst`` (the top's
 grid, no layout run), ``channel_eco_05.rst``, ``top_route_02.rst``, ``channel_rebuild_01.rst``,
-``channel_final_grt_01.rst``, ``top_route_03.rst``, ``top_route_04.rst``, ``channel_final_eco_01.rst``, ``top_final_grt_01.rst``, ``top_eco_01.rst``. top_eco_01's slack and hold are the sign-off's
+``channel_final_grt_01.rst``, ``top_route_03.rst``, ``top_route_04.rst``, ``channel_final_eco_01.rst``, ``top_final_grt_01.rst``, ``top_eco_01.rst``, ``top_eco_02.rst``. top_eco_01's slack and hold are the sign-off's
 timing checks (hold at FF) on a database with 3,630 unrouted nets. The figures of
-top_route_04 and top_final_grt_01 are the flow's at global route. channel_final_eco_01's DRC column is the router's markers at the end of its ECO stage;
+top_route_04 and top_final_grt_01 are the flow's at global route, with top_route_04's DRC column
+its router's last pass. top_eco_02's slack and hold are its stage's extraction before repair, hold at
+FF; the stage was stopped in its route. channel_final_eco_01's DRC column is the router's markers at the end of its ECO stage;
 the sign-off's DRC check passed on the windows that it ran. The WNS and hold of channel_final_grt_01 are
 the global route's; top_route_03's are an own quick extraction of the routed database before its
 ECO stage, hold at FF, and its cell area is the placed one.

@@ -90,9 +90,22 @@ The hold left at the tree (-41.3 ps on a scan input of the writer's buffer, laun
 branch of 18 delay buffers and captured below the builder's tree) is the cross-corner parting of
 top_route_03: delay buffers speed up at FF more than the builder's wires do.
 
+Detailed route
+--------------
+
+``make top-route`` on the global route above (commit 9537d28's rules; only the ECO script differs
+from commit 8e33677, and the route does not read it), 12 threads, with only single- and three-thread probes of the ECO script beside it::
+
+    pass         0       1      2     3    4    5    6
+    violations   15,633  1,846  1,071 52   9    9    0
+    minutes      26      37     30    20   6    1    13
+
+The router ended clean after 7 passes, in 2 h 14 min and 28.1 GB at its peak (stage 8,238 s with
+fill). top_route_03 needed 18 passes and 2 h 45 min at the same thread count on a shared machine,
+top_route_01 3 h 45 min at 8 threads. The first pass meets about as many violations as before
+(16,190 in top_route_03), but they are cleared in 7 passes instead of 18.
+
 Not run
 -------
 
-Detailed route, ECO, final stage and sign-off of this top. Its detailed route needs about 28 GB
-for 2 h 45 min, and this session's memory went to the ECO stage of top_route_03's database
-(top_eco_01), so the global route database is where this run stands.
+The ECO stage, final stage and sign-off of this top follow in top_eco_02.

@@ -50,9 +50,13 @@ each listed in `signoff/pending`. Since then:
   20 to 50 ps, and the flat window on global-route estimates is 87.5 ps at SS and 78.4 ps at FF
   (102.7 and 86.8 ps before; commit 8e33677, top_route_04).
 - top_route_04 is the top built by the committed rules from the routed partition's views, as the
-  sign-off needs; it stands at global route (0 overflow, setup +0.02 ps). Its detailed route (2 h
-  45 min, 28 GB) and ECO stage (more than 1 h 40 min, 29 GB on top_route_03) did not fit this
-  session beside the ECO stage of top_route_03.
+  sign-off needs. Its detailed route ended with 0 violations after 7 passes in 2 h 14 min at 12
+  threads and 28.1 GB (top_route_03: 18 passes, 2 h 45 min).
+- The ECO stage now makes the nets of its new cells again once the incremental global route has
+  started, so that they get guides; on top_route_03's database every one of its 6,566 changed nets
+  had guides (commit 9537d28). On top_route_04 (top_eco_02) it added 2,985 cells (1,539 hold
+  buffers, against 2,960 on top_route_03), and its route was stopped at the end of the session, so
+  this top has no ECO result, no final stage and no sign-off run yet.
 - The final revision's top is built through global route on the signed-off final partition
   (top_final_grt_01): 0 overflow, setup +0.66 ps, its outline, 1,137 pins, SRAMs and partitions
   identical to base's at global route; flat window 100.2 ps at SS (0.2 ps over) and 71.4 ps at FF
@@ -81,10 +85,10 @@ in for any of its checks.
 | SLVT share, each level | at most 28% | 0% in the routed partition, 0% of 53,505 cells in the routed top | `make metrics-slvt`, top_route_01 |
 | top outline and utilization | near square, channels at most 12 um | 292.464 x 311.040 um, 27.1% of the core less macros | top_route_01 |
 | setup and hold at sign-off, top | not negative | setup -15.1 ps on 9 endpoints, hold -11.4 ps on 83 (open); flat: setup -15.1 ps at SS, hold -31.6 ps at FF (open) | top_route_01, commit 3fec0f8 |
-| router violations, top | none | 0 after detailed route | top_route_01 |
+| router violations, top | none | 0 after detailed route | top_route_01; top_route_04 (commit 9537d28) |
 | static IR drop, top | 2.25% | sign-off IR check: 3.24% VDD, 3.06% VSS on the old grid (top_route_01); 1.79% VDD, 1.25% VSS on the resized grid, on top_route_03's ECO database (not the top to be signed off); estimates | top_route_01, top_eco_01 |
 | static IR drop, top plus partition | 3% per rail | VDD 1.79% + 0.566% = 2.36%, VSS 1.25% + 0.512% = 1.76%, estimates (top figure from top_eco_01, not the top to be signed off) | top_eco_01, channel_eco_05 |
-| detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations; top_route_03: 2 h 45 min at 12 threads on a shared machine, 0 violations after 18 passes, first pass 37 min with 16,190 (route time still open: the spine's pin density) | top_route_01, top_route_02, top_route_03 |
+| detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations; top_route_03: 2 h 45 min at 12 threads on a shared machine, 0 violations after 18 passes, first pass 37 min with 16,190; top_route_04: 2 h 14 min at 12 threads, 0 violations after 7 passes, first pass 26 min with 15,633 (route time still open: the spine's pin density) | top_route_01, top_route_02, top_route_03, top_route_04 |
 | partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 105.408 x 146.880 um, fixed at RTL freeze (commit d508123) | `make metrics-utilization-channel`, channel_route_01 |
 | final partition in the base outline | outline, pins and SRAMs as base; starts near 54% | identical outline, 635 pins and 6 SRAMs (`make compare-layout` on the final databases); 57.5% placed (open, in `signoff/pending`); SIGNOFF PASS | channel_final_eco_01, commit 3820c9c |
 | cells, partition | about 20,000 (plan, corrected to the measured size) | 19,890 at synthesis, Q_LANES = 32 | channel_eco_05 |
