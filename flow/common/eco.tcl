@@ -46,6 +46,15 @@ proc report_extracted {label} {
   report_check_types -max_slew -max_capacitance -violators -digits 1
   puts "eco $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
+# The top's tree names each SRAM and partition branch buffer after the net that it drives. With
+# 1,860 instances named as nets, the extracted wires read back in this session left 1,794 drivers
+# partly without parasitics (top_route_04): the three SRAM branches timed 104 to 146 ps early at SS
+# against the flat timing of the same wires, the SRAM clock step below delayed them by as much,
+# and the completion queue SRAM's inputs missed hold by up to 105 ps at sign-off (top_eco_01). On
+# the top (ECO_REPAIR_FIRST) such instances get here the names that the final stage gives them.
+if {[info exists ::env(ECO_REPAIR_FIRST)] && $::env(ECO_REPAIR_FIRST)} {
+  source [file dirname [info script]]/unique_names.tcl
+}
 estimate_parasitics -placement
 report_extracted before
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
@@ -408,6 +417,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# the SRAM clock delay buffers of this stage are named after their nets too
+if {$repair_first} {
+  source [file dirname [info script]]/unique_names.tcl
+}
 report_extracted after
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
