@@ -198,53 +198,49 @@ the neighbouring storage blocks.
 
    * - Figure
      - Limit
+     - Routed, top_eco_03
      - Routed, top_route_01
-     - Global route estimate, top_route_02
      - Global route estimate, top_route_04
    * - earliest arrival, SS
      -
+     - 435.3 ps
      - 367.2 ps
-     - 398.2 ps
      - 421.8 ps
    * - latest arrival, SS
      - 595 ps
+     - 533.8 ps
      - 574.7 ps
-     - 508.8 ps
      - 509.3 ps
    * - skew, SS
      - 100 ps
+     - 98.6 ps
      - 207.5 ps
-     - 110.6 ps
      - 87.5 ps
    * - earliest arrival, FF
      -
+     - 246.6 ps
      - not recorded
-     - 222.3 ps
      - 243.0 ps
    * - latest arrival, FF
      - 595 ps
+     - 357.4 ps
      - 373.8 ps
-     - 316.6 ps
      - 321.4 ps
    * - skew, FF
      - 100 ps
+     - 110.7 ps
      - 160.7 ps
-     - 94.3 ps
      - 78.4 ps
 
-Neither column is final. top_route_01 is the last routed top. It was built with the previous tree
-on the partition views of channel_eco_02, with the routed partition of channel_eco_04 inside, whose
-SRAMs led their registers by 55 to 79 ps. top_route_02 has the current tree and the routed
-channel_eco_05 inside each partition, but it is an estimate from placement wires at global route,
-and the run was stopped in detailed route. On
-top_route_01 the global route estimate had not matched the routed arrivals. In top_route_02 the
-bulk of the sinks of both levels lies within 460 to 510 ps at SS, and 54 of the top's registers,
-the earliest among them the reader's AR registers, lie 20 to 50 ps ahead of it and set the window.
-top_route_04 is the top built from the routed partition's views with the current tree, whose
-branches now settle within 18.2 ps of their targets: at global route its top registers lie within
-490.3 to 531.5 ps at SS on the tree stage's estimate (mean 509.8 ps), and the early end of the
-flat window is the top's SRAMs, clocked ahead on purpose. It is not yet routed. Figures for
-balancing must be taken again from the top that is signed off.
+top_eco_03 is the base top built by the committed rules from the signed-off partition, routed
+(top_route_04) and passed through the ECO stage, measured with ``make metrics-clock`` on its
+extracted wires and the routed partition's. The earliest sinks are the partitions' accumulator
+SRAMs (``u_channel_0``), the latest the descriptor queue's ``input_fields`` registers, one leaf of
+the top behind a long-wire repeater and two tuning buffers that the tree stage added on placement
+estimates. The window meets 100 ps at SS
+and misses it by 10.7 ps at FF (Open items). top_route_01, the previous routed top, was built with
+the previous tree on older partition views. Figures for balancing are to be taken again from the
+top that is signed off.
 
 The ``fab_clk`` insertion delay and skew are not yet measured on the current tree. The only
 figure, 170.0 to 289.3 ps at SS with 119.3 ps of skew, is a placement estimate of the first tree
@@ -373,9 +369,10 @@ Scan ports
 In ``func`` the scan enable is 0, so no flop captures ``scan_in`` and setup to and from the scan
 ports is not checked. In ``shift`` the tester takes half of the 10 ns period outside the block.
 
-The top's port registers spread by 51.9 ps at FF against the sign-off limit of 50 ps, and hold
-misses by up to 11.4 ps at FF from ``m_axi_wready`` and ``desc_data`` into registers at the late
-end of the tree (top_route_01). Both are open (Open items). In the signed-off partition the port
+The top's port registers spread by 50.5 ps at TT and 53.5 ps at FF against the sign-off limit of
+50 ps, with the descriptor queue's ``input_fields`` registers at the late end of the tree, and
+setup from ``desc_data`` into those registers misses by up to 13.3 ps at SS; hold at the ports is
+met at every corner (top_eco_03). Both misses are open (Open items). In the signed-off partition the port
 registers spread by 14.8 ps at SS (channel_eco_05).
 
 Power grid and bumps
@@ -442,9 +439,9 @@ analysis each partition draws the power of its own sign-off run.
      - 46.7 mW, 41.0 mW of it the six SRAMs, estimate
      - channel_route_01
    * - ``pavonite_rce``, with the four partitions
-     - sustained 8+2 RAID 6
-     - not recorded (the run's record gives no total)
-     - top_route_01
+     - sustained 8+2 RAID 6, at TT, each partition with the 46.85 mW of its own run
+     - 228 mW (estimate)
+     - top_eco_03
    * - either level
      - RAID 5, read-modify-write, idle
      - not yet measured
@@ -470,9 +467,9 @@ levels add.
      - channel_eco_05, signed off, estimate
    * - top, current grid
      - 2.25%
-     - 1.47%
-     - 1.56%
-     - top_ir_01 on the layout of top_route_01, estimate, not signed off
+     - 1.62% (11.3 mV)
+     - 1.56% (10.9 mV) at ``u_channel_2``
+     - top_eco_03, the sign-off's IR check passes, estimate; the top is not signed off
    * - top, previous grid
      - 2.25%
      - 3.24% (22.7 mV) at ``u_channel_0``
@@ -480,11 +477,9 @@ levels add.
      - top_route_01, sign-off failed
    * - top plus partition
      - 3%
-     - 2.04%
+     - 2.19%
      - 2.07%
-     - top_ir_01 and channel_eco_05, estimate, not signed off
-
-No routed top with the current grid exists, so the top's drop on it has not been through sign-off.
+     - top_eco_03 and channel_eco_05, estimate
 
 Resets
 ------
@@ -566,8 +561,9 @@ That gives 4 chains in each partition, 4 at the top and 20 at the block pins. No
 clock domain, and no chain ends on the first stage of a synchronizer. The 20 chains hold 21,411
 scan flops in all (top_route_01), so the top's own four chains hold 10,611. The scan shift
 simulation passes through all chains on the final netlists, the partition's in channel_eco_05
-and all 20 at the top in top_route_01 (own check ``make scan-sim``). On the routed top, flat
-timing in ``shift`` gave setup +76.7 ps and hold -9.8 ps at SS (top_route_01, open).
+and all 20 at the top in top_route_01 and again in top_eco_03 (own check ``make scan-sim``). On
+the routed top of top_eco_03, flat timing in ``shift`` gives setup +71.0 ps and hold +18.0 ps at
+SS, and hold -8.2 ps at FF (open).
 
 Revisions, builds and hand-off
 ------------------------------
@@ -664,66 +660,47 @@ fix. The table holds those rows and the other open items of the project's status
      - Run
      - State
    * - top setup, ``func``, SS
-     - -15.1 ps on 9 of 22,905 endpoints, writer buffer to ``m_axi_wdata`` (0)
-     - top_route_01
-     - The writer's read select is now one-hot per slice. top_route_02 meets setup at placement
-       (0.0 ps) and global route (+1.5 ps), but is not routed or signed off.
-   * - top hold, ``func`` and ``shift``, FF
-     - -11.4 ps on 83 of 22,669 endpoints, from ``m_axi_wready`` and ``desc_data`` (0)
-     - top_route_01
-     - The tree of top_route_02 is tighter, and its routed hold is not known. The top's ECO stage
-       repairs hold to 15 ps and has not yet run.
-   * - top slew, ``func`` and ``shift``, SS
-     - 36 pins over, worst 378.8 ps (320 ps)
-     - top_route_01
-     - 2 pins over, worst 334.5 ps, after the top's ECO stage on top_route_03's database
-       (top_eco_01), whose new cells' nets were left unrouted
+     - -13.3 ps on 7 of 23,061 endpoints, ``desc_data`` to ``u_desc_queue.input_fields_q`` (0)
+     - top_eco_03
+     - the registers' leaf is the latest of the top's tree (behind a long-wire repeater and two
+       tuning buffers) and the ports carry the hold buffers of three stages; to be fixed in the
+       tree stage
    * - clock slew, ``func`` and ``shift``, TT
-     - 176.4 ps at 2 of 10,611 clock pins on a 130 um leaf wire (60 ps)
-     - top_route_01
-     - far registers get a copy of their leaf buffer beside them (4 in top_route_02), not routed
-   * - port register skew, ``core_clk``, FF
-     - 51.9 ps on 14 of 1,120 port registers (50 ps)
-     - top_route_01
-     - follows the top's register spread, as the flat skew
+     - 65.0 ps at 4 of 10,689 clock pins, worst ``u_engine.u_slots.label[43]`` (60 ps)
+     - top_eco_03
+     - the leaf wire sets it (drivers at 13 to 14 ps); the leaf is to be split in the tree stage
+   * - port register skew, ``core_clk``, TT and FF
+     - 50.5 ps at TT on 8, 53.5 ps at FF on 38 of 1,198 port registers (50 ps)
+     - top_eco_03
+     - the same late leaf as the setup row
    * - flat timing on the routed netlists
-     - setup -15.1 ps at SS in ``func``, hold -13.7 ps at SS in ``func``, -9.8 ps at SS in
-       ``shift`` and -31.6 ps at FF in ``func`` (TNS -2,843 ps) (0)
-     - top_route_01
-     - the top's misses above, not the partitions'
+     - setup -12.3 ps at SS in ``func`` (the setup row's endpoints); hold -8.2 ps at FF in
+       ``func`` and ``shift`` at four ``u_engine.u_writer.merge_data`` bits and one port register
+       (0); SS ``shift`` passes
+     - top_eco_03
+     - the top's sign-off timing, with the partitions as Liberty views, meets hold at those
+       endpoints (worst +3.8 ps over all); the flat misses are not yet traced to their start
    * - flat ``core_clk`` skew
-     - 207.5 ps at SS, 160.7 ps at FF (100 ps)
-     - top_route_01
-     - Estimated at 110.6 ps at SS and 94.3 ps at FF at global route (top_route_02). The
-       reader's AR group and the other groups fed by a branch of their own are to be tuned
-       again.
-   * - IR drop VDD, top
-     - 3.24% (22.7 mV) at ``u_channel_0`` (2.25%)
-     - top_route_01
-     - grid resized; the sign-off's IR check gives 1.79% on top_route_03's ECO database
-       (top_eco_01), not the top to be signed off
-   * - IR drop VSS, top
-     - 3.06% (21.4 mV) at ``u_channel_1`` (2.25%)
-     - top_route_01
-     - 1.25% by the sign-off's IR check on top_route_03's ECO database (top_eco_01)
-   * - top detailed route time
-     - 3 h 45 min at 8 threads with a first pass of 54 min and 17,478 violations
-       (top_route_01), then a first pass of 72 min and 15,871 violations (top_route_02)
-     - top_route_01, top_route_02
-     - top_route_03 routed to no violations in 2 h 45 min at 12 threads on a shared machine.
-       Its ECO stage, which stopped on GRT-0703 there, now repairs before the incremental global
-       route (top_eco_01); its router on the top needs about 29 GB and more than 1 h 40 min for
-       2,960 hold buffers.
-   * - top sign-off on the current views
-     - none
-     - top_route_04
-     - The top built from the routed partition's views (top_route_04) stands at global route; its
-       detailed route, ECO stage and whole sign-off run are still to come.
+     - 98.6 ps at SS (passes), 110.7 ps at FF (100 ps)
+     - top_eco_03
+     - from the partitions' accumulator SRAMs to the same late leaf
+   * - top ECO route
+     - 301 router markers after 64 passes, none found by the sign-off's routing check or its DRC
+       deck on 192 of 960 windows
+     - top_eco_03
+     - M2 and M3 shorts and spacing in the spine and at the ``desc_data`` ports, where the port
+       and hold buffers stand in rows
    * - verdict of the top's whole sign-off run
-     - not recorded
-     - top_route_01
-     - Its DRC check had not finished when the record was written. The structure and crossings
-       entries were added afterwards and pass alone, and the whole run has not been repeated.
+     - SIGNOFF FAIL: setup, clock slew and port skew above; hold, data slew, parasitics, IR,
+       routing, DRC on its windows, LVS, power, bench, mutants and coverage pass
+     - top_eco_03
+     - the pending rows of the earlier tops had nothing left under them and are removed
+   * - rebuild time, ``base``
+     - detailed route 2 h 17 min, ECO stage 3 h 6 min with one route retry, after the
+       partition's 2 h 50 min (6 h per revision)
+     - top_route_04, top_eco_03, channel_rebuild_01
+     - a clean ``make signoff`` has not been timed; the top's stages alone exceed 6 h with the
+       partition ahead of them
    * - ``final`` layout
      - partition signed off at 57.5% placed, setup +17.1 ps, hold +10.7 ps, 48.01 mW, IR 0.541%
        VDD and 0.649% VSS; outline, pins and SRAMs identical to ``base``
@@ -733,9 +710,11 @@ fix. The table holds those rows and the other open items of the project's status
        router markers in the datapath column that the sign-off's sampled DRC did not find.
    * - hand-off views
      - the partition's set of each revision (``make handoff-channel``, ``make handoff-channel
-       REV=final``); no top set
-     - channel_rebuild_01, channel_final_eco_01
-     - ``make handoff`` needs a top through its final stage, which neither revision has
+       REV=final``) and the base top's set (``make handoff-top``: GDS, LEF, Liberty at SS, TT
+       and FF, netlist, SPEF, SDC of both modes, sign-off report); no top set of ``final``
+     - channel_rebuild_01, channel_final_eco_01, top_eco_03
+     - the base top's set is of a top that is not signed off; ``final``'s top has no routed
+       layout
 
 The following figures are not yet measured or not recorded:
 

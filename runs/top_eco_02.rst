@@ -1,5 +1,5 @@
 top_eco_02: the ECO stage on top_route_04's routed database (stopped)
-====================================================================
+=====================================================================
 
 ``make top-eco`` on the routed top_route_04 (commit 9537d28), 12 threads. The stage was stopped in
 its detailed route when the session's time ran out, so it has no result database, no final stage
@@ -30,7 +30,9 @@ On top_route_04
 ---------------
 
 The stage's own extraction of the routed database before its repairs, both corners, partition
-views of the routed partition::
+views of the routed partition. These figures, the SRAM clock step and the repair counts below rest
+on an extraction that was read back with 1,794 drivers partly without parasitics, the SRAM branches
+among them (cause and fix in top_eco_03), and do not describe this top::
 
     worst slack max -66.7
     tns max -1117.6

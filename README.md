@@ -9,11 +9,11 @@ level, `pavonite_rce`, and four instances of one hardened stripe channel partiti
 [doc/interface.rst](doc/interface.rst), and the review of the plan in
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/images/top_route_01.png" alt="pavonite_rce routed, top_route_01" width="320">
+<img src="runs/images/top_eco_03.png" alt="pavonite_rce routed, top_eco_03" width="320">
 
-The whole block after detailed routing in top_route_01, the last top routed to the end: the four
-partitions, the spine between them with the descriptor queue, volume table and completion queue
-SRAMs, and the AXI ports on the south edge.
+The whole block after detailed routing and its ECO stage (top_eco_03): the four partitions, the
+spine between them with the descriptor queue, volume table and completion queue SRAMs, and the AXI
+ports on the south edge.
 
 ![stripe_channel after detailed routing](doc/images/stripe_channel_route.png)
 
@@ -33,34 +33,41 @@ misses its specified utilization (57.5% placed against near 54%, `signoff/pendin
 ECO route ended with 1,079 router markers in the datapath column that the sign-off's DRC deck,
 run on 36 of 165 windows, did not find.
 
-The top `pavonite_rce` is not signed off in either revision. Its last whole sign-off run
-(top_route_01) misses setup, hold, slew, clock slew, port skew, IR drop and the flat clock window,
-each listed in `signoff/pending`. Since then:
+The top `pavonite_rce` is not signed off in either revision. Its last whole sign-off run, on the
+base top built by the committed rules from the signed-off partition and passed through the ECO
+stage (top_eco_03, flow of commit 3c05387), fails these items, each in `signoff/pending`:
 
-- The top's ECO stage no longer stops on GRT-0703: it repairs before the incremental global route
-  starts (commit d6b5fa9, top_eco_01). On top_route_03's routed database it added 3,630 cells
-  (2,960 hold buffers) and passed the incremental global route. Its router took 3 h at 29.8 GB and ended with 6
-  violations after 51 passes; the stage's own extraction then reads setup +4.2 ps, hold -17.2 ps
-  and no slew violator. The sign-off's timing, clock and IR checks on it (not a whole run) fail: the
-  nets of the 3,630 new cells were not routed (so this ordering is not yet a working ECO stage),
-  hold misses by up to 105 ps at a spine SRAM's inputs, setup by 21.2 ps on 3 endpoints, clock slew
-  is 77.6 ps at 14 pins. IR passes with the resized grid: 1.79% VDD and 1.25% VSS against 2.25%
-  (2.36% and 1.76% with the partition's own drop), and port skew at FF passes (top_eco_01).
-- The top's clock tree now settles: its branches end within 18.2 ps of their targets instead of
-  20 to 50 ps, and the flat window on global-route estimates is 87.5 ps at SS and 78.4 ps at FF
-  (102.7 and 86.8 ps before; commit 8e33677, top_route_04).
-- top_route_04 is the top built by the committed rules from the routed partition's views, as the
-  sign-off needs. Its detailed route ended with 0 violations after 7 passes in 2 h 14 min at 12
-  threads and 28.1 GB (top_route_03: 18 passes, 2 h 45 min).
-- The ECO stage now makes the nets of its new cells again once the incremental global route has
-  started, so that they get guides; on top_route_03's database every one of its 6,566 changed nets
-  had guides (commit 9537d28). On top_route_04 (top_eco_02) it added 2,985 cells (1,539 hold
-  buffers, against 2,960 on top_route_03), and its route was stopped at the end of the session, so
-  this top has no ECO result, no final stage and no sign-off run yet.
+- setup -13.3 ps at 7 of 23,061 endpoints, from the `desc_data` ports to the descriptor queue's
+  `input_fields` registers;
+- clock slew 65.0 ps against 60 ps at TT at 4 of 10,689 clock pins (both modes);
+- port skew 50.5 ps at TT and 53.5 ps at FF against 50 ps.
+
+All of them come from the top's clock tree: the `input_fields` leaf is the latest of the top (533.8
+ps at SS), and two gated groups have leaf nets whose wire sets the slew. Hold (worst +3.8 ps), data
+slew and capacitance, parasitics, routing, IR drop (1.62% VDD, 1.56% VSS, estimates), LVS, the DRC
+deck on 192 of the die's 960 windows, power, gate simulation, bench, mutants and coverage pass.
+The own checks on the same top: flat window 98.6 ps at SS (passes) and 110.7 ps at FF (fails);
+flat timing fails setup at SS (-12.3 ps, the same endpoints) and hold at FF (-8.2 ps at four
+`u_engine.u_writer.merge_data` bits and one port register, which the sign-off's timing with the
+partitions as Liberty views meets); SLVT share, scan shift of all 20 chains and the four-state
+reset simulation pass.
+
+Since top_route_01, the previous whole run of the top:
+
+- The ECO stage read its own extraction back with 1,794 drivers partly without parasitics, since
+  the tree names its branch buffers after their nets; it saw the SRAM branches 104 to 146 ps early
+  and delayed them by that much, which was top_eco_01's hold miss of 105 ps. It now renames those
+  cells as the final stage does (commit 3c05387); on top_route_04 it then read setup -1.1 ps and
+  hold -17.9 ps before repair instead of -66.7 and -59.8 ps, and its repairs took 5 minutes
+  instead of about 80.
+- The ECO stage makes the nets of its new cells again once the incremental global route has
+  started, so that they get guides (commit 9537d28); every net of top_eco_03 has its parasitics.
+- The top's tree settles (commit 8e33677), and top_route_04 routed in 2 h 14 min at 12 threads
+  (7 passes, 0 violations) against 3 h 45 min at 8 for top_route_01.
 - The final revision's top is built through global route on the signed-off final partition
   (top_final_grt_01): 0 overflow, setup +0.66 ps, its outline, 1,137 pins, SRAMs and partitions
-  identical to base's at global route; flat window 100.2 ps at SS (0.2 ps over) and 71.4 ps at FF
-  on estimates. It is not routed.
+  identical to base's at global route; flat window 100.2 ps at SS and 71.4 ps at FF on estimates.
+  It is not routed.
 
 The make targets for both revisions, the layout comparison, the hand-off set and the rebuild report
 are in place. The sign-off command is named below as the project's sign-off; no own check stands
@@ -78,27 +85,29 @@ in for any of its checks.
 | core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | 0.0 ps; +1.5 ps at global route | top_route_02, commit 8358056 |
 | W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) | bench test=workload |
 | beat to accumulator write | at most 9 cycles | 6 (fixed path), 8 to the W port, checked per beat | bench, every run |
-| core_clk insertion delay | at most 595 ps, flat, every corner | 574.7 ps max at SS, 373.8 ps at FF (flat, routed) | `make metrics-clock`, top_route_01 |
-| core_clk skew | at most 100 ps, flat | routed: 207.5 ps at SS, 160.7 ps at FF (open, top_route_01); estimated at global route: 110.6 ps at SS, 94.3 ps at FF (top_route_02), 87.5 ps at SS, 78.4 ps at FF with the settled tree (top_route_04); partition alone 32.4 ps at SS in its sign-off run | `make metrics-clock`, `make metrics-clock-stage`; channel_eco_05; top_route_04, commit 8e33677 |
+| core_clk insertion delay | at most 595 ps, flat, every corner | 533.8 ps max at SS, 357.4 ps at FF (flat, routed) | `make metrics-clock`, top_eco_03 (flow of commit 3c05387) |
+| core_clk skew | at most 100 ps, flat | routed: 98.6 ps at SS (met), 110.7 ps at FF (open), from the partitions' accumulator SRAMs to the descriptor queue's `input_fields` leaf (top_eco_03); 207.5 and 160.7 ps in top_route_01; partition alone 32.4 ps at SS in its sign-off run | `make metrics-clock`, top_eco_03; channel_eco_05 |
 | SRAM clock ahead of the registers, partition | inside the flat window | 18 to 24 ps ahead of the mean at SS, extracted, in the ECO stage | channel_eco_05 |
 | hold buffers | counted | partition 1,140 after the tree, 219 at global route, 1,030 cells in the ECO; top 1,115 after the tree (7,149 hold cells placed, +1.0% area, 9,339 endpoints before repair, most of them scan inputs) and 451 at global route; top_route_02 had 221 and 526 | channel_cts_01, channel_eco_05, top_route_02, top_route_03 |
-| SLVT share, each level | at most 28% | 0% in the routed partition, 0% of 53,505 cells in the routed top | `make metrics-slvt`, top_route_01 |
+| SLVT share, each level | at most 28% | 0% in the routed partition, 0% of 52,662 cells in the routed top | `make metrics-slvt`, top_eco_03 |
 | top outline and utilization | near square, channels at most 12 um | 292.464 x 311.040 um, 27.1% of the core less macros | top_route_01 |
-| setup and hold at sign-off, top | not negative | setup -15.1 ps on 9 endpoints, hold -11.4 ps on 83 (open); flat: setup -15.1 ps at SS, hold -31.6 ps at FF (open) | top_route_01, commit 3fec0f8 |
-| router violations, top | none | 0 after detailed route | top_route_01; top_route_04 (commit 9537d28) |
-| static IR drop, top | 2.25% | sign-off IR check: 3.24% VDD, 3.06% VSS on the old grid (top_route_01); 1.79% VDD, 1.25% VSS on the resized grid, on top_route_03's ECO database (not the top to be signed off); estimates | top_route_01, top_eco_01 |
-| static IR drop, top plus partition | 3% per rail | VDD 1.79% + 0.566% = 2.36%, VSS 1.25% + 0.512% = 1.76%, estimates (top figure from top_eco_01, not the top to be signed off) | top_eco_01, channel_eco_05 |
+| setup and hold at sign-off, top | not negative | setup -13.3 ps on 7 endpoints (open), hold +3.8 ps; flat: setup -12.3 ps at SS, hold -8.2 ps at FF (open) | top_eco_03, whole sign-off run; `make metrics-flat-timing` |
+| clock slew, top | at most 60 ps at TT | 65.0 ps at 4 of 10,689 clock pins (open); 176.4 ps at 2 pins in top_route_01 | top_eco_03, whole sign-off run |
+| core_clk port skew, top | at most 50 ps | 50.5 ps at TT, 53.5 ps at FF, the descriptor queue's `input_fields` leaf (open); 51.9 ps at FF in top_route_01 | top_eco_03, whole sign-off run |
+| router violations, top | none | 0 after detailed route (top_route_04); 301 router markers after the ECO stage's route, none found by the sign-off's routing check (0 opens, 0 shorts) or by its DRC deck on 192 of 960 windows | top_route_04, top_eco_03 |
+| static IR drop, top | 2.25% | 1.62% VDD, 1.56% VSS, estimates (3.24% and 3.06% on the old grid in top_route_01) | top_eco_03, whole sign-off run |
+| static IR drop, top plus partition | 3% per rail | VDD 1.62% + 0.566% = 2.19%, VSS 1.56% + 0.512% = 2.07%, estimates | top_eco_03, channel_eco_05 |
 | detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations; top_route_03: 2 h 45 min at 12 threads on a shared machine, 0 violations after 18 passes, first pass 37 min with 16,190; top_route_04: 2 h 14 min at 12 threads, 0 violations after 7 passes, first pass 26 min with 15,633 (route time still open: the spine's pin density) | top_route_01, top_route_02, top_route_03, top_route_04 |
 | partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 105.408 x 146.880 um, fixed at RTL freeze (commit d508123) | `make metrics-utilization-channel`, channel_route_01 |
 | final partition in the base outline | outline, pins and SRAMs as base; starts near 54% | identical outline, 635 pins and 6 SRAMs (`make compare-layout` on the final databases); 57.5% placed (open, in `signoff/pending`); SIGNOFF PASS | channel_final_eco_01, commit 3820c9c |
 | cells, partition | about 20,000 (plan, corrected to the measured size) | 19,890 at synthesis, Q_LANES = 32 | channel_eco_05 |
 | cells, top | about 41,500 (plan, corrected to the measured size) | 41,473 placed after clock gating | top_place_03 |
 | SRAMs | 27 | 27 (6 per partition, 3 at the top) | RTL |
-| scan shift simulation | every chain | partition: 4 chains of 675 flops; top: all 20 chains, 21,411 scan flops; both on the final netlists | `make scan-sim`, channel_eco_05, top_route_01 |
+| scan shift simulation | every chain | partition: 4 chains of 675 flops; top: all 20 chains, 21,411 scan flops; both on the final netlists | `make scan-sim`, channel_eco_05, top_eco_03 |
 | four-state reset simulation | no control output unknown | passes at both levels, RTL and netlist | `make reset-sim` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | base: top 29 of 30 and 16 of 20 (commit d508123), partition 29 of 30 and 18 of 20 (commit d4707bf); final: top 29 of 30 and 17 of 20, partition 30 of 30 and 20 of 20 with its own bench (28 and 18 without it) (commit 5ae0890) | `signoff run --only mutants` |
 | coverage | `signoff` coverage | passes at both levels and both revisions; final top lines 98.9%, branches 98.6% | `signoff run --only coverage` |
-| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | partition of base: 2 h 50 min from an empty build folder, sharing the machine with the top, 11.9 GB peak; top: not yet measured to the end | `make rebuild-report`, channel_rebuild_01 |
+| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | partition of base: 2 h 50 min from an empty build folder, sharing the machine with the top, 11.9 GB peak; top stages of base: tree 8 min, global route 13 min, detailed route 2 h 17 min, ECO 3 h 6 min with one route retry, sign-off run 24 min, after the partition (open: a clean `make signoff` has not been timed, and these stages alone exceed 6 h with the partition) | `make rebuild-report`, channel_rebuild_01; top_route_04, top_eco_03 |
 
 Four mutants of `final` survive at the top, each inside a channel where the top's ports cannot
 reach it: the inverted test pin of `u_channel_0`'s carry clock gate (seen only with another slot
