@@ -679,7 +679,8 @@ fix. The table holds those rows and the other open items of the project's status
        (0); SS ``shift`` passes
      - top_eco_03
      - the top's sign-off timing, with the partitions as Liberty views, meets hold at those
-       endpoints (worst +3.8 ps over all); the flat misses are not yet traced to their start
+       endpoints (worst +3.8 ps over all); the worst flat hold path starts at ``u_channel_0/u_egress.wr_data[2]``, clocked at 252.1 ps at
+       FF against 332.1 ps at ``merge_data[2]``: ``u_channel_0`` is the earliest partition
    * - flat ``core_clk`` skew
      - 98.6 ps at SS (passes), 110.7 ps at FF (100 ps)
      - top_eco_03

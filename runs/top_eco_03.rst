@@ -184,7 +184,15 @@ four-state reset (make reset-sim)     both levels, RTL and netlist              
 
 The flat hold misses end at ``u_engine.u_writer.merge_data[2]``, ``[22]``, ``[128]``, ``[11]``
 and ``desc_port_stage2_n``; the top's sign-off timing, with the partitions as Liberty views, meets
-hold there. The flat setup misses are the sign-off's setup endpoints.
+hold there. The worst of them, traced in a flat session at FF::
+
+    u_channel_0/u_egress.wr_data[2]$_DFF_P_/CLK    252.1 ps
+    u_channel_0/output514/Y, _42299_/Y (OR4x1)     329.1 ps data arrival
+    u_engine.u_writer.merge_data[2]$_DFF_P_/CLK    332.1 ps, +10.0 uncertainty, -4.8 hold
+    slack                                          -8.2 ps
+
+``u_channel_0`` is the earliest partition at FF (246.6 to 293.2 ps against 271.8 to 321.3 ps for
+``u_channel_3``), and the writer's leaf lies late. The flat setup misses are the sign-off's setup endpoints.
 
 Against top_route_01, the last whole run of the top: setup -15.1 to -13.3 ps (9 to 7 endpoints),
 hold -11.4 ps to met, data slew 36 pins to none, clock slew 176 ps at 2 pins to 65.0 ps at 4, port
