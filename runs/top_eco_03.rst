@@ -146,7 +146,11 @@ Its misses::
     slew/shift/TT   the same 4 pins
 
 and every other row of the top in ``signoff/pending`` (hold at SS, TT and FF, output setup, data
-slew, parasitics) had nothing left under it, so those rows are removed. Hold is met at every
+slew, parasitics) had nothing left under it, so those rows are removed. The whole run again with
+the renewed rows, on the same database::
+
+    SIGNOFF OPEN pavonite_rce-base (not signed off): 28 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults
+ Hold is met at every
 corner and mode (worst +3.8 ps), data slew and capacitance are met, every net has its
 parasitics, and::
 

@@ -35,7 +35,8 @@ run on 36 of 165 windows, did not find.
 
 The top `pavonite_rce` is not signed off in either revision. Its last whole sign-off run, on the
 base top built by the committed rules from the signed-off partition and passed through the ECO
-stage (top_eco_03, flow of commit 3c05387), fails these items, each in `signoff/pending`:
+stage (top_eco_03, flow of commit 3c05387), ends SIGNOFF OPEN with 28 checks passed: it misses
+these items, each in `signoff/pending`:
 
 - setup -13.3 ps at 7 of 23,061 endpoints, from the `desc_data` ports to the descriptor queue's
   `input_fields` registers;
