@@ -135,6 +135,12 @@ read_spef -corner slow $::env(RESULTS_DIR)/6_1_eco_before.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_1_eco_before.spef
 report_worst_slack -max -digits 1
 
+# The top's clock ECO (ECO_CLOCK_TCL, flow/pavonite_rce/eco_clock.tcl) runs here, on the extracted
+# wires, so that the SRAM clock step and the repairs below see the clock that it leaves.
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+}
+
 # SRAM clocks
 # The SRAM branches were timed on placement estimates, 35 ps ahead of the registers. Routed, the
 # registers came 17 ps later and the SRAMs up to 13 ps earlier (channel_eco_04: SRAMs 173 to
@@ -220,7 +226,27 @@ repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 # Hold inside a block reads a few picoseconds worse in flat timing than in the block alone, and
 # the extracted hold of channel_eco_02 was +3.4 ps after a 10 ps repair margin, so the ECO repairs
 # hold to 15 ps.
+# On the top the partitions are Liberty views, whose one arc from the clock to each output holds
+# the partition's late path: at hold the top then reads an output up to 12 ps later than flat
+# timing of both netlists does (top_eco_03: +3.8 ps at the top's sign-off, -8.2 ps flat at FF on
+# u_channel_0's wr_data[2] to u_engine.u_writer.merge_data[2]). With the constraints' early derate of
+# 0.95 against the late 1.05 that the arc holds, ECO_HOLD_BLOCK_DERATE of 0.90 on the partition
+# instances gives the early arrival that flat timing reads, for this repair only.
+set block_derate [expr {[info exists ::env(ECO_HOLD_BLOCK_DERATE)] ? $::env(ECO_HOLD_BLOCK_DERATE) : ""}]
+set block_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend block_cells [get_cells [$inst getName]]
+  }
+}
+if {$block_derate ne "" && [llength $block_cells] > 0} {
+  set_timing_derate -early -cell_delay $block_derate $block_cells
+  utl::info FLW 939 "hold repair with an early derate of $block_derate on [llength $block_cells] partition instances"
+}
 repair_timing -hold -hold_margin 15 -verbose
+if {$block_derate ne "" && [llength $block_cells] > 0} {
+  set_timing_derate -early -cell_delay 0.95 $block_cells
+}
 
 # only new and resized cells move
 set added 0

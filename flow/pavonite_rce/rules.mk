@@ -81,9 +81,10 @@ top-route: top-global-route
 .PHONY: top-eco
 top-eco: top-route
 	@$(STAGE) $(TOP)/stamps/eco \
-	  $(TOP)/stamps/route flow/common/eco.tcl constraints/pavonite_rce/flow.sdc constraints/pavonite_rce/func.sdc \
+	  $(TOP)/stamps/route flow/common/eco.tcl flow/pavonite_rce/eco_clock.tcl constraints/pavonite_rce/flow.sdc constraints/pavonite_rce/func.sdc \
 	  -- $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc \
-	  -- $(top_orfs_backend) NUM_CORES=$(TOP_ROUTE_CORES) ECO_REPAIR_FIRST=1 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+	  -- $(top_orfs_backend) NUM_CORES=$(TOP_ROUTE_CORES) ECO_REPAIR_FIRST=1 ECO_CLOCK_TCL=$(CURDIR)/flow/pavonite_rce/eco_clock.tcl \
+	     ECO_HOLD_BLOCK_DERATE=0.90 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
 
 # The top's GDS holds the routed partition's, from the partition's results whatever views the top
 # was built from.

@@ -1,0 +1,314 @@
+# The top's clock ECO on the routed database, sourced by flow/common/eco.tcl on the top after the
+# extracted wires are read back and before the SRAM clock step and the repairs.
+#
+# The tree stage tunes each register group on placement estimates. Routed and extracted
+# (top_eco_03), the groups below the long-wire repeaters of the north-west and north-east quarters
+# came last: the desc_queue input_fields leaf at 533.8 ps at SS and 357.4 ps at FF against a
+# registers' mean near 500 and 300 ps, each behind two tuning buffers that the tree stage had added
+# while those groups still read early. That leaf set the flat clock window at FF (110.7 ps), the
+# port skew at TT and FF (50.5 and 53.5 ps), and, through the hold buffers that its lateness took
+# at the ports, the setup miss into input_fields (-13.3 ps). Two leaf nets spread across their gated
+# groups gave 65 ps of clock slew at TT. The steps below work on the extracted arrivals:
+#   1. tuning buffers come out of the late groups, nearest the leaf first;
+#   2. the hold buffers in front of the registers of those groups come out, since they were sized
+#      for the later clock; the hold repair of this stage puts back what the new clock needs;
+#   3. a leaf net whose clock slew is over the limit at SS gets a copy of its driver beside the far
+#      half of its sinks.
+
+set clock_block [ord::get_db_block]
+
+# ps, at the fast corner on the early arrivals: a group may end this much after the top registers'
+# mean. With the partitions' earliest sinks 50 ps before that mean at FF (top_eco_03), 35 ps keeps
+# the flat window under 100 ps with 15 ps to spare.
+set clock_late_limit [expr {[info exists ::env(ECO_CLOCK_LATE)] ? $::env(ECO_CLOCK_LATE) : 35.0}]
+# ps: no group may come earlier than this before the mean, at either corner
+set clock_early_limit [expr {[info exists ::env(ECO_CLOCK_EARLY)] ? $::env(ECO_CLOCK_EARLY) : 35.0}]
+# ps at SS: a leaf net over this is split. The slew of these leaves is the wire's and changes
+# little with the corner (65.0 ps at TT and 67.9 ps at SS on the worst pin of top_eco_03), and the
+# limit at TT is 60 ps.
+set clock_split_slew [expr {[info exists ::env(ECO_CLOCK_SPLIT_SLEW)] ? $::env(ECO_CLOCK_SPLIT_SLEW) : 55.0}]
+
+proc eco_clock_refresh {} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(RESULTS_DIR)/6_1_eco_before.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/6_1_eco_before.spef
+}
+
+proc eco_clock_driver {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+# the clock input of a tree cell: A of a buffer or inverter, CLK of a clock gate
+proc eco_clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# a pin's arrival: max at SS (late derate), min at FF (early derate), as the two corners are loaded
+proc eco_arrivals {pin} {
+  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+# takes a buffer out: its loads join its input net
+proc eco_remove_buffer {inst} {
+  set block [ord::get_db_block]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return 1
+}
+
+# register groups: the top's registers below each leaf driver, each as its database and timer pin
+proc eco_clock_groups {} {
+  set groups {}
+  foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match fakeram* [$master getName]]} {
+      continue
+    }
+    set leaf [eco_clock_driver [$iterm getNet]]
+    if {$leaf eq {}} {
+      continue
+    }
+    dict lappend groups [$leaf getName] [list $iterm $pin]
+  }
+  return $groups
+}
+
+proc eco_clock_chain {leaf} {
+  set chain {}
+  set inst [[ord::get_db_block] findInst $leaf]
+  while {$inst ne {}} {
+    lappend chain [$inst getName]
+    set input [eco_clock_input $inst]
+    if {$input eq {}} {
+      break
+    }
+    set inst [eco_clock_driver [$input getNet]]
+  }
+  return $chain
+}
+
+proc eco_clock_summary {label} {
+  set slow {}
+  set fast {}
+  foreach {leaf sinks} [eco_clock_groups] {
+    foreach sink $sinks {
+      lassign [eco_arrivals [lindex $sink 1]] s f
+      lappend slow $s
+      lappend fast $f
+    }
+  }
+  set slow [lsort -real $slow]
+  set fast [lsort -real $fast]
+  set mean_slow [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}]
+  set mean_fast [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}]
+  utl::info FLW 940 [format "clock %s: %d top registers, SS late %.1f to %.1f ps (mean %.1f), FF early %.1f to %.1f ps (mean %.1f)" \
+    $label [llength $slow] [lindex $slow 0] [lindex $slow end] $mean_slow [lindex $fast 0] [lindex $fast end] $mean_fast]
+  return [list $mean_slow $mean_fast]
+}
+
+lassign [eco_clock_summary before] clock_mean_slow clock_mean_fast
+
+# 1. tuning buffers out of the late groups
+set clock_groups [eco_clock_groups]
+set group_late {}
+set group_early {}
+set tune_below {}
+set tune_delay {}
+set group_tunes {}
+dict for {leaf sinks} $clock_groups {
+  set lo_s 1e9
+  set lo_f 1e9
+  set hi_f -1e9
+  foreach sink $sinks {
+    lassign [eco_arrivals [lindex $sink 1]] s f
+    set lo_s [expr {min($lo_s, $s)}]
+    set lo_f [expr {min($lo_f, $f)}]
+    set hi_f [expr {max($hi_f, $f)}]
+  }
+  dict set group_late $leaf $hi_f
+  dict set group_early $leaf [list $lo_s $lo_f]
+  set tunes {}
+  foreach name [eco_clock_chain $leaf] {
+    if {[string match clktune_* $name]} {
+      lappend tunes $name
+      dict lappend tune_below $name $leaf
+      if {![dict exists $tune_delay $name]} {
+        lassign [eco_arrivals [get_pins $name/A]] a_s a_f
+        lassign [eco_arrivals [get_pins $name/Y]] y_s y_f
+        dict set tune_delay $name [list [expr {$y_s - $a_s}] [expr {$y_f - $a_f}]]
+      }
+    }
+  }
+  dict set group_tunes $leaf $tunes
+}
+set late_bound [expr {$clock_mean_fast + 0.95 * $clock_late_limit}]
+set early_bound_fast [expr {$clock_mean_fast - 0.95 * $clock_early_limit}]
+set early_bound_slow [expr {$clock_mean_slow - 1.05 * $clock_early_limit}]
+set removed_tunes {}
+set moved_groups {}
+set late_order [lsort -real -decreasing -index 1 [lmap leaf [dict keys $group_late] {list $leaf [dict get $group_late $leaf]}]]
+foreach leaf [lmap pair $late_order {lindex $pair 0}] {
+  foreach tune [dict get $group_tunes $leaf] {
+    if {[dict get $group_late $leaf] <= $late_bound} {
+      break
+    }
+    if {$tune in $removed_tunes} {
+      continue
+    }
+    lassign [dict get $tune_delay $tune] d_s d_f
+    set allowed 1
+    foreach below [dict get $tune_below $tune] {
+      lassign [dict get $group_early $below] lo_s lo_f
+      if {$lo_s - $d_s < $early_bound_slow || $lo_f - $d_f < $early_bound_fast} {
+        set allowed 0
+        break
+      }
+    }
+    if {!$allowed} {
+      continue
+    }
+    lappend removed_tunes $tune
+    foreach below [dict get $tune_below $tune] {
+      lassign [dict get $group_early $below] lo_s lo_f
+      dict set group_early $below [list [expr {$lo_s - $d_s}] [expr {$lo_f - $d_f}]]
+      dict set group_late $below [expr {[dict get $group_late $below] - $d_f}]
+      if {$below ni $moved_groups} {
+        lappend moved_groups $below
+      }
+    }
+  }
+  if {[dict get $group_late $leaf] > $late_bound} {
+    utl::warn FLW 941 [format "clock group %s stays %.1f ps after the mean at FF" $leaf \
+      [expr {[dict get $group_late $leaf] - $clock_mean_fast}]]
+  }
+}
+foreach tune $removed_tunes {
+  eco_remove_buffer [$clock_block findInst $tune]
+}
+utl::info FLW 942 "[llength $removed_tunes] tuning buffers taken out above [llength $moved_groups] late groups: $removed_tunes"
+
+# 2. hold buffers in front of the registers of the groups that moved: walked back from each D pin
+# through single-load buffers, those that the repairs named hold* come out
+set removed_holds 0
+foreach leaf $moved_groups {
+  foreach sink [dict get $clock_groups $leaf] {
+    set pin [[[lindex $sink 0] getInst] findITerm D]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    for {set step 0} {$step < 24} {incr step} {
+      set net [$pin getNet]
+      set driver [eco_clock_driver $net]
+      if {$driver eq {} || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0
+          || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set upstream [$driver findITerm A]
+      if {[string match hold* [$driver getName]]} {
+        if {![eco_remove_buffer $driver]} {
+          break
+        }
+        incr removed_holds
+      } else {
+        set pin $upstream
+      }
+    }
+  }
+}
+utl::info FLW 943 "$removed_holds hold buffers taken out in front of the registers of the moved groups"
+
+# 3. leaf nets over the slew limit at SS: a copy of the driver takes the far half of the sinks
+eco_clock_refresh
+set split 0
+foreach {leaf sinks} [eco_clock_groups] {
+  set worst 0.0
+  foreach sink $sinks {
+    set worst [expr {max($worst, [get_property [lindex $sink 1] slew_max])}]
+  }
+  if {$worst <= $clock_split_slew} {
+    continue
+  }
+  set driver [$clock_block findInst $leaf]
+  set input [eco_clock_input $driver]
+  if {$input eq {} || [$input getMTerm] eq "NULL" || [[$input getMTerm] getName] ne "A"} {
+    utl::warn FLW 944 [format "leaf %s at %.1f ps of clock slew is not driven by a buffer; not split" $leaf $worst]
+    continue
+  }
+  set output [[$driver findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $driver} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  lassign [$driver getLocation] dx dy
+  set xs [lmap s $loads {lindex $s 1}]
+  set ys [lmap s $loads {lindex $s 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set ordered [lsort -integer -index $axis $loads]
+  set half [expr {[llength $ordered] / 2}]
+  set low [lrange $ordered 0 [expr {$half - 1}]]
+  set high [lrange $ordered $half end]
+  # the half whose middle lies farther from the driver moves
+  set centre [expr {$axis == 1 ? $dx : $dy}]
+  set low_mid [lindex [lindex $low [expr {[llength $low] / 2}]] $axis]
+  set high_mid [lindex [lindex $high [expr {[llength $high] / 2}]] $axis]
+  set far [expr {abs($low_mid - $centre) > abs($high_mid - $centre) ? $low : $high}]
+  set name ${leaf}_split
+  set copy [odb::dbInst_create $clock_block [$driver getMaster] $name]
+  set net [odb::dbNet_create $clock_block ${name}_net]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [$input getNet]
+  [$copy findITerm Y] connect $net
+  set sx 0
+  set sy 0
+  foreach sink $far {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $net
+    incr sx $x
+    incr sy $y
+  }
+  $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  incr split
+  utl::info FLW 945 [format "leaf %s at %.1f ps of clock slew split: %d of %d sinks to %s" $leaf $worst \
+    [llength $far] [llength $loads] $name]
+}
+utl::info FLW 946 "$split leaf nets split"
+
+eco_clock_refresh
+eco_clock_summary after
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_worst_slack -min -digits 1
