@@ -28,6 +28,20 @@ set clock_early_limit [expr {[info exists ::env(ECO_CLOCK_EARLY)] ? $::env(ECO_C
 # limit at TT is 60 ps.
 set clock_split_slew [expr {[info exists ::env(ECO_CLOCK_SPLIT_SLEW)] ? $::env(ECO_CLOCK_SPLIT_SLEW) : 55.0}]
 
+# A net whose pins change here keeps its old record in the extracted wires, and read back that
+# record leaves the new pins without wire: in top_eco_04 the leaves that lost their tuning buffers
+# hung on the long-wire repeater's net with no wire at all, this step read them 28 ps earlier at FF
+# than the routed layout gave, and the hold buffers that it took out left the input_fields
+# registers 42 ps short of hold at FF. Such a net is renamed, so that the record no longer
+# matches it and it keeps its placement estimate until the next extraction. Port nets keep their
+# names.
+proc eco_clock_unannotate {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [string match *_eco [$net getName]]} {
+    return
+  }
+  $net rename [$net getName]_eco
+}
+
 proc eco_clock_refresh {} {
   estimate_parasitics -placement
   read_spef -corner slow $::env(RESULTS_DIR)/6_1_eco_before.spef
@@ -82,6 +96,7 @@ proc eco_remove_buffer {inst} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
+  eco_clock_unannotate $input
   return 1
 }
 
@@ -291,6 +306,8 @@ foreach {leaf sinks} [eco_clock_groups] {
   $net setSigType CLOCK
   [$copy findITerm A] connect [$input getNet]
   [$copy findITerm Y] connect $net
+  eco_clock_unannotate [$input getNet]
+  eco_clock_unannotate $output
   set sx 0
   set sy 0
   foreach sink $far {

@@ -53,6 +53,17 @@ flat timing fails setup at SS (-12.3 ps, the same endpoints) and hold at FF (-8.
 partitions as Liberty views meets); SLVT share, scan shift of all 20 chains and the four-state
 reset simulation pass.
 
+The next ECO stage on the same routed top, top_eco_04 (flow of commit 6155421, with a clock step
+on the extracted wires and the partitions' arcs derated early for the top's hold repair), met
+setup at SS, the clock slew and the port skew at TT, and the flat hold at FF at the `merge_data`
+bits, and brought the flat window to 89.5 ps at SS and 104.6 ps at FF. Its whole sign-off run
+(not recorded) fails hold at the `input_fields` registers (-7.0 ps at TT, -34.3 ps at FF, 66
+endpoints) and the port skew at FF (50.2 ps at 4 registers): the clock step read the leaves that
+it moved without the wire in front of them and took out too many of their hold buffers. The fix,
+committed after that run, has not been run yet (runs/top_eco_04.rst). The recorded sign-off
+figures and `signoff/pending` stay those of top_eco_03; a clean `make signoff` with the committed
+flow gives neither run's figures until the next ECO run.
+
 Since top_route_01, the previous whole run of the top:
 
 - The ECO stage read its own extraction back with 1,794 drivers partly without parasitics, since
@@ -91,14 +102,14 @@ in for any of its checks.
 | W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) | bench test=workload |
 | beat to accumulator write | at most 9 cycles | 6 (fixed path), 8 to the W port, checked per beat | bench, every run |
 | core_clk insertion delay | at most 595 ps, flat, every corner | 533.8 ps max at SS, 357.4 ps at FF (flat, routed) | `make metrics-clock`, top_eco_03 (flow of commit 3c05387) |
-| core_clk skew | at most 100 ps, flat | routed: 98.6 ps at SS (met), 110.7 ps at FF (open), from the partitions' accumulator SRAMs to the descriptor queue's `input_fields` leaf (top_eco_03); 207.5 and 160.7 ps in top_route_01; partition alone 32.4 ps at SS in its sign-off run | `make metrics-clock`, top_eco_03; channel_eco_05 |
+| core_clk skew | at most 100 ps, flat | routed: 98.6 ps at SS (met), 110.7 ps at FF (open), from the partitions' accumulator SRAMs to the descriptor queue's `input_fields` leaf (top_eco_03); 207.5 and 160.7 ps in top_route_01; partition alone 32.4 ps at SS in its sign-off run; top_eco_04: 89.5 ps at SS, 104.6 ps at FF (open) | `make metrics-clock`, top_eco_03, top_eco_04; channel_eco_05 |
 | SRAM clock ahead of the registers, partition | inside the flat window | 18 to 24 ps ahead of the mean at SS, extracted, in the ECO stage | channel_eco_05 |
 | hold buffers | counted | partition 1,140 after the tree, 219 at global route, 1,030 cells in the ECO; top 1,115 after the tree (7,149 hold cells placed, +1.0% area, 9,339 endpoints before repair, most of them scan inputs) and 451 at global route; top_route_02 had 221 and 526 | channel_cts_01, channel_eco_05, top_route_02, top_route_03 |
 | SLVT share, each level | at most 28% | 0% in the routed partition, 0% of 52,662 cells in the routed top | `make metrics-slvt`, top_eco_03 |
 | top outline and utilization | near square, channels at most 12 um | 292.464 x 311.040 um, 27.1% of the core less macros | top_route_01 |
-| setup and hold at sign-off, top | not negative | setup -13.3 ps on 7 endpoints (open), hold +3.8 ps; flat: setup -12.3 ps at SS, hold -8.2 ps at FF (open) | top_eco_03, whole sign-off run; `make metrics-flat-timing` |
-| clock slew, top | at most 60 ps at TT | 65.0 ps at 4 of 10,689 clock pins (open); 176.4 ps at 2 pins in top_route_01 | top_eco_03, whole sign-off run |
-| core_clk port skew, top | at most 50 ps | 50.5 ps at TT, 53.5 ps at FF, the descriptor queue's `input_fields` leaf (open); 51.9 ps at FF in top_route_01 | top_eco_03, whole sign-off run |
+| setup and hold at sign-off, top | not negative | setup -13.3 ps on 7 endpoints (open), hold +3.8 ps; flat: setup -12.3 ps at SS, hold -8.2 ps at FF (open); top_eco_04 (not recorded): setup met, hold -7.0 ps at TT and -34.3 ps at FF at 66 `input_fields` endpoints (open), flat SS func met, flat FF func hold -42.2 ps | top_eco_03, top_eco_04, whole sign-off runs; `make metrics-flat-timing` |
+| clock slew, top | at most 60 ps at TT | 65.0 ps at 4 of 10,689 clock pins (open); met in top_eco_04 (not recorded); 176.4 ps at 2 pins in top_route_01 | top_eco_03, top_eco_04, whole sign-off runs |
+| core_clk port skew, top | at most 50 ps | 50.5 ps at TT, 53.5 ps at FF, the descriptor queue's `input_fields` leaf (open); top_eco_04 (not recorded): met at TT, 50.2 ps at FF at 4 registers (open); 51.9 ps at FF in top_route_01 | top_eco_03, top_eco_04, whole sign-off runs |
 | router violations, top | none | 0 after detailed route (top_route_04); 301 router markers after the ECO stage's route, none found by the sign-off's routing check (0 opens, 0 shorts) or by its DRC deck on 192 of 960 windows | top_route_04, top_eco_03 |
 | static IR drop, top | 2.25% | 1.62% VDD, 1.56% VSS, estimates (3.24% and 3.06% on the old grid in top_route_01) | top_eco_03, whole sign-off run |
 | static IR drop, top plus partition | 3% per rail | VDD 1.62% + 0.566% = 2.19%, VSS 1.56% + 0.512% = 2.07%, estimates | top_eco_03, channel_eco_05 |
