@@ -663,16 +663,17 @@ fix. The table holds those rows and the other open items of the project's status
      - -13.3 ps on 7 of 23,061 endpoints, ``desc_data`` to ``u_desc_queue.input_fields_q`` (0)
      - top_eco_03
      - the registers' leaf is the latest of the top's tree (behind a long-wire repeater and two
-       tuning buffers) and the ports carry the hold buffers of three stages; to be fixed in the
-       tree stage
+       tuning buffers) and the ports carry the hold buffers of three stages; met (+15.4 ps) in
+       top_eco_04 by the ECO stage's clock step, whose run is not recorded (hold row below)
    * - clock slew, ``func`` and ``shift``, TT
      - 65.0 ps at 4 of 10,689 clock pins, worst ``u_engine.u_slots.label[43]`` (60 ps)
      - top_eco_03
-     - the leaf wire sets it (drivers at 13 to 14 ps); the leaf is to be split in the tree stage
+     - the leaf wire sets it (drivers at 13 to 14 ps); met in top_eco_04, where the ECO stage's
+       clock step split the leaves
    * - port register skew, ``core_clk``, TT and FF
      - 50.5 ps at TT on 8, 53.5 ps at FF on 38 of 1,198 port registers (50 ps)
      - top_eco_03
-     - the same late leaf as the setup row
+     - the same late leaf as the setup row; top_eco_04: met at TT, 50.2 ps at FF on 4 registers
    * - flat timing on the routed netlists
      - setup -12.3 ps at SS in ``func`` (the setup row's endpoints); hold -8.2 ps at FF in
        ``func`` and ``shift`` at four ``u_engine.u_writer.merge_data`` bits and one port register
@@ -684,7 +685,14 @@ fix. The table holds those rows and the other open items of the project's status
    * - flat ``core_clk`` skew
      - 98.6 ps at SS (passes), 110.7 ps at FF (100 ps)
      - top_eco_03
-     - from the partitions' accumulator SRAMs to the same late leaf
+     - from the partitions' accumulator SRAMs to the same late leaf; top_eco_04: 89.5 ps at SS,
+       104.6 ps at FF
+   * - top hold at the ``input_fields`` registers, TT and FF
+     - -7.0 ps at TT on 7, -34.3 ps at FF on 66 of 22,825 endpoints (0)
+     - top_eco_04
+     - the ECO stage's clock step read the leaves it moved without their input wire and took out
+       too many hold buffers; fixed in the stage (commit after top_eco_04), not yet run. The flat
+       hold miss at ``merge_data`` is met in that run (+4.7 ps)
    * - top ECO route
      - 301 router markers after 64 passes, none found by the sign-off's routing check or its DRC
        deck on 192 of 960 windows
