@@ -103,11 +103,15 @@ Own checks::
     flat window, FF   246.6 to 351.3 ps, skew 104.6 ps    fail  (110.7 ps)
     flat timing, SS func   setup +17.5 ps, hold +14.4 ps  pass  (setup -12.3 ps)
     flat timing, FF func   setup +205.9 ps, hold -42.2 ps (TNS -1,839.1 ps)  fail
+    flat timing, SS shift  setup +72.1 ps, hold +14.4 ps  pass
+    flat timing, FF shift  setup +425.1 ps, hold -29.3 ps (TNS -985.9 ps)  fail
+    scan shift (make scan-sim-top), all chains on the final netlists          pass
+    four-state reset (make reset-sim), both levels                            pass
 
 The flat hold misses at FF are 68 ``input_fields_q`` endpoints and ``desc_port_stage2_n`` (SI).
 ``u_engine.u_writer.merge_data[2]`` and ``[22]``, which missed by 8.2 ps in top_eco_03, now meet
-hold flat at FF (+4.7 and +9.2 ps): the hold derate does what it was for. The shift-mode flat
-sessions, scan shift and the four-state reset simulation were not run on this top.
+hold flat at FF (+4.7 and +9.2 ps): the hold derate does what it was for. The SLVT share was not
+measured on this top.
 
 Cause of the new hold misses
 ----------------------------
