@@ -393,8 +393,51 @@ proc eco_detailed_route {} {
 # touch, next to the cells that they placed (the final partition's u_delta_q.delta_data[171] SI
 # pin, channel_final_eco_01). The wires of every net on that pin's cell are taken out and the
 # route runs again, up to five times; any other error stops the stage.
-proc route_with_access_retries {} {
+proc clear_access_cells {pins {missing error}} {
   set block [ord::get_db_block]
+  set cleared 0
+  foreach pin $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" && ![string match {*\\\[*} $name]} {
+      # the database escapes the brackets of bus names
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL" && $missing eq "warn"} {
+      utl::warn FLW 941 "$pin of ECO_ACCESS_PINS_FILE: its cell is not in the database"
+      continue
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 on $pin, whose cell is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  return $cleared
+}
+# A retry costs the passes before the error (about an hour on the top), so the pins listed in the
+# file ECO_ACCESS_PINS_FILE, where earlier runs of this stage on the same route met DRT-1231, have
+# the wires of their cells' nets taken out before the first attempt. A pin whose cell is not in
+# the database (the other revision's netlist, say) is named in a warning.
+if {[info exists ::env(ECO_ACCESS_PINS_FILE)] && $::env(ECO_ACCESS_PINS_FILE) ne ""} {
+  set stream [open $::env(ECO_ACCESS_PINS_FILE)]
+  set access_pins {}
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend access_pins $line
+    }
+  }
+  close $stream
+  set cleared [clear_access_cells $access_pins warn]
+  utl::info FLW 940 "[llength $access_pins] pins of ECO_ACCESS_PINS_FILE: wires of $cleared nets taken out before the first attempt"
+}
+proc route_with_access_retries {} {
   set log $::env(LOG_DIR)/6_1_eco_route.txt
   for {set attempt 0} {1} {incr attempt} {
     if {![catch {tee -file $log eco_detailed_route} error]} {
@@ -414,20 +457,7 @@ proc route_with_access_retries {} {
     if {[llength $pins] == 0} {
       error "DRT-1231 without a pin name in $log"
     }
-    set cleared 0
-    foreach pin $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "DRT-1231 on $pin, whose cell is not in the database"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-    }
+    set cleared [clear_access_cells $pins]
     utl::info FLW 937 "DRT-1231 on [join $pins {, }]: wires of $cleared nets taken out, route attempt [expr {$attempt + 2}]"
   }
 }

@@ -77,13 +77,17 @@ top-route: top-global-route
 # repair on the routed database, as for the partition, written where the flow's fill step would
 # write, so that a small fix reroutes only the nets it touches. The repairs run before the
 # incremental global route starts (ECO_REPAIR_FIRST): with its routes loaded, the setup repair of
-# top_route_03 stopped on GRT-0703.
+# top_route_03 stopped on GRT-0703. The router's first passes walk the whole die however few nets
+# changed, so a DRT-1231 retry costs them again; ECO_ACCESS_PINS_FILE lists the pins where it met
+# that error before, and their cells' nets lose their wires up front.
 .PHONY: top-eco
 top-eco: top-route
 	@$(STAGE) $(TOP)/stamps/eco \
-	  $(TOP)/stamps/route flow/common/eco.tcl flow/pavonite_rce/eco_clock.tcl constraints/pavonite_rce/flow.sdc constraints/pavonite_rce/func.sdc \
+	  $(TOP)/stamps/route flow/common/eco.tcl flow/pavonite_rce/eco_clock.tcl flow/pavonite_rce/eco_access_pins.txt \
+	  constraints/pavonite_rce/flow.sdc constraints/pavonite_rce/func.sdc \
 	  -- $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc \
 	  -- $(top_orfs_backend) NUM_CORES=$(TOP_ROUTE_CORES) ECO_REPAIR_FIRST=1 ECO_CLOCK_TCL=$(CURDIR)/flow/pavonite_rce/eco_clock.tcl \
+	     ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/pavonite_rce/eco_access_pins.txt \
 	     ECO_HOLD_BLOCK_DERATE=0.90 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
 
 # The top's GDS holds the routed partition's, from the partition's results whatever views the top
