@@ -705,11 +705,12 @@ fix. The table holds those rows and the other open items of the project's status
      - top_eco_03
      - the pending rows of the earlier tops had nothing left under them and are removed
    * - rebuild time, ``base``
-     - detailed route 2 h 17 min, ECO stage 3 h 6 min with one route retry, after the
-       partition's 2 h 50 min (6 h per revision)
-     - top_route_04, top_eco_03, channel_rebuild_01
-     - a clean ``make signoff`` has not been timed; the top's stages alone exceed 6 h with the
-       partition ahead of them
+     - from an empty build folder, beside other runs: partition 2 h 18 min, top through global
+       route 23 min, detailed route 2 h 31 min; the top's ECO stage took about 3 h with one route
+       retry; some 8 h in all (6 h per revision). ``final``'s partition alone took 4 h 22 min
+     - channel_rebuild_02, top_route_05, top_eco_03, top_eco_04
+     - a clean ``make signoff`` has not been timed end to end; every router stage, the ECO stages
+       too, walks the whole die in its first passes
    * - ``final`` layout
      - partition signed off at 57.5% placed, setup +17.1 ps, hold +10.7 ps, 48.01 mW, IR 0.541%
        VDD and 0.649% VSS; outline, pins and SRAMs identical to ``base``

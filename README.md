@@ -64,6 +64,15 @@ committed after that run, has not been run yet (runs/top_eco_04.rst). The record
 figures and `signoff/pending` stay those of top_eco_03; a clean `make signoff` with the committed
 flow gives neither run's figures until the next ECO run.
 
+The build folder was lost with a replacement of the machine. Both partitions and the base top
+through detailed route were rebuilt from an empty build folder with the committed flow, each stage
+at its pinned thread count: the base partition gave every recorded figure again and SIGNOFF PASS
+with 29 checks (channel_rebuild_02), and the base top its tree and global route unchanged, with
+its detailed route meeting the same violations pass by pass and ending clean after 7
+passes in 2 h 28 min (top_route_05). The ECO stage with the fix above, and with the pin where the
+router stopped on DRT-1231 in top_eco_02 to top_eco_04 cleared before the first route attempt
+(commit 2c40a39), has not been run to its end on that route; no figure of it is in any record.
+
 Since top_route_01, the previous whole run of the top:
 
 - The ECO stage read its own extraction back with 1,794 drivers partly without parasitics, since
@@ -95,7 +104,7 @@ in for any of its checks.
 |---|---|---|---|
 | core_clk, placed setup WNS at SS, partition | no worse than -50 ps | +25.0 ps, TNS 0 | channel_cts_01 (placement), commit 3f41f42 |
 | core_clk, setup WNS at global route, partition | met | +2.4 ps, no overflow | channel_cts_01, commit 3f41f42 |
-| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | base: setup +21.8 ps, hold +8.8 ps at FF; SIGNOFF PASS, and again on the rebuild from an empty build folder. final: setup +17.1 ps, hold +10.7 ps; SIGNOFF PASS | channel_eco_05, commit bd0026a; channel_rebuild_01, commit 66a9481; channel_final_eco_01, commit 3820c9c |
+| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | base: setup +21.8 ps, hold +8.8 ps at FF; SIGNOFF PASS, and again on two rebuilds from an empty build folder. final: setup +17.1 ps, hold +10.7 ps; SIGNOFF PASS, and again on its rebuild | channel_eco_05, commit bd0026a; channel_rebuild_01, commit 66a9481; channel_final_eco_01, commit 3820c9c; channel_rebuild_02, flow of commit 63fad6c |
 | static IR drop, partition | 0.75% | base: 0.566% VDD (3.96 mV), 0.512% VSS; final: 0.541% VDD, 0.649% VSS (4.54 mV); estimates | channel_eco_05; channel_final_eco_01 |
 | router violations, partition | none | 0 | channel_eco_05 |
 | core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | 0.0 ps; +1.5 ps at global route | top_route_02, commit 8358056 |
@@ -113,7 +122,7 @@ in for any of its checks.
 | router violations, top | none | 0 after detailed route (top_route_04); 301 router markers after the ECO stage's route, none found by the sign-off's routing check (0 opens, 0 shorts) or by its DRC deck on 192 of 960 windows | top_route_04, top_eco_03 |
 | static IR drop, top | 2.25% | 1.62% VDD, 1.56% VSS, estimates (3.24% and 3.06% on the old grid in top_route_01) | top_eco_03, whole sign-off run |
 | static IR drop, top plus partition | 3% per rail | VDD 1.62% + 0.566% = 2.19%, VSS 1.56% + 0.512% = 2.07%, estimates | top_eco_03, channel_eco_05 |
-| detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations; top_route_03: 2 h 45 min at 12 threads on a shared machine, 0 violations after 18 passes, first pass 37 min with 16,190; top_route_04: 2 h 14 min at 12 threads, 0 violations after 7 passes, first pass 26 min with 15,633 (route time still open: the spine's pin density) | top_route_01, top_route_02, top_route_03, top_route_04 |
+| detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations; top_route_03: 2 h 45 min at 12 threads on a shared machine, 0 violations after 18 passes, first pass 37 min with 16,190; top_route_04: 2 h 14 min at 12 threads, 0 violations after 7 passes, first pass 26 min with 15,633; top_route_05 (the same route rebuilt from an empty build folder on a loaded machine): the same violations pass by pass, 2 h 28 min (route time still open: the spine's pin density) | top_route_01, top_route_02, top_route_03, top_route_04, top_route_05 |
 | partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 105.408 x 146.880 um, fixed at RTL freeze (commit d508123) | `make metrics-utilization-channel`, channel_route_01 |
 | final partition in the base outline | outline, pins and SRAMs as base; starts near 54% | identical outline, 635 pins and 6 SRAMs (`make compare-layout` on the final databases); 57.5% placed (open, in `signoff/pending`); SIGNOFF PASS | channel_final_eco_01, commit 3820c9c |
 | cells, partition | about 20,000 (plan, corrected to the measured size) | 19,890 at synthesis, Q_LANES = 32 | channel_eco_05 |
@@ -123,7 +132,7 @@ in for any of its checks.
 | four-state reset simulation | no control output unknown | passes at both levels, RTL and netlist | `make reset-sim` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | base: top 29 of 30 and 16 of 20 (commit d508123), partition 29 of 30 and 18 of 20 (commit d4707bf); final: top 29 of 30 and 17 of 20, partition 30 of 30 and 20 of 20 with its own bench (28 and 18 without it) (commit 5ae0890) | `signoff run --only mutants` |
 | coverage | `signoff` coverage | passes at both levels and both revisions; final top lines 98.9%, branches 98.6% | `signoff run --only coverage` |
-| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | partition of base: 2 h 50 min from an empty build folder, sharing the machine with the top, 11.9 GB peak; top stages of base: tree 8 min, global route 13 min, detailed route 2 h 17 min, ECO 3 h 6 min with one route retry, sign-off run 24 min, after the partition (open: a clean `make signoff` has not been timed, and these stages alone exceed 6 h with the partition) | `make rebuild-report`, channel_rebuild_01; top_route_04, top_eco_03 |
+| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 18 min, 11.9 GB peak; partition of final 4 h 22 min (2 h 32 min of it its ECO stage), 12.4 GB; top of base through global route 23 min, detailed route 2 h 31 min, 26.3 GB; the top's ECO stage took about 3 h with one route retry (top_eco_03, top_eco_04); sign-off runs 18 min (partition) and 25 min (top): some 8 h for base (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_02, top_route_05; top_eco_03, top_eco_04 |
 
 Four mutants of `final` survive at the top, each inside a channel where the top's ports cannot
 reach it: the inverted test pin of `u_channel_0`'s carry clock gate (seen only with another slot
