@@ -66,8 +66,8 @@ flow gives neither run's figures until the next ECO run.
 
 The build folder was lost with a replacement of the machine. Both partitions and the base top
 through detailed route were rebuilt from an empty build folder with the committed flow, each stage
-at its pinned thread count: the base partition gave every recorded figure again and SIGNOFF PASS
-with 29 checks (channel_rebuild_02), and the base top its tree and global route unchanged, with
+at its pinned thread count: each revision of the partition gave every recorded figure again and
+SIGNOFF PASS with 29 checks (channel_rebuild_02), and the base top its tree and global route unchanged, with
 its detailed route meeting the same violations pass by pass and ending clean after 7
 passes in 2 h 28 min (top_route_05). The ECO stage with the fix above, and with the pin where the
 router stopped on DRT-1231 in top_eco_02 to top_eco_04 cleared before the first route attempt
