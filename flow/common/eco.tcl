@@ -128,15 +128,39 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 930 "$port was driven by [$driver getName]: buffered by [$buffer getName]"
 }
 
+# Estimates renewed and the extracted wires read again. read_spef leaves a net that its file does
+# not name without any parasitics, the estimate made before it included; the nets that the top's
+# clock step renames (*_eco) so that their old record no longer matches get their placement
+# estimate after it (top_eco_05's first attempt read 80 of them with pin loads only).
+proc eco_read_extracted {} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(RESULTS_DIR)/6_1_eco_before.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/6_1_eco_before.spef
+  set estimated 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match *_eco [$net getName]]} {
+      set sta_net [sta::find_net [$net getName]]
+      if {$sta_net eq "NULL" || $sta_net eq ""} {
+        utl::error FLW 949 "net [$net getName] is not found by the timer"
+      }
+      est::estimate_parasitic_net $sta_net
+      incr estimated
+    }
+  }
+  sta::delays_invalid
+  if {$estimated > 0} {
+    utl::info FLW 948 "$estimated nets renamed by the clock step read with their placement estimate"
+  }
+}
+
 # The port buffers leave the estimates stale (EST-0104), so they are renewed and the extracted
 # wires read again.
-estimate_parasitics -placement
-read_spef -corner slow $::env(RESULTS_DIR)/6_1_eco_before.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_1_eco_before.spef
+eco_read_extracted
 report_worst_slack -max -digits 1
 
 # The top's clock ECO (ECO_CLOCK_TCL, flow/pavonite_rce/eco_clock.tcl) runs here, on the extracted
 # wires, so that the SRAM clock step and the repairs below see the clock that it leaves.
+set ::eco_moved_cells {}
 if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
   source $::env(ECO_CLOCK_TCL)
 }
@@ -183,9 +207,7 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr added
-    estimate_parasitics -placement
-    read_spef -corner slow $::env(RESULTS_DIR)/6_1_eco_before.spef
-    read_spef -corner fast $::env(RESULTS_DIR)/6_1_eco_before.spef
+    eco_read_extracted
   }
   utl::info FLW 934 "$name clock [format %.1f $before] to [format %.1f [get_property $clock_pin arrival_max_rise]] ps through $added delay buffers, registers' mean [format %.1f $register_mean] ps"
 }
@@ -248,7 +270,7 @@ if {$block_derate ne "" && [llength $block_cells] > 0} {
   set_timing_derate -early -cell_delay 0.95 $block_cells
 }
 
-# only new and resized cells move
+# only new and resized cells move, and the tree buffers that the top's clock step moved
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -260,7 +282,7 @@ foreach inst [$block getInsts] {
   lassign $placed($name) master location status
   if {[[$inst getMaster] getName] ne $master} {
     incr resized
-  } elseif {$status eq "PLACED"} {
+  } elseif {$status eq "PLACED" && [lsearch -exact $::eco_moved_cells $name] < 0} {
     $inst setPlacementStatus LOCKED
     set locked($name) 1
   }

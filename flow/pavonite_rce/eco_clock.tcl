@@ -9,9 +9,12 @@
 # port skew at TT and FF (50.5 and 53.5 ps), and, through the hold buffers that its lateness took
 # at the ports, the setup miss into input_fields (-13.3 ps). Two leaf nets spread across their gated
 # groups gave 65 ps of clock slew at TT. The steps below work on the extracted arrivals:
-#   1. tuning buffers come out of the late groups, nearest the leaf first;
-#   2. the hold buffers in front of the registers of those groups come out, since they were sized
-#      for the later clock; the hold repair of this stage puts back what the new clock needs;
+#   0. a tree buffer far off the way from its driver to its one load moves onto it;
+#   1. tuning buffers come out of the late groups, nearest the leaf first, except one fed by a
+#      net that drives other loads too (see below);
+#   2. the hold buffers in front of the registers of the groups that steps 0 and 1 bring earlier
+#      come out, since they were sized for the later clock; the hold repair of this stage puts
+#      back what the new clock needs;
 #   3. a leaf net whose clock slew is over the limit at SS gets a copy of its driver beside the far
 #      half of its sinks.
 
@@ -33,8 +36,8 @@ set clock_split_slew [expr {[info exists ::env(ECO_CLOCK_SPLIT_SLEW)] ? $::env(E
 # hung on the long-wire repeater's net with no wire at all, this step read them 28 ps earlier at FF
 # than the routed layout gave, and the hold buffers that it took out left the input_fields
 # registers 42 ps short of hold at FF. Such a net is renamed, so that the record no longer
-# matches it and it keeps its placement estimate until the next extraction. Port nets keep their
-# names.
+# matches it, and eco_clock_refresh gives it its placement estimate until the next extraction.
+# Port nets keep their names.
 proc eco_clock_unannotate {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [string match *_eco [$net getName]]} {
     return
@@ -42,10 +45,18 @@ proc eco_clock_unannotate {net} {
   $net rename [$net getName]_eco
 }
 
+# A tuning buffer fed by a net with other loads stays: it keeps the leaf's larger input and its
+# own wire off that shared net. In top_eco_04 the input_fields leaf lost its two tuning buffers
+# (clktune_983 and clktune_984, 26 ps at FF) and came 9.5 ps later, not earlier, flat at FF: the
+# first of them hung on the long-wire repeater's net, wire10554 to seven loads over 100 um, whose
+# wire delay rose with the leaf buffers' inputs and whose slew slowed the leaves. The step had
+# read that net without its wire; on the placement estimate its wire takes 46 ps at FF against
+# 25 ps extracted, so neither reading judges such a removal well.
+
+# the extracted wires read again, the nets renamed here on their placement estimate
+# (eco_read_extracted in flow/common/eco.tcl)
 proc eco_clock_refresh {} {
-  estimate_parasitics -placement
-  read_spef -corner slow $::env(RESULTS_DIR)/6_1_eco_before.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/6_1_eco_before.spef
+  eco_read_extracted
 }
 
 proc eco_clock_driver {net} {
@@ -151,7 +162,88 @@ proc eco_clock_summary {label} {
   return [list $mean_slow $mean_fast]
 }
 
-lassign [eco_clock_summary before] clock_mean_slow clock_mean_fast
+eco_clock_summary before
+
+# 0. detours: a tree buffer whose one load is another buffer, placed well off the way from its own
+# driver to that load, moves to the middle of that way. clkbuf_4_2_0_core_clk_regs, at 161.1 98.3,
+# took the clock from 153.4 122.3 south and then 105 um north-west to its one load, the long-wire
+# repeater wire10554 at 106.4 149.0 ahead of the north-west groups; the 63 um of detour held
+# 31.8 ps of wire at FF (top_eco_04), and those groups, input_fields among them, were the top's
+# latest. The delay chains of the tree stage (delaybuf_*, clktune_*) stay where they are: their
+# wire is part of the delay that the stage set. The cells moved here are legalized with the new
+# cells (::eco_moved_cells).
+set clock_detour [expr {[info exists ::env(ECO_CLOCK_DETOUR)] ? $::env(ECO_CLOCK_DETOUR) : 40.0}]
+set ::eco_moved_cells {}
+proc eco_clock_group_late {} {
+  set late {}
+  foreach {leaf sinks} [eco_clock_groups] {
+    set hi -1e9
+    foreach sink $sinks {
+      set hi [expr {max($hi, [get_property [lindex $sink 1] arrival_max_rise])}]
+    }
+    dict set late $leaf $hi
+  }
+  return $late
+}
+set detour_before [eco_clock_group_late]
+foreach net [$clock_block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [eco_clock_driver $net]
+  if {$driver eq {} || [[$driver getMaster] isBlock] || ![regexp {^BUF} [[$driver getMaster] getName]]
+      || [regexp {^(delaybuf|clktune)_} [$driver getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $driver} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
+    continue
+  }
+  set upstream [eco_clock_driver [[$driver findITerm A] getNet]]
+  if {$upstream eq {} || [[$upstream getMaster] isBlock]} {
+    continue
+  }
+  set load [lindex $loads 0]
+  lassign [$upstream getLocation] ux uy
+  lassign [$driver getLocation] dx dy
+  lassign [$load getLocation] lx ly
+  set dbu [[$clock_block getTech] getDbUnitsPerMicron]
+  set way [expr {(abs($dx - $ux) + abs($dy - $uy) + abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+  set direct [expr {(abs($lx - $ux) + abs($ly - $uy)) / double($dbu)}]
+  if {$way - $direct <= $clock_detour} {
+    continue
+  }
+  set mx [expr {($ux + $lx) / 2}]
+  set my [expr {($uy + $ly) / 2}]
+  $driver setLocation $mx $my
+  lappend ::eco_moved_cells [$driver getName]
+  eco_clock_unannotate $net
+  eco_clock_unannotate [[$driver findITerm A] getNet]
+  utl::info FLW 952 [format "%s moved from %.1f %.1f to %.1f %.1f, %.1f um of detour between %s and %s" \
+    [$driver getName] [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [expr {$mx / double($dbu)}] \
+    [expr {$my / double($dbu)}] [expr {$way - $direct}] [$upstream getName] [$load getName]]
+}
+utl::info FLW 953 "[llength $::eco_moved_cells] tree buffers moved off detours"
+# The groups that the moves bring earlier lose the hold buffers in front of their registers in
+# step 2, as the groups that lose tuning buffers do: those were sized for the later clock, and the
+# paths from the ports into them would miss setup by as much as the clock moved.
+set detour_groups {}
+if {[llength $::eco_moved_cells] > 0} {
+  eco_clock_refresh
+  eco_clock_summary moved
+  dict for {leaf late} [eco_clock_group_late] {
+    if {[dict exists $detour_before $leaf] && $late < [dict get $detour_before $leaf] - 5.0} {
+      lappend detour_groups $leaf
+    }
+  }
+  utl::info FLW 954 "[llength $detour_groups] register groups more than 5 ps earlier at SS after the moves"
+}
+lassign [eco_clock_summary "before tuning"] clock_mean_slow clock_mean_fast
 
 # 1. tuning buffers out of the late groups
 set clock_groups [eco_clock_groups]
@@ -190,14 +282,20 @@ set late_bound [expr {$clock_mean_fast + 0.95 * $clock_late_limit}]
 set early_bound_fast [expr {$clock_mean_fast - 0.95 * $clock_early_limit}]
 set early_bound_slow [expr {$clock_mean_slow - 1.05 * $clock_early_limit}]
 set removed_tunes {}
-set moved_groups {}
+set kept_shared {}
+set moved_groups $detour_groups
 set late_order [lsort -real -decreasing -index 1 [lmap leaf [dict keys $group_late] {list $leaf [dict get $group_late $leaf]}]]
 foreach leaf [lmap pair $late_order {lindex $pair 0}] {
   foreach tune [dict get $group_tunes $leaf] {
     if {[dict get $group_late $leaf] <= $late_bound} {
       break
     }
-    if {$tune in $removed_tunes} {
+    if {$tune in $removed_tunes || $tune in $kept_shared} {
+      continue
+    }
+    set tune_input [[[$clock_block findInst $tune] findITerm A] getNet]
+    if {[llength [$tune_input getITerms]] + [llength [$tune_input getBTerms]] > 2} {
+      lappend kept_shared $tune
       continue
     }
     lassign [dict get $tune_delay $tune] d_s d_f
@@ -231,6 +329,7 @@ foreach tune $removed_tunes {
   eco_remove_buffer [$clock_block findInst $tune]
 }
 utl::info FLW 942 "[llength $removed_tunes] tuning buffers taken out above [llength $moved_groups] late groups: $removed_tunes"
+utl::info FLW 947 "[llength $kept_shared] tuning buffers of late groups kept, each fed by a net with other loads: $kept_shared"
 
 # 2. hold buffers in front of the registers of the groups that moved: walked back from each D pin
 # through single-load buffers, those that the repairs named hold* come out
@@ -260,7 +359,7 @@ foreach leaf $moved_groups {
     }
   }
 }
-utl::info FLW 943 "$removed_holds hold buffers taken out in front of the registers of the moved groups"
+utl::info FLW 943 "$removed_holds hold buffers taken out in front of the registers of the [llength $moved_groups] moved groups"
 
 # 3. leaf nets over the slew limit at SS: a copy of the driver takes the far half of the sinks
 eco_clock_refresh
