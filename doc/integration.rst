@@ -198,49 +198,49 @@ the neighbouring storage blocks.
 
    * - Figure
      - Limit
+     - Routed, top_eco_05 (signed off)
      - Routed, top_eco_03
-     - Routed, top_route_01
      - Global route estimate, top_route_04
    * - earliest arrival, SS
      -
      - 435.3 ps
-     - 367.2 ps
+     - 435.3 ps
      - 421.8 ps
    * - latest arrival, SS
      - 595 ps
+     - 529.2 ps
      - 533.8 ps
-     - 574.7 ps
      - 509.3 ps
    * - skew, SS
      - 100 ps
+     - 93.9 ps
      - 98.6 ps
-     - 207.5 ps
      - 87.5 ps
    * - earliest arrival, FF
      -
      - 246.6 ps
-     - not recorded
+     - 246.6 ps
      - 243.0 ps
    * - latest arrival, FF
      - 595 ps
+     - 341.0 ps
      - 357.4 ps
-     - 373.8 ps
      - 321.4 ps
    * - skew, FF
      - 100 ps
+     - 94.4 ps
      - 110.7 ps
-     - 160.7 ps
      - 78.4 ps
 
-top_eco_03 is the base top built by the committed rules from the signed-off partition, routed
-(top_route_04) and passed through the ECO stage, measured with ``make metrics-clock`` on its
-extracted wires and the routed partition's. The earliest sinks are the partitions' accumulator
-SRAMs (``u_channel_0``), the latest the descriptor queue's ``input_fields`` registers, one leaf of
-the top behind a long-wire repeater and two tuning buffers that the tree stage added on placement
-estimates. The window meets 100 ps at SS
-and misses it by 10.7 ps at FF (Open items). top_route_01, the previous routed top, was built with
-the previous tree on older partition views. Figures for balancing are to be taken again from the
-top that is signed off.
+top_eco_05 is the base top that signs off: built by the committed rules from the signed-off
+partition, routed (top_route_05) and passed through the ECO stage, measured with ``make
+metrics-clock`` on its extracted wires and the routed partition's. The earliest sinks are the
+partitions' accumulator SRAMs (``u_channel_0``), the latest the writer's ``m_axi_wdata`` registers.
+The window meets 100 ps at both corners. In top_eco_03 the descriptor queue's ``input_fields``
+registers were the latest (357.4 ps at FF), behind a tree buffer that stood 63.5 um off the way to
+their long-wire repeater; the ECO stage of top_eco_05 moved it. These are the figures for balancing
+the block with its neighbours: insertion 435.3 to 529.2 ps at SS and 246.6 to 341.0 ps at FF at the
+flops and SRAM clock pins behind the ``core_clk`` pin.
 
 The ``fab_clk`` insertion delay and skew are not yet measured on the current tree. The only
 figure, 170.0 to 289.3 ps at SS with 119.3 ps of skew, is a placement estimate of the first tree
@@ -369,11 +369,12 @@ Scan ports
 In ``func`` the scan enable is 0, so no flop captures ``scan_in`` and setup to and from the scan
 ports is not checked. In ``shift`` the tester takes half of the 10 ns period outside the block.
 
-The top's port registers spread by 50.5 ps at TT and 53.5 ps at FF against the sign-off limit of
-50 ps, with the descriptor queue's ``input_fields`` registers at the late end of the tree, and
-setup from ``desc_data`` into those registers misses by up to 13.3 ps at SS; hold at the ports is
-met at every corner (top_eco_03). Both misses are open (Open items). In the signed-off partition the port
-registers spread by 14.8 ps at SS (channel_eco_05).
+The top's ``core_clk`` port registers spread by 34.3 ps at SS, 35.1 ps at TT and 44.1 ps at FF
+around their mean, within the sign-off limit of 50 ps, and its ``fab_clk`` port registers by 15.9
+to 18.4 ps against 125 ps. Setup and hold at the ports are met at every corner (top_eco_05, whole
+sign-off run); the tightest input is ``desc_valid`` (setup +16.9 ps at SS) and the tightest hold
+``scan_in[1]`` (+3.5 ps at FF). In the signed-off partition the port registers spread by 14.8 ps
+at SS (channel_eco_05).
 
 Power grid and bumps
 --------------------
@@ -441,7 +442,7 @@ analysis each partition draws the power of its own sign-off run.
    * - ``pavonite_rce``, with the four partitions
      - sustained 8+2 RAID 6, at TT, each partition with the 46.85 mW of its own run
      - 228 mW (estimate)
-     - top_eco_03
+     - top_eco_05
    * - either level
      - RAID 5, read-modify-write, idle
      - not yet measured
@@ -469,7 +470,7 @@ levels add.
      - 2.25%
      - 1.62% (11.3 mV)
      - 1.56% (10.9 mV) at ``u_channel_2``
-     - top_eco_03, the sign-off's IR check passes, estimate; the top is not signed off
+     - top_eco_05, signed off, estimate
    * - top, previous grid
      - 2.25%
      - 3.24% (22.7 mV) at ``u_channel_0``
@@ -479,7 +480,7 @@ levels add.
      - 3%
      - 2.19%
      - 2.07%
-     - top_eco_03 and channel_eco_05, estimate
+     - top_eco_05 and channel_eco_05, estimate
 
 Resets
 ------
@@ -547,23 +548,23 @@ a mode of their own.
    * - 0 to 2
      - top registers
      - ``core_clk``
-     - not recorded per chain
+     - 3,443, 3,444 and 3,444 flops (top_eco_05)
    * - 3
      - top registers
      - ``fab_clk``
-     - not recorded per chain
+     - 358 flops (top_eco_05)
    * - 4 + 4k + c
      - chain c (0 to 3) of ``u_channel_k``, on its ``scan_in[c]`` and ``scan_out[c]``
      - ``core_clk``
      - 675 flops (channel_eco_05)
 
 That gives 4 chains in each partition, 4 at the top and 20 at the block pins. No chain crosses a
-clock domain, and no chain ends on the first stage of a synchronizer. The 20 chains hold 21,411
-scan flops in all (top_route_01), so the top's own four chains hold 10,611. The scan shift
-simulation passes through all chains on the final netlists, the partition's in channel_eco_05
-and all 20 at the top in top_route_01 and again in top_eco_03 (own check ``make scan-sim``). On
-the routed top of top_eco_03, flat timing in ``shift`` gives setup +71.0 ps and hold +18.0 ps at
-SS, and hold -8.2 ps at FF (open).
+clock domain, and no chain ends on the first stage of a synchronizer. The 20 chains hold 21,489
+scan flops in all on the final netlists of top_eco_05 (the top's own four 10,689 and each
+partition's 2,700). The scan shift simulation passes through all chains on the final netlists, the
+partition's in channel_eco_05 and all 20 at the top in top_eco_05 (own check ``make scan-sim``).
+On the routed top of top_eco_05, flat timing in ``shift`` gives setup +74.6 ps and hold +10.4 ps
+at SS and hold +2.8 ps at FF, and the top's own sign-off hold in ``shift`` is +3.5 ps at FF.
 
 Revisions, builds and hand-off
 ------------------------------
@@ -648,8 +649,8 @@ taking that revision's hand-off set. No hand-off set has been built yet for eith
 Open items
 ----------
 
-The top's misses are kept as pending rows of its sign-off configuration, with the state of each
-fix. The table holds those rows and the other open items of the project's status.
+The base top signs off (top_eco_05, SIGNOFF PASS in its whole sign-off run). The items below stay
+open; the own checks' misses are kept in ``signoff/pending`` with their figures and causes.
 
 .. list-table::
    :header-rows: 1
@@ -659,56 +660,24 @@ fix. The table holds those rows and the other open items of the project's status
      - Figure (limit)
      - Run
      - State
-   * - top setup, ``func``, SS
-     - -13.3 ps on 7 of 23,061 endpoints, ``desc_data`` to ``u_desc_queue.input_fields_q`` (0)
-     - top_eco_03
-     - the registers' leaf is the latest of the top's tree (behind a long-wire repeater and two
-       tuning buffers) and the ports carry the hold buffers of three stages; met (+15.4 ps) in
-       top_eco_04 by the ECO stage's clock step, whose run is not recorded (hold row below)
-   * - clock slew, ``func`` and ``shift``, TT
-     - 65.0 ps at 4 of 10,689 clock pins, worst ``u_engine.u_slots.label[43]`` (60 ps)
-     - top_eco_03
-     - the leaf wire sets it (drivers at 13 to 14 ps); met in top_eco_04, where the ECO stage's
-       clock step split the leaves
-   * - port register skew, ``core_clk``, TT and FF
-     - 50.5 ps at TT on 8, 53.5 ps at FF on 38 of 1,198 port registers (50 ps)
-     - top_eco_03
-     - the same late leaf as the setup row; top_eco_04: met at TT, 50.2 ps at FF on 4 registers
    * - flat timing on the routed netlists
-     - setup -12.3 ps at SS in ``func`` (the setup row's endpoints); hold -8.2 ps at FF in
-       ``func`` and ``shift`` at four ``u_engine.u_writer.merge_data`` bits and one port register
-       (0); SS ``shift`` passes
-     - top_eco_03
-     - the top's sign-off timing, with the partitions as Liberty views, meets hold at those
-       endpoints (worst +3.8 ps over all); the worst flat hold path starts at ``u_channel_0/u_egress.wr_data[2]``, clocked at 252.1 ps at
-       FF against 332.1 ps at ``merge_data[2]``: ``u_channel_0`` is the earliest partition
-   * - flat ``core_clk`` skew
-     - 98.6 ps at SS (passes), 110.7 ps at FF (100 ps)
-     - top_eco_03
-     - from the partitions' accumulator SRAMs to the same late leaf; top_eco_04: 89.5 ps at SS,
-       104.6 ps at FF
-   * - top hold at the ``input_fields`` registers, TT and FF
-     - -7.0 ps at TT on 7, -34.3 ps at FF on 66 of 22,825 endpoints (0)
-     - top_eco_04
-     - the ECO stage's clock step read the leaves it moved without their input wire and took out
-       too many hold buffers; fixed in the stage (commit after top_eco_04), not yet run. The flat
-       hold miss at ``merge_data`` is met in that run (+4.7 ps)
+     - hold -3.3 ps at FF in ``func`` at one endpoint, ``scan_in[1]`` to ``desc_port_stage2_n``
+       (SI) (0); setup +18.3 ps at SS, hold +10.4 ps at SS and +2.8 ps at FF in ``shift`` pass
+     - top_eco_05
+     - the top's own sign-off meets the same path at +3.5 ps; flat, the port budgets' reference
+       register (nearest the mean arrival) is taken over the partitions' registers too and comes
+       6.7 ps earlier at FF. One more hold buffer behind the port in the top's ECO stage would
+       cover it; not run. top_eco_03: -8.2 ps, top_eco_04: -42.2 ps
    * - top ECO route
-     - 301 router markers after 64 passes, none found by the sign-off's routing check or its DRC
-       deck on 192 of 960 windows
-     - top_eco_03
-     - M2 and M3 shorts and spacing in the spine and at the ``desc_data`` ports, where the port
-       and hold buffers stand in rows
-   * - verdict of the top's whole sign-off run
-     - SIGNOFF FAIL: setup, clock slew and port skew above; hold, data slew, parasitics, IR,
-       routing, DRC on its windows, LVS, power, bench, mutants and coverage pass
-     - top_eco_03
-     - the pending rows of the earlier tops had nothing left under them and are removed
+     - 0 violations after 28 passes; 0 opens and shorts; the DRC deck passes on 192 of 960 windows
+     - top_eco_05
+     - the deck's other windows were not run
    * - rebuild time, ``base``
      - from an empty build folder, beside other runs: partition 2 h 18 min, top through global
-       route 23 min, detailed route 2 h 31 min; the top's ECO stage took about 3 h with one route
-       retry; some 8 h in all (6 h per revision). ``final``'s partition alone took 4 h 22 min
-     - channel_rebuild_02, top_route_05, top_eco_03, top_eco_04
+       route 23 min, detailed route 2 h 31 min, the top's ECO stage 1 h 41 min, sign-off runs 18
+       and 25 min; about 7 h 40 min one after the other (6 h per revision). ``final``'s partition
+       alone took 4 h 22 min
+     - channel_rebuild_02, top_route_05, top_eco_05
      - a clean ``make signoff`` has not been timed end to end; every router stage, the ECO stages
        too, walks the whole die in its first passes
    * - ``final`` layout
@@ -729,10 +698,5 @@ fix. The table holds those rows and the other open items of the project's status
 The following figures are not yet measured or not recorded:
 
 * the ``fab_clk`` insertion delay and skew on the current tree,
-* the mean ``core_clk`` arrival of the top's registers on the current tree, which is the reference
-  of the port budgets,
-* routed arrivals, slack, hold, slew and IR drop of a top with the current tree and grid,
-* the top's total power at any workload, and the power of either level at workloads other than the
-  sustained 8+2 RAID 6 run,
-* the length of each of the top's four scan chains,
+* the power of either level at workloads other than the sustained 8+2 RAID 6 run,
 * all layout figures of the ``final`` revision's top past its global route.

@@ -3,19 +3,19 @@ pavonite_rce-base,bench_cycles,7966
 pavonite_rce-base,bench_q_lanes,32
 pavonite_rce-base,bench_write_beats,7680
 pavonite_rce-base,bench_write_window_cycles,7680
-pavonite_rce-base,cell_area_um2,8251.16
+pavonite_rce-base,cell_area_um2,8262.09
 pavonite_rce-base,core_area_um2,90968
 pavonite_rce-base,die_area_um2,90968
 pavonite_rce-base,excepted_endpoints,2552
 pavonite_rce-base,exceptions,30
-pavonite_rce-base,hold_slack_ns,0.003783
+pavonite_rce-base,hold_slack_ns,0.003468
 pavonite_rce-base,max_delays_ns,3
 pavonite_rce-base,period_ns,1
-pavonite_rce-base,power_mw,228.044
-pavonite_rce-base,setup_slack_ns,-0.013301
+pavonite_rce-base,power_mw,228.032
+pavonite_rce-base,setup_slack_ns,0.016864
 pavonite_rce-base,synth_cells,36807
 pavonite_rce-base,timed_endpoints,47118
-pavonite_rce-base,wire_length_um,570831
+pavonite_rce-base,wire_length_um,571204
 pavonite_rce-base,write_rate_vs_plan,1
 stripe_channel-base,bench_cycles,7966
 stripe_channel-base,bench_q_lanes,32

@@ -9,9 +9,9 @@ level, `pavonite_rce`, and four instances of one hardened stripe channel partiti
 [doc/interface.rst](doc/interface.rst), and the review of the plan in
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/images/top_eco_03.png" alt="pavonite_rce routed, top_eco_03" width="320">
+<img src="runs/images/top_eco_05.png" alt="pavonite_rce routed, top_eco_05" width="320">
 
-The whole block after detailed routing and its ECO stage (top_eco_03): the four partitions, the
+The whole block after detailed routing and its ECO stage (top_eco_05, signed off): the four partitions, the
 spine between them with the descriptor queue, volume table and completion queue SRAMs, and the AXI
 ports on the south edge.
 
@@ -23,7 +23,9 @@ west (spine) edge.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared. Both revisions of the partition
+The design is **not signed off** as a whole, and release 1.0 is not declared. Revision `base`
+signs off at both levels with the sign-off command (SIGNOFF PASS), and one own check, flat timing,
+misses hold by 3.3 ps at one endpoint; the top of revision `final` is not signed off. Both revisions of the partition
 `stripe_channel` are signed off in the fixed base outline (105.408 x 146.880 um): `base` with
 SIGNOFF PASS and 29 checks (channel_eco_05, commit bd0026a; again from an empty build folder with
 every recorded figure unchanged, channel_rebuild_01, commit 66a9481), and `final` (CRC-32C) with
@@ -33,45 +35,26 @@ misses its specified utilization (57.5% placed against near 54%, `signoff/pendin
 ECO route ended with 1,079 router markers in the datapath column that the sign-off's DRC deck,
 run on 36 of 165 windows, did not find.
 
-The top `pavonite_rce` is not signed off in either revision. Its last whole sign-off run, on the
-base top built by the committed rules from the signed-off partition and passed through the ECO
-stage (top_eco_03, flow of commit 3c05387), ends SIGNOFF OPEN with 28 checks passed: it misses
-these items, each in `signoff/pending`:
+The base top `pavonite_rce` signs off. Its whole sign-off run on the top built by the committed
+rules from the signed-off partition, routed (top_route_05) and passed through the ECO stage
+(top_eco_05, flow of commit 971abc7), gives SIGNOFF PASS with 29 checks and is the recorded run:
+setup +16.9 ps at SS, hold +3.5 ps at FF, clock slew 51.4 ps at TT, port skew 44.1 ps at FF,
+IR drop 1.62% VDD and 1.56% VSS (estimates), 0 opens and shorts, the DRC deck on 192 of the die's
+960 windows, LVS, power (228 mW, estimate), gate simulation, bench, mutants and coverage. The
+own checks on the same top: the flat `core_clk` window is 93.9 ps at SS and 94.4 ps at FF
+(insertion at most 529.2 ps), both within 100 ps; flat timing passes setup and hold at SS in both
+modes and in `shift` at FF, and misses hold in `func` at FF by 3.3 ps at one endpoint,
+`scan_in[1]` to `desc_port_stage2_n` (SI), which the top's own sign-off meets at +3.5 ps: flat,
+the port budgets' reference register is taken over the partitions' registers too and comes 6.7
+ps earlier. That miss is open (`signoff/pending`), so revision `base` is not closed in full. SLVT
+share (0%), scan shift of all 20 chains and the four-state reset simulation pass.
 
-- setup -13.3 ps at 7 of 23,061 endpoints, from the `desc_data` ports to the descriptor queue's
-  `input_fields` registers;
-- clock slew 65.0 ps against 60 ps at TT at 4 of 10,689 clock pins (both modes);
-- port skew 50.5 ps at TT and 53.5 ps at FF against 50 ps.
-
-All of them come from the top's clock tree: the `input_fields` leaf is the latest of the top (533.8
-ps at SS), and two gated groups have leaf nets whose wire sets the slew. Hold (worst +3.8 ps), data
-slew and capacitance, parasitics, routing, IR drop (1.62% VDD, 1.56% VSS, estimates), LVS, the DRC
-deck on 192 of the die's 960 windows, power, gate simulation, bench, mutants and coverage pass.
-The own checks on the same top: flat window 98.6 ps at SS (passes) and 110.7 ps at FF (fails);
-flat timing fails setup at SS (-12.3 ps, the same endpoints) and hold at FF (-8.2 ps at four
-`u_engine.u_writer.merge_data` bits and one port register, which the sign-off's timing with the
-partitions as Liberty views meets); SLVT share, scan shift of all 20 chains and the four-state
-reset simulation pass.
-
-The next ECO stage on the same routed top, top_eco_04 (flow of commit 6155421, with a clock step
-on the extracted wires and the partitions' arcs derated early for the top's hold repair), met
-setup at SS, the clock slew and the port skew at TT, and the flat hold at FF at the `merge_data`
-bits, and brought the flat window to 89.5 ps at SS and 104.6 ps at FF. Its whole sign-off run
-(not recorded) fails hold at the `input_fields` registers (-7.0 ps at TT, -34.3 ps at FF, 66
-endpoints) and the port skew at FF (50.2 ps at 4 registers): the clock step read the leaves that
-it moved without the wire in front of them and took out too many of their hold buffers. The fix,
-committed after that run, has not been run yet (runs/top_eco_04.rst). The recorded sign-off
-figures and `signoff/pending` stay those of top_eco_03; a clean `make signoff` with the committed
-flow gives neither run's figures until the next ECO run.
-
-The build folder was lost with a replacement of the machine. Both partitions and the base top
-through detailed route were rebuilt from an empty build folder with the committed flow, each stage
-at its pinned thread count: each revision of the partition gave every recorded figure again and
-SIGNOFF PASS with 29 checks (channel_rebuild_02), and the base top its tree and global route unchanged, with
-its detailed route meeting the same violations pass by pass and ending clean after 7
-passes in 2 h 28 min (top_route_05). The ECO stage with the fix above, and with the pin where the
-router stopped on DRT-1231 in top_eco_02 to top_eco_04 cleared before the first route attempt
-(commit 2c40a39), has not been run to its end on that route; no figure of it is in any record.
+The ECO stage of top_eco_05 moved the tree buffer ahead of the north-west register groups off a
+63.5 um detour, which brought the descriptor queue's `input_fields` registers, the latest of
+the top in top_eco_03 and top_eco_04, 28.6 ps earlier at FF on the stage's estimate, and it reads
+the nets that its clock step changes with their placement estimate (before, with pin loads only,
+which was top_eco_04's hold miss). Its route met no DRT-1231 stop and took 1 h 32 min; the stage
+took 1 h 41 min against about 3 h before (runs/top_eco_05.rst).
 
 Since top_route_01, the previous whole run of the top:
 
@@ -110,29 +93,29 @@ in for any of its checks.
 | core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | 0.0 ps; +1.5 ps at global route | top_route_02, commit 8358056 |
 | W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) | bench test=workload |
 | beat to accumulator write | at most 9 cycles | 6 (fixed path), 8 to the W port, checked per beat | bench, every run |
-| core_clk insertion delay | at most 595 ps, flat, every corner | 533.8 ps max at SS, 357.4 ps at FF (flat, routed) | `make metrics-clock`, top_eco_03 (flow of commit 3c05387) |
-| core_clk skew | at most 100 ps, flat | routed: 98.6 ps at SS (met), 110.7 ps at FF (open), from the partitions' accumulator SRAMs to the descriptor queue's `input_fields` leaf (top_eco_03); 207.5 and 160.7 ps in top_route_01; partition alone 32.4 ps at SS in its sign-off run; top_eco_04: 89.5 ps at SS, 104.6 ps at FF (open) | `make metrics-clock`, top_eco_03, top_eco_04; channel_eco_05 |
+| core_clk insertion delay | at most 595 ps, flat, every corner | 529.2 ps max at SS, 341.0 ps at FF (flat, routed) | `make metrics-clock`, top_eco_05 (flow of commit 971abc7) |
+| core_clk skew | at most 100 ps, flat | routed: 93.9 ps at SS, 94.4 ps at FF, from the partitions' accumulator SRAMs to the writer's `m_axi_wdata` registers (top_eco_05); 98.6 and 110.7 ps in top_eco_03, 207.5 and 160.7 ps in top_route_01; partition alone 32.4 ps at SS in its sign-off run | `make metrics-clock`, top_eco_05, top_eco_03; channel_eco_05 |
 | SRAM clock ahead of the registers, partition | inside the flat window | 18 to 24 ps ahead of the mean at SS, extracted, in the ECO stage | channel_eco_05 |
 | hold buffers | counted | partition 1,140 after the tree, 219 at global route, 1,030 cells in the ECO; top 1,115 after the tree (7,149 hold cells placed, +1.0% area, 9,339 endpoints before repair, most of them scan inputs) and 451 at global route; top_route_02 had 221 and 526 | channel_cts_01, channel_eco_05, top_route_02, top_route_03 |
-| SLVT share, each level | at most 28% | 0% in the routed partition, 0% of 52,662 cells in the routed top | `make metrics-slvt`, top_eco_03 |
+| SLVT share, each level | at most 28% | 0% in the routed partition, 0% of 52,871 cells in the routed top | `make metrics-slvt`, channel_eco_05, top_eco_05 |
 | top outline and utilization | near square, channels at most 12 um | 292.464 x 311.040 um, 27.1% of the core less macros | top_route_01 |
-| setup and hold at sign-off, top | not negative | setup -13.3 ps on 7 endpoints (open), hold +3.8 ps; flat: setup -12.3 ps at SS, hold -8.2 ps at FF (open); top_eco_04 (not recorded): setup met, hold -7.0 ps at TT and -34.3 ps at FF at 66 `input_fields` endpoints (open), flat SS func met, flat FF func hold -42.2 ps | top_eco_03, top_eco_04, whole sign-off runs; `make metrics-flat-timing` |
-| clock slew, top | at most 60 ps at TT | 65.0 ps at 4 of 10,689 clock pins (open); met in top_eco_04 (not recorded); 176.4 ps at 2 pins in top_route_01 | top_eco_03, top_eco_04, whole sign-off runs |
-| core_clk port skew, top | at most 50 ps | 50.5 ps at TT, 53.5 ps at FF, the descriptor queue's `input_fields` leaf (open); top_eco_04 (not recorded): met at TT, 50.2 ps at FF at 4 registers (open); 51.9 ps at FF in top_route_01 | top_eco_03, top_eco_04, whole sign-off runs |
-| router violations, top | none | 0 after detailed route (top_route_04); 301 router markers after the ECO stage's route, none found by the sign-off's routing check (0 opens, 0 shorts) or by its DRC deck on 192 of 960 windows | top_route_04, top_eco_03 |
-| static IR drop, top | 2.25% | 1.62% VDD, 1.56% VSS, estimates (3.24% and 3.06% on the old grid in top_route_01) | top_eco_03, whole sign-off run |
-| static IR drop, top plus partition | 3% per rail | VDD 1.62% + 0.566% = 2.19%, VSS 1.56% + 0.512% = 2.07%, estimates | top_eco_03, channel_eco_05 |
+| setup and hold at sign-off, top | not negative | setup +16.9 ps at SS, hold +3.5 ps at FF, both modes; SIGNOFF PASS. Flat on both netlists: setup +18.3 ps at SS; hold +10.4 ps at SS, +2.8 ps at FF in `shift`, -3.3 ps at FF in `func` at one endpoint (open); top_eco_03: setup -13.3 ps | top_eco_05, whole sign-off run; `make metrics-flat-timing` |
+| clock slew, top | at most 60 ps at TT | 51.4 ps at TT (0 of 10,689 clock pins over); 65.0 ps in top_eco_03, 176.4 ps in top_route_01 | top_eco_05, whole sign-off run |
+| core_clk port skew, top | at most 50 ps | 34.3 ps at SS, 35.1 ps at TT, 44.1 ps at FF; 53.5 ps at FF in top_eco_03, 51.9 ps in top_route_01 | top_eco_05, whole sign-off run |
+| router violations, top | none | 0 after the ECO stage's route (28 passes); 0 opens and 0 shorts in the sign-off's routing check; DRC deck passes on 192 of 960 windows | top_eco_05 |
+| static IR drop, top | 2.25% | 1.62% VDD, 1.56% VSS, estimates (3.24% and 3.06% on the old grid in top_route_01) | top_eco_05, whole sign-off run |
+| static IR drop, top plus partition | 3% per rail | VDD 1.62% + 0.566% = 2.19%, VSS 1.56% + 0.512% = 2.07%, estimates | top_eco_05, channel_eco_05 |
 | detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations; top_route_03: 2 h 45 min at 12 threads on a shared machine, 0 violations after 18 passes, first pass 37 min with 16,190; top_route_04: 2 h 14 min at 12 threads, 0 violations after 7 passes, first pass 26 min with 15,633; top_route_05 (the same route rebuilt from an empty build folder on a loaded machine): the same violations pass by pass, 2 h 28 min (route time still open: the spine's pin density) | top_route_01, top_route_02, top_route_03, top_route_04, top_route_05 |
 | partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 105.408 x 146.880 um, fixed at RTL freeze (commit d508123) | `make metrics-utilization-channel`, channel_route_01 |
 | final partition in the base outline | outline, pins and SRAMs as base; starts near 54% | identical outline, 635 pins and 6 SRAMs (`make compare-layout` on the final databases); 57.5% placed (open, in `signoff/pending`); SIGNOFF PASS | channel_final_eco_01, commit 3820c9c |
 | cells, partition | about 20,000 (plan, corrected to the measured size) | 19,890 at synthesis, Q_LANES = 32 | channel_eco_05 |
 | cells, top | about 41,500 (plan, corrected to the measured size) | 41,473 placed after clock gating | top_place_03 |
 | SRAMs | 27 | 27 (6 per partition, 3 at the top) | RTL |
-| scan shift simulation | every chain | partition: 4 chains of 675 flops; top: all 20 chains, 21,411 scan flops; both on the final netlists | `make scan-sim`, channel_eco_05, top_eco_03 |
+| scan shift simulation | every chain | partition: 4 chains of 675 flops; top: all 20 chains, 21,489 scan flops (top chains 3,443, 3,444, 3,444 and 358); both on the final netlists | `make scan-sim`, channel_eco_05, top_eco_05 |
 | four-state reset simulation | no control output unknown | passes at both levels, RTL and netlist | `make reset-sim` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | base: top 29 of 30 and 16 of 20 (commit d508123), partition 29 of 30 and 18 of 20 (commit d4707bf); final: top 29 of 30 and 17 of 20, partition 30 of 30 and 20 of 20 with its own bench (28 and 18 without it) (commit 5ae0890) | `signoff run --only mutants` |
 | coverage | `signoff` coverage | passes at both levels and both revisions; final top lines 98.9%, branches 98.6% | `signoff run --only coverage` |
-| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 18 min, 11.9 GB peak; partition of final 4 h 22 min (2 h 32 min of it its ECO stage), 12.4 GB; top of base through global route 23 min, detailed route 2 h 31 min, 26.3 GB; the top's ECO stage took about 3 h with one route retry (top_eco_03, top_eco_04); sign-off runs 18 min (partition) and 25 min (top): some 8 h for base (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_02, top_route_05; top_eco_03, top_eco_04 |
+| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 18 min, 11.9 GB peak; partition of final 4 h 22 min (2 h 32 min of it its ECO stage), 12.4 GB; top of base through global route 23 min, detailed route 2 h 31 min, 26.3 GB; the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05; about 3 h with a route retry in top_eco_03 and top_eco_04), final stage 4 min; sign-off runs 18 min (partition) and 25 min (top): about 7 h 40 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_02, top_route_05, top_eco_05 |
 
 Four mutants of `final` survive at the top, each inside a channel where the top's ports cannot
 reach it: the inverted test pin of `u_channel_0`'s carry clock gate (seen only with another slot
