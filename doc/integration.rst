@@ -644,7 +644,8 @@ The project's constraints take the reference of the port budgets from the sign-o
 clock arrival helper, which finds the register clock pin nearest the mean arrival. The hand-off SDC
 files are therefore written by the timer after reading the constraints on the routed level
 (``write_sdc``), so that a chip flow reads them without that helper. The chip selects a revision by
-taking that revision's hand-off set. No hand-off set has been built yet for either revision.
+taking that revision's hand-off set. The sets of the partition of both revisions and of the
+signed-off base top have been built; the final top has none (Open items).
 
 Open items
 ----------
@@ -691,9 +692,9 @@ open; the own checks' misses are kept in ``signoff/pending`` with their figures 
      - the partition's set of each revision (``make handoff-channel``, ``make handoff-channel
        REV=final``) and the base top's set (``make handoff-top``: GDS, LEF, Liberty at SS, TT
        and FF, netlist, SPEF, SDC of both modes, sign-off report); no top set of ``final``
-     - channel_rebuild_01, channel_final_eco_01, top_eco_03
-     - the base top's set is of a top that is not signed off; ``final``'s top has no routed
-       layout
+     - channel_rebuild_01, channel_final_eco_01, top_eco_05
+     - the base top's set is built from the signed-off top_eco_05 and its recorded sign-off
+       report; ``final``'s top has no signed-off layout
 
 The following figures are not yet measured or not recorded:
 

@@ -1,5 +1,5 @@
 top_eco_05: the ECO stage on top_route_05 with the north-west tree buffer moved off its detour
-============================================================================================
+==============================================================================================
 
 ``make top-eco`` on the routed top_route_05 (flow of commit 971abc7, 12 threads), then ``make
 top-final top-final-image``, the whole sign-off run and the own checks.
@@ -190,9 +190,25 @@ What remains
   FF against 25 ps extracted), so the moved groups' hold repair may have put in more buffers than
   the routed clock needs. Setup still closes with +16.9 ps.
 
+Hand-off
+--------
+
+``make handoff-top`` on this database and the recorded sign-off report, 4 min, into
+``build/handoff/base/pavonite_rce`` (not committed)::
+
+    pavonite_rce.gds            113,398,866 bytes
+    pavonite_rce.lef                281,933
+    pavonite_rce.v                6,886,266
+    pavonite_rce.spef            86,176,963
+    pavonite_rce_slow.lib           847,452   one corner a session
+    pavonite_rce_typical.lib        846,143
+    pavonite_rce_fast.lib           844,834
+    pavonite_rce_func.sdc           594,455   port budgets resolved by the timer
+    pavonite_rce_shift.sdc          594,991
+    signoff/report.json             SIGNOFF PASS pavonite_rce-base
+
 Not run
 -------
 
-No rebuild of this result from an empty build folder was run; the hand-off set of the top was
-built again from this database (``make handoff-top``). The ``final`` top's detailed route was
+No rebuild of this result from an empty build folder was run. The ``final`` top's detailed route was
 started after this run's first sign-off run and is recorded separately if it ends.

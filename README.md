@@ -73,8 +73,8 @@ Since top_route_01, the previous whole run of the top:
   identical to base's at global route; flat window 100.2 ps at SS and 71.4 ps at FF on estimates.
   It is not routed.
 
-The hand-off set has been built for the partition of both revisions and for the base top of
-top_eco_03 (`make handoff-top`), which is not signed off; the final top has none. Release 1.0 is
+The hand-off set has been built for the partition of both revisions and for the signed-off base
+top of top_eco_05 (`make handoff-top`, 4 min); the final top has none. Release 1.0 is
 not declared, and no clean `make signoff` of either revision has been timed.
 
 The make targets for both revisions, the layout comparison, the hand-off set and the rebuild report
