@@ -685,8 +685,9 @@ open; the own checks' misses are kept in ``signoff/pending`` with their figures 
      - partition signed off at 57.5% placed, setup +17.1 ps, hold +10.7 ps, 48.01 mW, IR 0.541%
        VDD and 0.649% VSS; outline, pins and SRAMs identical to ``base``
      - channel_final_eco_01
-     - The top of ``final`` has no routed layout; its timing, power and IR and the comparison of
-       the routed top with ``base`` are not yet measured. The partition's ECO route left 1,079
+     - The top of ``final`` is routed (top_final_route_01, 0 router violations) but has not been
+       through its ECO stage; its timing, power and IR and the comparison of the routed top with
+       ``base`` are not yet measured. The partition's ECO route left 1,079
        router markers in the datapath column that the sign-off's sampled DRC did not find.
    * - hand-off views
      - the partition's set of each revision (``make handoff-channel``, ``make handoff-channel
@@ -700,4 +701,4 @@ The following figures are not yet measured or not recorded:
 
 * the ``fab_clk`` insertion delay and skew on the current tree,
 * the power of either level at workloads other than the sustained 8+2 RAID 6 run,
-* all layout figures of the ``final`` revision's top past its global route.
+* all layout figures of the ``final`` revision's top past its detailed route.

@@ -32,6 +32,7 @@ top_eco_04             GDS, sign-off    +12.8      0          -34.3 ps 0        
 channel_rebuild_02     GDS, sign-off    +21.8      0          +8.8 ps  0          0       3,074.3 um2
 top_route_05           detailed route   +0.02      0          +10.0 ps 0          0       not read
 top_eco_05             GDS, sign-off    +16.9      0          +3.5 ps  0          0       8,262.1 um2
+top_final_route_01     detailed route   +0.66      0          +10.0 ps 0          0       not read
 ====================== ================ ========== ========== ======== ========== ======= ================
 
 Slack is setup at SS in ``func``. Up to detailed placement the clocks are ideal and hold is with
@@ -44,7 +45,7 @@ The DRC column counts the router's markers. Records: ``channel_place_01.rst``, `
 ``top_place_03.rst``, ``channel_eco_01.rst``, ``top_cts_02.rst``, ``channel_eco_02.rst``,
 ``channel_eco_03.rst``, ``channel_eco_04.rst``, ``top_route_01.rst``, ``top_ir_01.rst`` (the top's
 grid, no layout run), ``channel_eco_05.rst``, ``top_route_02.rst``, ``channel_rebuild_01.rst``,
-``channel_final_grt_01.rst``, ``top_route_03.rst``, ``top_route_04.rst``, ``channel_final_eco_01.rst``, ``top_final_grt_01.rst``, ``top_eco_01.rst``, ``top_eco_02.rst``, ``top_eco_03.rst``, ``top_eco_04.rst``, ``channel_rebuild_02.rst``, ``top_route_05.rst``, ``top_eco_05.rst``. top_eco_01's slack and hold are the sign-off's
+``channel_final_grt_01.rst``, ``top_route_03.rst``, ``top_route_04.rst``, ``channel_final_eco_01.rst``, ``top_final_grt_01.rst``, ``top_eco_01.rst``, ``top_eco_02.rst``, ``top_eco_03.rst``, ``top_eco_04.rst``, ``channel_rebuild_02.rst``, ``top_route_05.rst``, ``top_eco_05.rst``, ``top_final_route_01.rst``. top_eco_01's slack and hold are the sign-off's
 timing checks (hold at FF) on a database with 3,630 unrouted nets. The figures of
 top_route_04 and top_final_grt_01 are the flow's at global route, with top_route_04's DRC column
 its router's last pass. top_eco_02's slack and hold are its stage's extraction before repair, hold at
@@ -52,7 +53,7 @@ FF, read back with 1,794 drivers partly without parasitics (top_eco_03); the sta
 top_eco_03's slack and hold are its whole sign-off run (hold the worst of all corners), and its
 DRC column the ECO router's markers, which the sign-off's routing and DRC checks did not find. top_eco_04's WNS is its stage's extraction after the route, its hold the whole sign-off run's at FF, its DRC column the ECO router's markers; that run was not recorded. channel_rebuild_02's row is the base partition's whole sign-off run on the rebuilt database (its
 record gives the final partition's too); top_route_05's figures are the flow's at global route,
-with its DRC column its router's last pass, as for top_route_04. top_eco_05's slack and hold are its whole sign-off run (hold the worst of all corners, at FF), and its DRC column the ECO router's last pass. channel_final_eco_01's DRC column is the router's markers at the end of its ECO stage;
+with its DRC column its router's last pass, as for top_route_04. top_eco_05's slack and hold are its whole sign-off run (hold the worst of all corners, at FF), and its DRC column the ECO router's last pass. top_final_route_01's figures are the flow's at global route (top_final_grt_01), with its DRC column its router's last pass. channel_final_eco_01's DRC column is the router's markers at the end of its ECO stage;
 the sign-off's DRC check passed on the windows that it ran. The WNS and hold of channel_final_grt_01 are
 the global route's; top_route_03's are an own quick extraction of the routed database before its
 ECO stage, hold at FF, and its cell area is the placed one.

@@ -24,9 +24,9 @@ west (spine) edge.
 ## Status
 
 The design is **not signed off** as a whole, and release 1.0 is not declared. Revision `base`
-signs off at both levels with the sign-off command (SIGNOFF PASS), and one own check, flat timing,
-misses hold by 3.3 ps at one endpoint; the top of revision `final` is not signed off. Both revisions of the partition
-`stripe_channel` are signed off in the fixed base outline (105.408 x 146.880 um): `base` with
+signs off at both levels with the sign-off command (SIGNOFF PASS), and one own check, flat
+timing, misses hold by 3.3 ps at one endpoint; the top of revision `final` is not signed off.
+Both revisions of the partition `stripe_channel` are signed off in the fixed base outline (105.408 x 146.880 um): `base` with
 SIGNOFF PASS and 29 checks (channel_eco_05, commit bd0026a; again from an empty build folder with
 every recorded figure unchanged, channel_rebuild_01, commit 66a9481), and `final` (CRC-32C) with
 SIGNOFF PASS and 28 checks (channel_final_eco_01, commit 3820c9c), its outline, 635 pins and six
@@ -71,7 +71,8 @@ Since top_route_01, the previous whole run of the top:
 - The final revision's top is built through global route on the signed-off final partition
   (top_final_grt_01): 0 overflow, setup +0.66 ps, its outline, 1,137 pins, SRAMs and partitions
   identical to base's at global route; flat window 100.2 ps at SS and 71.4 ps at FF on estimates.
-  It is not routed.
+  Its detailed route (top_final_route_01) ended with 0 violations after 35 passes, in 1 h 36 min
+  at 12 threads (25.5 GB); its ECO stage, sign-off run and hand-off set were not run.
 
 The hand-off set has been built for the partition of both revisions and for the signed-off base
 top of top_eco_05 (`make handoff-top`, 4 min); the final top has none. Release 1.0 is
