@@ -45,6 +45,20 @@ heavier runs.
 The routed final top before its ECO stage (``flow/common/place_image.tcl`` on ``5_route.odb``):
 the same outline, partitions, SRAMs and spine as the base top (images/top_eco_05.png).
 
+Layout against base
+-------------------
+
+``make compare-layout COMPARE_STAGE=5_route COMPARE_LEVELS=pavonite_rce`` on the routed
+databases of both revisions (top_route_05 and this run)::
+
+    pass outline/die: 0.000 0.000 292.464 311.040 um in both
+    pass outline/core: 0.000 0.000 292.464 311.040 um in both
+    pass pins: 1137 pins with 3769 shapes identical in name, layer and rectangle
+    pass macros: 3 SRAMs identical in name, master, location, orientation and status (FIRM)
+    pass partitions: 4 partitions identical in name, master, location, orientation and status (FIRM)
+    info cells: base 56390 of 56390 standard cells placed, final 57541 of 57541 (+1151 placed), fill and decap not counted
+    COMPARE PASS
+
 Not run
 -------
 

@@ -72,7 +72,9 @@ Since top_route_01, the previous whole run of the top:
   (top_final_grt_01): 0 overflow, setup +0.66 ps, its outline, 1,137 pins, SRAMs and partitions
   identical to base's at global route; flat window 100.2 ps at SS and 71.4 ps at FF on estimates.
   Its detailed route (top_final_route_01) ended with 0 violations after 35 passes, in 1 h 36 min
-  at 12 threads (25.5 GB); its ECO stage, sign-off run and hand-off set were not run.
+  at 12 threads (25.5 GB), and its outline, 1,137 pins, SRAMs and partitions are identical to the
+  routed base top's (`make compare-layout COMPARE_STAGE=5_route`); its ECO stage, sign-off run and
+  hand-off set were not run.
 
 The hand-off set has been built for the partition of both revisions and for the signed-off base
 top of top_eco_05 (`make handoff-top`, 4 min); the final top has none. Release 1.0 is
