@@ -211,4 +211,4 @@ Not run
 -------
 
 No rebuild of this result from an empty build folder was run. The ``final`` top's detailed route was
-started after this run's first sign-off run and is recorded separately if it ends.
+started after this run's first sign-off run (top_final_route_01).
