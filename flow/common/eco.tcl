@@ -265,9 +265,18 @@ if {$block_derate ne "" && [llength $block_cells] > 0} {
   set_timing_derate -early -cell_delay $block_derate $block_cells
   utl::info FLW 939 "hold repair with an early derate of $block_derate on [llength $block_cells] partition instances"
 }
+# A level may tighten its inputs' hold requirement for this repair (ECO_HOLD_PORTS_TCL, a script
+# that defines eco_port_hold apply|restore).
+if {[info exists ::env(ECO_HOLD_PORTS_TCL)]} {
+  source $::env(ECO_HOLD_PORTS_TCL)
+  eco_port_hold apply
+}
 repair_timing -hold -hold_margin 15 -verbose
 if {$block_derate ne "" && [llength $block_cells] > 0} {
   set_timing_derate -early -cell_delay 0.95 $block_cells
+}
+if {[info exists ::env(ECO_HOLD_PORTS_TCL)]} {
+  eco_port_hold restore
 }
 
 # only new and resized cells move, and the tree buffers that the top's clock step moved
