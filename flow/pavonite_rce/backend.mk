@@ -15,6 +15,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CHANNEL_CLOCK_LATENCY ?= $(shell awk '$$1 == "register_mean" {print $$2}' $(CHANNEL_VIEWS)/stripe_channel_clock_slow.txt)
 export BACKEND_SDC = $(PROJECT_DIR)/constraints/pavonite_rce/flow.sdc
 export HOLD_SLACK_MARGIN = 10
+# The hold requirement that flat timing of both netlists sets, for the repairs after the tree and
+# in the ECO stage (flow/common/eco.tcl): the partitions' early cell delays derated to 0.90, and
+# every input read 10 ps earlier (eco_port_hold.tcl, ECO_HOLD_PORT_MARGIN).
+export ECO_HOLD_BLOCK_DERATE = 0.90
+export ECO_HOLD_PORTS_TCL = $(TOP_FLOW)/eco_port_hold.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

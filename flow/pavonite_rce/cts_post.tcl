@@ -381,8 +381,9 @@ dict for {name branch} $branches {
   utl::info FLW 936 "$name clocked at [format %.1f $arrival] ps behind [dict get $branch delays] delay buffers, target [format %.1f [branch_target $branch $mean]] ps"
 }
 
-# port budgets from the built tree
-source $::env(BACKEND_SDC)
+# port budgets from the built tree, read at the global level, whose port lists the hold
+# requirement below takes
+uplevel #0 [list source $::env(BACKEND_SDC)]
 estimate_parasitics -placement
 lassign [spread [register_groups]] low high mean
 utl::info FLW 939 "registers [format %.1f $low] to [format %.1f $high] ps, mean [format %.1f $mean] ps, $::tune_count tuning buffers"
@@ -394,6 +395,28 @@ write_db $::env(RESULTS_DIR)/4_0_tree.odb
 # The HB delay cells are freed for hold repair alone: the platform bars every *xp* cell, and
 # BUFx2 buffers took three to four a path for the 10 to 25 ps that most hold paths lack at FF.
 unset_dont_use [get_lib_cells */HB*]
+# Hold is repaired here to the requirement that the ECO stage repairs to on the routed database:
+# the partitions' early cell delays derated to ECO_HOLD_BLOCK_DERATE, and every input read
+# ECO_HOLD_PORT_MARGIN earlier (ECO_HOLD_PORTS_TCL). While this repair read the constraints alone,
+# the ECO stage found 1,567 endpoints short of that requirement in top_eco_05 and 2,070 in the
+# final top's first ECO attempt, and placed 2,244 and 3,084 hold buffers among the routed wires,
+# which its router met as 4,408 and 8,027 violations in its first pass. Buffers placed here are
+# wired by the full route. The constraints' own values come back before the stage writes its SDC.
+set hold_blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend hold_blocks [get_cells [$inst getName]]
+  }
+}
+if {[llength $hold_blocks] == 0} {
+  error "FLW-0961: no partition instance for the hold requirement"
+}
+set_timing_derate -early -cell_delay $::env(ECO_HOLD_BLOCK_DERATE) $hold_blocks
+source $::env(ECO_HOLD_PORTS_TCL)
+eco_port_hold apply
+utl::info FLW 961 "tree stage hold repair: early derate $::env(ECO_HOLD_BLOCK_DERATE) on [llength $hold_blocks] partition instances"
 repair_timing_helper
+set_timing_derate -early -cell_delay 0.95 $hold_blocks
+eco_port_hold restore
 detailed_placement
 check_placement -verbose

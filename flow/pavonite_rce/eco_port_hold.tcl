@@ -1,6 +1,7 @@
-# Extra hold requirement at the top's inputs, for the ECO stage's hold repair only
-# (ECO_HOLD_PORTS_TCL). Sourced by flow/common/eco.tcl after the flow SDC, whose port lists and
-# reference pins it reuses: a name that the SDC no longer defines stops the stage.
+# Extra hold requirement at the top's inputs, for the hold repairs of the tree stage
+# (cts_post.tcl) and the ECO stage (flow/common/eco.tcl) only (ECO_HOLD_PORTS_TCL). Each sources it
+# after the flow SDC, read at the global level, whose port lists and reference pins it reuses: a
+# name that the SDC no longer defines stops the stage.
 #
 # The input budgets count from the register nearest the mean clock arrival. At the top that is
 # one of the top's registers; flat timing of both netlists takes it over the partitions'

@@ -52,7 +52,7 @@ TOP_BACKEND := flow/pavonite_rce/backend.mk
 .PHONY: top-cts top-global-route top-route top-final
 top-cts: top-place
 	@$(STAGE) $(TOP)/stamps/cts \
-	  $(TOP)/stamps/place $(TOP_BACKEND) $(addprefix flow/pavonite_rce/,cts_pre.tcl cts_post.tcl) \
+	  $(TOP)/stamps/place $(TOP_BACKEND) $(addprefix flow/pavonite_rce/,cts_pre.tcl cts_post.tcl eco_port_hold.tcl) \
 	  flow/common/scan_stitch.tcl constraints/pavonite_rce/flow.sdc constraints/pavonite_rce/func.sdc \
 	  $(TOP_VIEWS)/stripe_channel_clock_slow.txt \
 	  -- $(TOP_RESULTS)/4_cts.odb \
@@ -79,8 +79,9 @@ top-route: top-global-route
 # incremental global route starts (ECO_REPAIR_FIRST): with its routes loaded, the setup repair of
 # top_route_03 stopped on GRT-0703. The router's first passes walk the whole die however few nets
 # changed, so a DRT-1231 retry costs them again; ECO_ACCESS_PINS_FILE lists the pins where it met
-# that error before, and their cells' nets lose their wires up front. ECO_HOLD_PORTS_TCL gives the
-# inputs 10 ps more hold for the flat view (see its header).
+# that error before, and their cells' nets lose their wires up front. The hold requirement of its
+# repair (ECO_HOLD_BLOCK_DERATE, ECO_HOLD_PORTS_TCL) is set in backend.mk, since the tree stage's
+# repair reads it too.
 .PHONY: top-eco
 top-eco: top-route
 	@$(STAGE) $(TOP)/stamps/eco \
@@ -89,7 +90,6 @@ top-eco: top-route
 	  -- $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc \
 	  -- $(top_orfs_backend) NUM_CORES=$(TOP_ROUTE_CORES) ECO_REPAIR_FIRST=1 ECO_CLOCK_TCL=$(CURDIR)/flow/pavonite_rce/eco_clock.tcl \
 	     ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/pavonite_rce/eco_access_pins.txt \
-	     ECO_HOLD_BLOCK_DERATE=0.90 ECO_HOLD_PORTS_TCL=$(CURDIR)/flow/pavonite_rce/eco_port_hold.tcl \
 	     run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
 
 # The top's GDS holds the routed partition's, from the partition's results whatever views the top
