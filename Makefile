@@ -209,8 +209,15 @@ signoff:
 	@for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory signoff-revision REV=$$revision || exit 1; done
 	@if [ "$(SIGNOFF_REVISIONS)" = "base final" ]; then $(MAKE) --no-print-directory compare-layout compare-layout-faults; fi
-signoff-revision: channel-views top-final
-	signoff run signoff/stripe_channel.toml -D rev=$(REV) -j $(SIGNOFF_CORES)
+# The partition's sign-off run goes beside the top's build, at SIGNOFF_CHANNEL_CORES jobs, and
+# its verdict is shown once the top is built.
+SIGNOFF_CHANNEL_CORES ?= 3
+signoff-revision: channel-views
+	@mkdir -p build/logs; log=build/logs/signoff_stripe_channel_$(REV).log; \
+	signoff run signoff/stripe_channel.toml -D rev=$(REV) -j $(SIGNOFF_CHANNEL_CORES) >$$log 2>&1 & channel=$$!; \
+	$(MAKE) --no-print-directory top-final; top=$$?; \
+	wait $$channel; status=$$?; echo "signoff run signoff/stripe_channel.toml -D rev=$(REV): $$log"; tail -n 1 $$log; \
+	[ $$top -eq 0 ] && [ $$status -eq 0 ]
 	signoff run signoff/pavonite_rce.toml -D rev=$(REV) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory reset-sim scan-sim metrics rebuild-report
 
