@@ -402,9 +402,10 @@ unset_dont_use [get_lib_cells */HB*]
 # final top's first ECO attempt, and placed 2,244 and 3,084 hold buffers among the routed wires,
 # which its router met as 4,408 and 8,027 violations in its first pass. Buffers placed here are
 # wired by the full route. The constraints' own values come back before the stage writes its SDC.
+# The SRAMs keep the constraints' own early derate of 0.90, which a restore to 0.95 would replace.
 set hold_blocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
     lappend hold_blocks [get_cells [$inst getName]]
   }
 }
