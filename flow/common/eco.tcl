@@ -255,9 +255,11 @@ repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 # 0.95 against the late 1.05 that the arc holds, ECO_HOLD_BLOCK_DERATE of 0.90 on the partition
 # instances gives the early arrival that flat timing reads, for this repair only.
 set block_derate [expr {[info exists ::env(ECO_HOLD_BLOCK_DERATE)] ? $::env(ECO_HOLD_BLOCK_DERATE) : ""}]
+# The SRAMs are macros too; they keep the constraints' early derate of 0.90, which the set-back to
+# 0.95 after the repair would replace.
 set block_cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
     lappend block_cells [get_cells [$inst getName]]
   }
 }
