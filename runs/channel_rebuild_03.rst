@@ -152,6 +152,13 @@ The report's peak is that of the logs with a peak line; the ECO router's own rep
 12,685 MB. The two trees at 20 and 15 ps took 3 min 18 s and 3 min 1 s before they stopped, and
 are not in the total, which counts each stage's last run.
 
+.. image:: images/channel_rebuild_03.png
+   :width: 320
+
+The final partition after this ECO and final stage (``flow/common/place_image.tcl`` on
+``6_final.odb``): the SRAM columns on the left and right, the datapath column between them, where
+the markers lie, and the spine edge on the west.
+
 Not run
 -------
 
