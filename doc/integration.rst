@@ -650,8 +650,11 @@ signed-off base top have been built; the final top has none (Open items).
 Open items
 ----------
 
-The base top signs off (top_eco_05, SIGNOFF PASS in its whole sign-off run). The items below stay
-open; the own checks' misses are kept in ``signoff/pending`` with their figures and causes.
+The base top signs off (top_eco_05, SIGNOFF PASS in its whole sign-off run). The top's tree and
+ECO stages have changed since (commits c39ec8b, f1feeec, 415993f and 240dd3b: the hold requirement
+of both repairs), and a top built by the current rules has been rebuilt into its detailed route (top_route_06,
+not finished in its session) but not through its ECO stage or a sign-off run. The items below stay open; the own
+checks' misses are kept in ``signoff/pending`` with their figures and causes.
 
 .. list-table::
    :header-rows: 1
@@ -674,11 +677,12 @@ open; the own checks' misses are kept in ``signoff/pending`` with their figures 
      - top_eco_05
      - the deck's other windows were not run
    * - rebuild time, ``base``
-     - from an empty build folder, beside other runs: partition 2 h 18 min, top through global
-       route 23 min, detailed route 2 h 31 min, the top's ECO stage 1 h 41 min, sign-off runs 18
-       and 25 min; about 7 h 40 min one after the other (6 h per revision). ``final``'s partition
-       alone took 4 h 22 min
-     - channel_rebuild_02, top_route_05, top_eco_05
+     - from an empty build folder, beside other runs: partition 2 h 22 min, top through global
+       route 24 min, detailed route 2 h 31 min (top_route_05; not finished in top_route_06), the top's ECO stage 1 h 41 min (top_eco_05), sign-off
+       runs 19 min (the partition's, beside the top's build) and 25 min; about 7 h 30 min one after
+       the other (6 h per revision). ``final``'s partition alone took 3 h 54 min, 2 h 0 min of it
+       its ECO stage
+     - channel_rebuild_03, top_route_06, top_eco_05
      - a clean ``make signoff`` has not been timed end to end; every router stage, the ECO stages
        too, walks the whole die in its first passes
    * - ``final`` layout
@@ -688,7 +692,12 @@ open; the own checks' misses are kept in ``signoff/pending`` with their figures 
      - The top of ``final`` is routed (top_final_route_01, 0 router violations) but has not been
        through its ECO stage; its timing, power and IR and the comparison of the routed top with
        ``base`` are not yet measured. The partition's ECO route left 1,079
-       router markers in the datapath column that the sign-off's sampled DRC did not find.
+       router markers in the datapath column that the sign-off's sampled DRC did not find; its
+       rebuild (channel_rebuild_03) gives the same figures, and a larger hold repair before the
+       route, tried at 20 and 15 ps, found no room in that column at the tree stage. The final top
+       was rebuilt through global route (top_final_grt_02): its flat window at SS is 100.2 ps at
+       the tree and at global route (limit 100 ps), with three partition branches 7.7 to 11.8 ps
+       behind their target
    * - hand-off views
      - the partition's set of each revision (``make handoff-channel``, ``make handoff-channel
        REV=final``) and the base top's set (``make handoff-top``: GDS, LEF, Liberty at SS, TT

@@ -35,6 +35,22 @@ misses its specified utilization (57.5% placed against near 54%, `signoff/pendin
 ECO route ended with 1,079 router markers in the datapath column that the sign-off's DRC deck,
 run on 36 of 165 windows, did not find.
 
+The machine was replaced before the latest session and the build folder was lost, so both
+partitions were rebuilt from synthesis (channel_rebuild_03). The base partition gives every
+recorded figure again with SIGNOFF PASS. The final partition was given three tries at the cause
+of its ECO route's markers: its hold repair before the route at 10, 20 and 15 ps. At 20 and 15 ps
+the legalizer found no room for 12 and 2 of the tree stage's hold buffers in the datapath column
+(DPL-0036), so the column is full at the tree stage and the repair after the route cannot move
+before it in this outline. The markers stay (1,079 again), and the final partition's ECO route
+now stops after 24 passes; it holds 1,079 from its eleventh on. Its whole sign-off run gives
+SIGNOFF PASS with every recorded figure again. The base top was rebuilt into its detailed route with the tree stage's hold repair at the ECO
+stage's requirement (top_route_06, commit f1feeec); its route came down to 5 violations by its seventh pass and was still running when the session ended, so no routed database was written. The final top was
+rebuilt through global route on the rebuilt final partition (top_final_grt_02). Neither top has
+been through its ECO stage or a sign-off run on this flow, so the recorded base top stays
+top_eco_05 (flow of commit 971abc7); the top's tree and ECO stages have changed since (commits
+c39ec8b, f1feeec, 415993f, 240dd3b), and a clean `make signoff` of `base` would build a top whose figures
+are not yet measured.
+
 The base top `pavonite_rce` signs off. Its whole sign-off run on the top built by the committed
 rules from the signed-off partition, routed (top_route_05) and passed through the ECO stage
 (top_eco_05, flow of commit 971abc7), gives SIGNOFF PASS with 29 checks and is the recorded run:
@@ -92,7 +108,7 @@ in for any of its checks.
 | core_clk, setup WNS at global route, partition | met | +2.4 ps, no overflow | channel_cts_01, commit 3f41f42 |
 | setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | base: setup +21.8 ps, hold +8.8 ps at FF; SIGNOFF PASS, and again on two rebuilds from an empty build folder. final: setup +17.1 ps, hold +10.7 ps; SIGNOFF PASS, and again on its rebuild | channel_eco_05, commit bd0026a; channel_rebuild_01, commit 66a9481; channel_final_eco_01, commit 3820c9c; channel_rebuild_02, flow of commit 63fad6c |
 | static IR drop, partition | 0.75% | base: 0.566% VDD (3.96 mV), 0.512% VSS; final: 0.541% VDD, 0.649% VSS (4.54 mV); estimates | channel_eco_05; channel_final_eco_01 |
-| router violations, partition | none | 0 | channel_eco_05 |
+| router violations, partition | none | base: 0; final: 1,079 markers in the datapath column after its ECO route (1,079 in channel_final_eco_01; open, see below) | channel_eco_05, channel_rebuild_03 |
 | core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | 0.0 ps; +1.5 ps at global route | top_route_02, commit 8358056 |
 | W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) | bench test=workload |
 | beat to accumulator write | at most 9 cycles | 6 (fixed path), 8 to the W port, checked per beat | bench, every run |
@@ -118,7 +134,7 @@ in for any of its checks.
 | four-state reset simulation | no control output unknown | passes at both levels, RTL and netlist | `make reset-sim` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | base: top 29 of 30 and 16 of 20 (commit d508123), partition 29 of 30 and 18 of 20 (commit d4707bf); final: top 29 of 30 and 17 of 20, partition 30 of 30 and 20 of 20 with its own bench (28 and 18 without it) (commit 5ae0890) | `signoff run --only mutants` |
 | coverage | `signoff` coverage | passes at both levels and both revisions; final top lines 98.9%, branches 98.6% | `signoff run --only coverage` |
-| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 18 min, 11.9 GB peak; partition of final 4 h 22 min (2 h 32 min of it its ECO stage), 12.4 GB; top of base through global route 23 min, detailed route 2 h 31 min, 26.3 GB; the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05; about 3 h with a route retry in top_eco_03 and top_eco_04), final stage 4 min; sign-off runs 18 min (partition) and 25 min (top): about 7 h 40 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_02, top_route_05, top_eco_05 |
+| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 22 min, 11.9 GB peak (2 h 18 min in channel_rebuild_02); partition of final 3 h 54 min, 2 h 0 min of it its ECO stage (4 h 22 min and 2 h 32 min in channel_rebuild_02, before its ECO route stopped after 24 passes), 12.4 GB; top of base through global route 24 min, 2.3 GB; its detailed route not finished in top_route_06 (5 violations after 2 h 12 min and eight passes, 26.8 GB; 2 h 31 min to 0 in top_route_05); the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05), final stage 4 min; sign-off runs 19 min (partition, now beside the top's build) and 25 min (top): about 7 h 30 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_03, top_route_06, top_eco_05 |
 
 Four mutants of `final` survive at the top, each inside a channel where the top's ports cannot
 reach it: the inverted test pin of `u_channel_0`'s carry clock gate (seen only with another slot
@@ -152,7 +168,7 @@ the ASAP7 platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 | `make channel-final`, `make top-final` | a level through clock tree, routing, fill and GDS; the partition's routed database passes through the ECO stage `make channel-eco` on the way |
 | `make ... REV=final` | any target on revision `final` (CRC-32C); `REV=base` is the default, and each revision has its own results and stamps |
 | `make handoff` | the hand-off views of each level under `build/handoff/REV/LEVEL`: GDS, LEF, Liberty at each corner, netlist, SPEF, the SDC of both modes with the port budgets resolved, and the level's sign-off report |
-| `make signoff` | both revisions, one after the other: every level to GDS, `signoff run` at each level, the own checks below and the rebuild report; then the layout comparison of `final` against `base`. `make signoff REV=base` or `REV=final` builds one |
+| `make signoff` | both revisions, one after the other: every level to GDS, `signoff run` at each level (the partition's beside the top's build, at 3 jobs), the own checks below and the rebuild report; then the layout comparison of `final` against `base`. `make signoff REV=base` or `REV=final` builds one |
 | `make compare-layout`, `make compare-layout-faults` | outline, every pin's layer and rectangle, SRAM and partition placement of `final` against `base` at each level (`COMPARE_STAGE`, default the final stage), and a moved pin that it must reject |
 | `make rebuild-report` | wall time of each stage's last run and peak memory, per level |
 | `make reset-sim`, `make reset-sim-faults` | four-state Icarus simulation of each level: no control output unknown after each reset |
