@@ -652,8 +652,8 @@ Open items
 
 The base top signs off (top_eco_05, SIGNOFF PASS in its whole sign-off run). The top's tree and
 ECO stages have changed since (commits c39ec8b, f1feeec, 415993f and 240dd3b: the hold requirement
-of both repairs), and a top built by the current rules has been rebuilt into its detailed route (top_route_06,
-not finished in its session) but not through its ECO stage or a sign-off run. The items below stay open; the own
+of both repairs), and a top built by the current rules has been rebuilt through detailed route (top_route_06, 0
+violations) but not through its ECO stage or a sign-off run. The items below stay open; the own
 checks' misses are kept in ``signoff/pending`` with their figures and causes.
 
 .. list-table::
@@ -678,8 +678,8 @@ checks' misses are kept in ``signoff/pending`` with their figures and causes.
      - the deck's other windows were not run
    * - rebuild time, ``base``
      - from an empty build folder, beside other runs: partition 2 h 22 min, top through global
-       route 24 min, detailed route 2 h 31 min (top_route_05; not finished in top_route_06), the top's ECO stage 1 h 41 min (top_eco_05), sign-off
-       runs 19 min (the partition's, beside the top's build) and 25 min; about 7 h 30 min one after
+       route 24 min, detailed route 2 h 22 min (top_route_06), the top's ECO stage 1 h 41 min (top_eco_05), sign-off
+       runs 19 min (the partition's, beside the top's build) and 25 min; about 7 h 20 min one after
        the other (6 h per revision). ``final``'s partition alone took 3 h 54 min, 2 h 0 min of it
        its ECO stage
      - channel_rebuild_03, top_route_06, top_eco_05

@@ -64,7 +64,6 @@ top_route_02's figures are the flow's at global route; its DRC column is the rou
 pass, since the run stopped before it ended. channel_rebuild_03's row is the base partition's
 whole sign-off run; its final partition gives channel_final_eco_01's sign-off figures again, with
 1,079 markers after its ECO route. The slack and hold of top_route_06 and top_final_grt_02 are the
-flow's at global route; top_route_06's DRC column is its router's last finished pass, since the
-route was still running when the session ended and wrote no database.
+flow's at global route; top_route_06's DRC column is its router's last pass.
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level (top_eco_05 for the
 base top); it is written by ``signoff run --record`` and compared by the command's ``record`` check.

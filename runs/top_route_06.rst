@@ -73,19 +73,26 @@ Detailed route
 At 12 threads, from 18:03 UTC, beside the final partition's ECO stage (6 threads) until 19:05,
 the final top's stages to global route and a CI run of 8 jobs for about 20 minutes::
 
-    pass         0       1      2     3     4     5     6     7     8
-    violations   15,616  1,877  991   53    8     6     5     5     (running)
-    minutes      27.4    31.2   29.4  19.2  6.6   2.5   2.4   2.6   more than 7
+    pass         0       1      2     3     4     5     6     7     8 to 33    34
+    violations   15,616  1,877  991   53    8     6     5     5     5 to 2     0
+    minutes      27.4    31.2   29.4  19.2  6.6   2.5   2.4   2.6   about 17   
 
-The router peaked at 26.8 GB. top_route_04 and top_route_05, with the tree stage's former hold
-repair, had met 15,633 violations in their first pass and 0 after their seventh. This route was in
-its ninth pass (the router's first pass over stubborn tiles), at 5 violations, when the session
-came to its landing time, 2 h 12 min after its start; it stopped with the session, and its
-database was not written. The next base top starts again from its detailed route, or from the
-stage whose inputs changed.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 17:22:48, elapsed time = 02:18:55, memory = 22431.60 (MB), peak = 26783.1
+
+The route ended with 0 violations after 35 passes; the router took 2 h 18 min 55 s and peaked at
+26.8 GB, and the stage (with fill and its SDC) 8,539 s. top_route_04 and top_route_05, with the
+tree stage's former hold repair, had met 15,633 violations in their first pass and 0 after their
+seventh (2 h 14 min and 2 h 31 min); this route took 27 more passes over the last 5 to 2
+violations, about 17 minutes.
+
+.. image:: images/top_route_06.png
+   :width: 320
+
+The routed base top before its ECO stage (``flow/common/place_image.tcl`` on ``5_route.odb``): the
+four partitions and the spine between them with its SRAMs and wires.
 
 Not run
 -------
 
-The ECO stage, final stage, sign-off run and own checks of this top, and its layout picture (no
-routed database was written).
+The ECO stage, final stage, sign-off run and own checks of this top.

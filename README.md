@@ -43,8 +43,8 @@ the legalizer found no room for 12 and 2 of the tree stage's hold buffers in the
 (DPL-0036), so the column is full at the tree stage and the repair after the route cannot move
 before it in this outline. The markers stay (1,079 again), and the final partition's ECO route
 now stops after 24 passes; it holds 1,079 from its eleventh on. Its whole sign-off run gives
-SIGNOFF PASS with every recorded figure again. The base top was rebuilt into its detailed route with the tree stage's hold repair at the ECO
-stage's requirement (top_route_06, commit f1feeec); its route came down to 5 violations by its seventh pass and was still running when the session ended, so no routed database was written. The final top was
+SIGNOFF PASS with every recorded figure again. The base top was rebuilt through detailed route with the tree stage's hold repair at the ECO
+stage's requirement (top_route_06, commit f1feeec); its route ended with 0 violations after 35 passes in 2 h 22 min. The final top was
 rebuilt through global route on the rebuilt final partition (top_final_grt_02). Neither top has
 been through its ECO stage or a sign-off run on this flow, so the recorded base top stays
 top_eco_05 (flow of commit 971abc7); the top's tree and ECO stages have changed since (commits
@@ -134,7 +134,7 @@ in for any of its checks.
 | four-state reset simulation | no control output unknown | passes at both levels, RTL and netlist | `make reset-sim` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | base: top 29 of 30 and 16 of 20 (commit d508123), partition 29 of 30 and 18 of 20 (commit d4707bf); final: top 29 of 30 and 17 of 20, partition 30 of 30 and 20 of 20 with its own bench (28 and 18 without it) (commit 5ae0890) | `signoff run --only mutants` |
 | coverage | `signoff` coverage | passes at both levels and both revisions; final top lines 98.9%, branches 98.6% | `signoff run --only coverage` |
-| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 22 min, 11.9 GB peak (2 h 18 min in channel_rebuild_02); partition of final 3 h 54 min, 2 h 0 min of it its ECO stage (4 h 22 min and 2 h 32 min in channel_rebuild_02, before its ECO route stopped after 24 passes), 12.4 GB; top of base through global route 24 min, 2.3 GB; its detailed route not finished in top_route_06 (5 violations after 2 h 12 min and eight passes, 26.8 GB; 2 h 31 min to 0 in top_route_05); the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05), final stage 4 min; sign-off runs 19 min (partition, now beside the top's build) and 25 min (top): about 7 h 30 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_03, top_route_06, top_eco_05 |
+| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 22 min, 11.9 GB peak (2 h 18 min in channel_rebuild_02); partition of final 3 h 54 min, 2 h 0 min of it its ECO stage (4 h 22 min and 2 h 32 min in channel_rebuild_02, before its ECO route stopped after 24 passes), 12.4 GB; top of base through global route 24 min, 2.3 GB; its detailed route 2 h 22 min, 26.8 GB (top_route_06, 35 passes; 2 h 31 min in top_route_05); the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05), final stage 4 min; sign-off runs 19 min (partition, now beside the top's build) and 25 min (top): about 7 h 20 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_03, top_route_06, top_eco_05 |
 
 Four mutants of `final` survive at the top, each inside a channel where the top's ports cannot
 reach it: the inverted test pin of `u_channel_0`'s carry clock gate (seen only with another slot
