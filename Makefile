@@ -115,11 +115,15 @@ channel-route: channel-global-route
 # repair on the routed database, written where the flow's fill step would write
 # The final partition's ECO route came down to 1,079 markers by its twelfth pass and kept them to
 # its 64th (channel_final_eco_01, again in channel_rebuild_02), about 1 h 40 min of passes that
-# changed nothing, so it stops after 24. The base partition's command line stays as it was.
-CHANNEL_ECO_ARGS := $(if $(filter final,$(REV)),DETAILED_ROUTE_END_ITERATION=24)
+# changed nothing, so it stops after 24. It met DRT-1231 at one pin in each of those runs, which
+# cost the passes before it (about 35 min), so that pin's cell loses its wires up front, as the
+# top's ECO stage does. The base partition's command line stays as it was.
+CHANNEL_ECO_ARGS := $(if $(filter final,$(REV)),DETAILED_ROUTE_END_ITERATION=24 \
+  ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/stripe_channel/eco_access_pins_final.txt)
 channel-eco: channel-route
 	@$(STAGE) $(CHANNEL)/stamps/eco \
 	  $(CHANNEL)/stamps/route flow/common/eco.tcl constraints/stripe_channel/flow.sdc constraints/stripe_channel/func.sdc \
+	  $(if $(filter final,$(REV)),flow/stripe_channel/eco_access_pins_final.txt) \
 	  -- $(CHANNEL_RESULTS)/6_1_fill.odb $(CHANNEL_RESULTS)/6_1_fill.sdc \
 	  -- $(call orfs_backend,stripe_channel) $(CHANNEL_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
 
