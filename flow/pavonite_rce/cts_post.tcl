@@ -351,10 +351,19 @@ for {set round 0} {$round < 16} {incr round} {
     # A branch within 10 ps of its target stays, and one that would undo its last change stays
     # unless it is more than 20 ps off: legalizing a rebuilt branch moves its arrival by up to
     # 15 ps either way, and without these rules branches swung between two counts to the end.
-    if {abs($error) < 10.0} {
+    # A partition's branch sets the late end of the flat window for all of its registers, so it
+    # stays only within 6 ps, or 12 ps against its last change (top_final_grt_02 kept three
+    # partition branches 7.7 to 11.8 ps late, and its window missed by 0.2 ps).
+    set settle 10.0
+    set reverse 20.0
+    if {[string match u_channel_* $name]} {
+      set settle 6.0
+      set reverse 12.0
+    }
+    if {abs($error) < $settle} {
       continue
     }
-    if {[dict exists $branch last] && abs($error) < 20.0 &&
+    if {[dict exists $branch last] && abs($error) < $reverse &&
         ($delays - [dict get $branch delays]) * ([dict get $branch delays] - [lindex [dict get $branch last] 0]) < 0} {
       continue
     }
