@@ -10,8 +10,9 @@ It contains four instances of the hardened partition ``stripe_channel`` around a
 logic, and 27 SRAMs, three in the spine and six in each partition. It comes in two revisions with
 one outline and one pin map, ``base`` and ``final``. ``final`` adds a CRC-32C of the source bytes to
 each completion. The partition is signed off in both revisions (channel_eco_05 for ``base``,
-channel_final_eco_01 for ``final``). The top is not signed off in either revision, so several
-figures below are not final and are marked so.
+channel_final_eco_01 for ``final``, both again in channel_rebuild_03). The ``base`` top is signed
+off (top_eco_05). The ``final`` top is routed (top_final_route_01) but has not been through its
+ECO stage or a sign-off run, so its figures below are not final and are marked so.
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates. This holds for all power
 and IR drop figures and for timing paths through an SRAM. Timing of the top from its own sign-off
@@ -576,12 +577,11 @@ volume entry's CRC enable bit (bit 2) is set, and is 0 otherwise and always in `
 port lists, and the partition's ``sts_crc`` and ``cmd_data[6]`` pins exist in ``base`` too.
 ``final`` keeps the outlines, partition placement and pin positions of ``base``, and the locked
 limits of both levels fix the outline area for both revisions. The ID register reads 0x5243_4501
-in both revisions. The ``final`` partition is estimated at 58.4% utilization with about 24,000
-cells in the same outline (Pavonite-RCE specification, Floorplan). ``final`` has its
-specification, RTL and testbench runs. Its partition has been taken to floorplan only, where it
-stood at 57.7% by the floorplan's own estimate and matched ``base`` in outline, all 635 pins and
-the six SRAMs (commit c5bcfb8, not yet kept as a run record). The top of ``final`` has no layout,
-and no level of ``final`` has been placed, routed or signed off.
+in both revisions. The ``final`` partition is signed off in the ``base`` outline at 57.5% placed
+(channel_final_eco_01, again in channel_rebuild_03), with its outline, all 635 pins and the six
+SRAMs identical to ``base``'s (``make compare-layout``), and its hand-off set is built. The
+``final`` top is routed with 0 router violations (top_final_route_01) and has not been through its
+ECO stage, a sign-off run or the own checks.
 
 The Makefile takes ``REV=base`` (the default) or ``REV=final``, and any other value stops it.
 ``final`` builds as the flow's variant ``final`` with ``-D RCE_FINAL``, so each revision has its

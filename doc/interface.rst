@@ -191,14 +191,15 @@ Bits       Field
 [12:8]     disk count n: 3 to 16 for RAID 5, 4 to 16 for RAID 6
 [19:16]    log2 of the strip size in bytes: 9 to 12
 [29:24]    log2 of the disk stride in bytes: 12 to 39
-[79:40]    DRAM base address of disk 0, 4 KB aligned (bits [51:40] are 0)
+[79:40]    DRAM base address of disk 0, 4 KB aligned (bits [51:40] are 0, else BAD_VOLUME)
 [127:96]   stripe count, at least 1
 others     reserved
 ========== =========================================================================
 
 A descriptor gets BAD_VOLUME when the entry is not valid or any field above is out of range. The
 stride must cover the strips of every stripe (stride >= strip size x stripe count), which is not
-checked.
+checked. Two valid entries must not map a common DRAM byte. The ordering rules hold between
+descriptors of one volume.
 
 Mapping. With k = n - 1 data strips for RAID 5 and k = n - 2 for RAID 6, a logical byte L lies in
 strip t = L / strip size at offset o = L mod strip size, in stripe s = t / k, as data strip
@@ -226,8 +227,9 @@ read-only registers are ignored, both with OKAY.
 Offset     Name          Access Fields
 ========== ============= ====== ===================================================================
 0x000      ID            RO     0x5243_4501
-0x004      STATUS        RO     [0] core domain in reset, [1] engine idle (nothing queued or in
-                                flight), [2] volume command busy; [0] and [1] are synchronized
+0x004      STATUS        RO     [0] core domain in reset, [1] engine idle (no descriptor queued or
+                                in flight; completions can still wait in the completion queue),
+                                [2] volume command busy; [0] and [1] are synchronized
 0x008      VOL_CMD       RW     write: [5:0] volume index, [8] 1 = read the entry into VOL_DATA,
                                 0 = write VOL_DATA to the entry; the write starts the command.
                                 read: [5:0] index, [8] operation, [31] busy
@@ -240,8 +242,9 @@ to 0x03C   to VOL_DATA7         bits [32w+31:32w]
 A read command leaves the whole entry, valid bit included as bit 0, in VOL_DATA when it is done. A
 write command writes the 256 bits of VOL_DATA to the entry in one operation. VOL_CMD written while
 a command is busy or while the core domain is in reset gets ERROR and starts nothing. VOL_DATA
-written while a command is busy gets ERROR and keeps its value. The counters wrap at 16 bits and
-are zero after a core reset.
+written while a command is busy gets ERROR and keeps its value. A completion is counted in
+CPL_COUNT and ERR_COUNT as it enters the completion queue, not when it is taken at the port. The
+counters wrap at 16 bits and are zero after a core reset.
 
 Partition ports
 ---------------
@@ -327,8 +330,9 @@ Emitted beat. For an emitted destination beat with data N, strobe mask M (bytes 
 * the W beat is N with strobes M.
 
 Read errors. In a read-modify-write, an emitted beat gets all strobes 0 and a delta of 0 when a
-DATA or FLUSH slot that contributed to it had ``rd_err``, or when stripe cache beat j or accumulator
-beat j is flagged bad. READ_P and READ_Q of a flagged beat give all strobes 0. In a full stripe
+DATA or FLUSH slot that supplied a byte under its strobes had ``rd_err``, or when stripe cache beat
+j or accumulator beat j is flagged bad. A beat whose strobed bytes all come from good slots is
+written, even when the carry or the current slot had the error. READ_P and READ_Q of a flagged beat give all strobes 0. In a full stripe
 the beat is processed as received. A flag is cleared by a LOAD of that beat without ``rd_err``, and
 an accumulator flag also by an emitted beat with ``rd_first``.
 
@@ -418,7 +422,9 @@ Where requests meet
      - The second is refused with ERROR while the first is busy (STATUS[2], VOL_CMD[31]).
    * - Completion order
      - Completions leave in descriptor arrival order, whichever channel finishes first and
-       whatever the status. At most 8 descriptors are between their start and their completion.
+       whatever the status. At most 8 descriptors are between their start and their completion,
+       and a descriptor that fails a front check counts among them until its completion is queued
+       in order.
        While ``cpl_ready`` is 0, completions wait in the completion queue (128 entries). The
        engine stops starting descriptors before that queue is full, and ``desc_ready`` falls when
        the descriptor queue is full. No completion is lost.
