@@ -580,18 +580,50 @@ module pavonite_rce_tb;
   // runs
 
   // sustained 8+2 RAID 6 full-stripe copies on all four channels, no back-pressure
+  // The plusargs change the read timing, the number of copies and the source offset for the
+  // throughput figures. Their defaults give the sign-off run.
   task automatic run_workload();
     volume_t volume;
     longint unsigned stripe;
     longint unsigned first_cycle;
     longint unsigned last_cycle;
-    set_timing(0, 0, 8, 8, 4, 0);
-    volume = with_crc(make_volume(1, 10, 12, 12, 0), 1);
+    int unsigned latency_min;
+    int unsigned latency_max;
+    int unsigned gap;
+    int unsigned copies;
+    int unsigned source_offset;
+    int unsigned first_destination;
+
+    // conditions
+    latency_min = 8;
+    latency_max = 8;
+    gap = 0;
+    copies = 6;
+    source_offset = 0;
+    void'($value$plusargs("read_latency_min=%d", latency_min));
+    void'($value$plusargs("read_latency_max=%d", latency_max));
+    void'($value$plusargs("r_gap_percent=%d", gap));
+    void'($value$plusargs("copies=%d", copies));
+    void'($value$plusargs("source_offset=%d", source_offset));
+    if (latency_min > latency_max || latency_max > 1000 || gap > 90 || copies < 1 || copies > 32 || source_offset > 4095) begin
+      error($sformatf("workload: read latency %0d to %0d, R gap %0d%%, %0d copies or source offset %0d out of range",
+                      latency_min, latency_max, gap, copies, source_offset));
+      finish_run();
+      return;
+    end
+    $display("workload: %0d copies, source offset %0d, read latency %0d to %0d, R beats in %0d%% of cycles",
+             copies, source_offset, latency_min, latency_max, 100 - gap);
+
+    // An unaligned source reaches into the stripe after its last one, so the destinations start
+    // one stripe later.
+    first_destination = copies + (source_offset != 0);
+    set_timing(0, gap, latency_min, latency_max, 4, 0);
+    volume = with_crc(make_volume(1, 10, 12, first_destination + copies, 0), 1);
     add_volume(5, volume);
     stripe = stripe_bytes(volume);
     start_phase();
-    for (int index = 0; index < 6; index++) begin
-      post(copy(5, index * stripe, (6 + index) * stripe, stripe));
+    for (int index = 0; index < copies; index++) begin
+      post(copy(5, index * stripe + source_offset, (first_destination + index) * stripe, stripe));
     end
     wait_done(100000, "workload");
     if (write_log.size() > 0) begin
@@ -601,13 +633,21 @@ module pavonite_rce_tb;
       $display("FIGURE write_window_cycles %0d", last_cycle - first_cycle + 1);
       $display("FIGURE q_lanes 32");
     end
-    if (u_memory.write_ids_seen != 4'hf) begin
+    if (copies >= 4 && u_memory.write_ids_seen != 4'hf) begin
       error($sformatf("workload: write bursts came from channels %04b, not all four", u_memory.write_ids_seen));
     end
-    if (write_log.size() != 6 * 1280) begin
-      error($sformatf("workload: %0d W beats, expected %0d", write_log.size(), 6 * 1280));
+    if (write_log.size() != copies * 1280) begin
+      error($sformatf("workload: %0d W beats, expected %0d", write_log.size(), copies * 1280));
     end
     check_phase("workload");
+
+    // W is never held in this run, so the time of a written-through beat beyond the fixed path is
+    // its wait in the R skid.
+    if (longest_read_to_write >= WRITE_THROUGH_EDGES) begin
+      $display("FIGURE read_to_write_first_cycles %0d", first_read_to_write);
+      $display("FIGURE read_to_write_max_cycles %0d", longest_read_to_write);
+      $display("FIGURE read_skid_wait_max_cycles %0d", longest_read_to_write - WRITE_THROUGH_EDGES);
+    end
   endtask
 
   // RAID 5 volumes of 3, 4 and 16 disks, full and partial stripes

@@ -102,6 +102,8 @@ package rce_ref_model;
   bit          stall_log [longint unsigned];
   history_t    history [$];
   int unsigned history_completed;
+  longint unsigned first_read_to_write;
+  longint unsigned longest_read_to_write;
 
   int    error_count;
   string first_error;
@@ -703,6 +705,8 @@ package rce_ref_model;
     bit              write_at_cycle [longint unsigned];
     exact = 0;
     bounded = 0;
+    first_read_to_write = 0;
+    longest_read_to_write = 0;
     foreach (read_log[index]) begin
       reads_at[read_log[index].address].push_back(index);
     end
@@ -784,6 +788,12 @@ package rce_ref_model;
         continue;
       end
       bounded++;
+      if (bounded == 1) begin
+        first_read_to_write = write.cycle - read_log[chosen].cycle;
+      end
+      if (write.cycle - read_log[chosen].cycle > longest_read_to_write) begin
+        longest_read_to_write = write.cycle - read_log[chosen].cycle;
+      end
       if (candidates == 1) begin
         pair_read[index] = chosen;
         write_cycle_of_read[chosen] = write.cycle;
