@@ -245,3 +245,4 @@ include flow/check/reset_sim.mk
 include flow/check/scan.mk
 include flow/check/metrics.mk
 include flow/check/compare.mk
+include flow/check/throughput.mk
