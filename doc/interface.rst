@@ -456,7 +456,8 @@ Where requests meet
      - Every AR uses ID 0, so R beats return in AR order, as the engine relies on. The number of
        ARs outstanding is free. ``m_axi_rready`` can be 0 for any time, in or between bursts.
    * - AXI write ordering
-     - W bursts follow the order of their AWs with no interleaving, and a burst's first W beat
-       is not offered before its AW handshake. ``m_axi_wvalid`` can fall between beats. AWs of
-       one channel use one ID, so their B responses return in order. The order of B responses
-       across channels is free.
+     - W bursts follow the order of their AWs with no interleaving. A burst's W beats can be
+       offered before, with or after its AW handshake, and ``m_axi_wvalid`` does not wait for
+       ``m_axi_awready``. ``m_axi_wvalid`` can fall between beats. AWs of one channel use one
+       ID, so their B responses return in order. The order of B responses across channels is
+       free.

@@ -83,11 +83,6 @@ module engine_writer
   logic         head_load;
   logic         head_clk;
 
-  // AW issued ahead of the first W beat of its burst
-  logic [3:0]   aw_ahead;
-  logic         in_burst;
-  logic         w_allowed;
-
   assign burst_room = !aw_spare_valid;
   assign m_axi_awvalid = aw_valid && port_open;
   assign aw_pop = m_axi_awvalid && m_axi_awready;
@@ -178,7 +173,7 @@ module engine_writer
   end
 
   // W skid
-  assign m_axi_wvalid = head_valid && w_allowed && port_open;
+  assign m_axi_wvalid = head_valid && port_open;
   assign write_pop = m_axi_wvalid && m_axi_wready;
   assign head_free = !head_valid || write_pop;
   assign head_from_buffer = head_free && buffer_count != 4'd0;
@@ -285,21 +280,6 @@ module engine_writer
     assign buffer_data[e] = data_q;
     assign buffer_strb[e] = strb_q;
     assign buffer_last[e] = last_q;
-  end
-
-  // a burst's first W beat waits for its AW
-  assign w_allowed = in_burst || aw_ahead != 4'd0;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      aw_ahead <= 4'd0;
-      in_burst <= 1'b0;
-    end else begin
-      aw_ahead <= aw_ahead + 4'(aw_pop) - 4'(write_pop && !in_burst);
-      if (write_pop) begin
-        in_burst <= !m_axi_wlast;
-      end
-    end
   end
 
 endmodule
