@@ -111,7 +111,8 @@ The handshake outputs ``desc_ready``, ``cpl_valid``, ``m_axi_awvalid``, ``m_axi_
 from the moment of the assertion and not only from the next edge. Let edge 0 be the first
 ``core_clk`` edge at which ``core_rst_n`` is sampled 1. These outputs stay 0 until edge 2, so the
 first transfer on any core port can happen at edge 3, and a ``desc_valid`` held from the first
-cycle after the release is taken at edge 3.
+cycle after the release is taken at edge 3. This holds for every reset length, down to one edge
+that samples ``core_rst_n`` 0.
 
 The AHB front end is reset by ``fab_rst_n`` alone. A transfer whose address phase comes at the
 first ``fab_clk`` edge after the release is taken and held with wait states until the registers
@@ -253,7 +254,7 @@ revisions.
 Port                Dir  Width Description
 =================== ==== ===== ====================================================================
 ``core_clk``        in   1
-``core_rst_n``      in   1     the top's first reset stage; registered once more inside
+``core_rst_n``      in   1     the top's second reset stage; registered once more inside
 ``cmd_valid``       in   1     descriptor setup, once per descriptor, before its first slot
 ``cmd_ready``       out  1     1 when the channel holds no descriptor
 ``cmd_data``        in   7     [4:0] rot - 1, [5] raid6, [6] CRC enable (``final``; unloaded in
@@ -342,13 +343,14 @@ Reset of the partition
 
 Let edge r be the first ``core_clk`` edge at which the partition samples ``core_rst_n`` 0, and
 edge 0 the first edge after it at which ``core_rst_n`` is sampled 1 (edge r + 1 for the shortest
-reset). The second reset stage falls at edge r and rises at edge 0, and every channel register
-with a reset takes its reset value at each edge from r + 1 to 0. ``cmd_ready``, ``sts_valid``, ``wr_valid`` and
+reset). The channel's own reset stage falls at edge r and rises at edge 0, and every channel
+register with a reset takes its reset value at each edge from r + 1 to 0. ``cmd_ready``, ``sts_valid``, ``wr_valid`` and
 ``sts_crc`` are therefore 0 from edge r + 1, and ``cmd_ready`` rises at edge 1, so the first
 ``cmd_`` handshake can happen at edge 2. Between edges r and r + 1 the outputs keep their values. A
 handshake at edge r + 1 is discarded, and so are slots from edge r + 1 to edge 0. The top's side of
-the port is reset by the same stage at the same edges, so neither side keeps a transfer from
-them.
+the port is reset by the top's third stage, which is registered from the same signal as the
+channel's own stage and so takes the reset at the same edges, and neither side keeps a transfer
+from them.
 
 CRC-32C of the channel
 ~~~~~~~~~~~~~~~~~~~~~~

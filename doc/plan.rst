@@ -279,7 +279,7 @@ slot still runs, and the word is the CRC of the source bytes as they were receiv
 
 With the enable clear, neither gate opens and ``sts_crc`` is 0. A core reset clears the four
 control bits at the edge after the first edge at which the partition samples ``core_rst_n`` 0,
-when the channel's second reset stage is first seen low, however short the reset. ``sts_crc`` is
+when the channel's own reset stage is first seen low, however short the reset. ``sts_crc`` is
 0 from then until the next descriptor's ``cmd_`` handshake. C and the partials have no reset,
 because the first emitted beat sets C whatever it held. A descriptor cut off by the reset gets no
 completion, and the next one starts from the initial value.
@@ -438,11 +438,13 @@ Each domain has its own active-low reset. ``core_rst_n`` is the AXI ARESETn and 
 AHB HRESETn, so each can be asserted at any time and is released synchronously to its clock.
 Inside, both are synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
 
-* Core reset. ``core_rst_n`` is registered once near its pin (stage 1), which feeds the
-  partitions, and once more in the top and in each partition (stage 2), so every core register
-  sees equal depth. A third top flop opens the ports one cycle after stage 2. Every handshake
-  output is also gated by ``core_rst_n`` itself, so it falls at the assertion and not at the next
-  edge.
+* Core reset. ``core_rst_n`` is registered once near its pin (stage 1), and stage 1 is registered
+  once more (stage 2). No other flop samples ``core_rst_n`` or stage 1, so every later flop takes
+  a resolved value. Stage 2 feeds the partitions, which register it once more, and a third top
+  stage resets the top's units, so every core register sees equal depth. The ``port_open`` flops,
+  registered from stage 2 as well, open the ports as the units leave reset. Every handshake
+  output is also gated by ``core_rst_n`` and stages 1 and 2, so it falls at the assertion and
+  stays 0 until the ports open.
 * Fab reset. The AHB front end (address phase capture, ``ahb_hreadyout``, ``ahb_hresp``) is reset
   directly by ``fab_rst_n``. The registers behind it are reset through a two-stage pipeline and
   then wait until a request dropped by the reset has been seen through the synchronizers. Register

@@ -8,7 +8,7 @@
 # registers too, and top_eco_05's flat reference came 6.7 ps earlier at FF
 # (u_engine.u_launcher.gen_pair[1].data_q[203] at 269.6 ps against
 # u_engine.u_writer.gen_buffer[8].data_q[235] at 276.3 ps). Every input's hold requirement is then
-# that much harder flat, and scan_in[1] to desc_port_stage2_n (SI) met the top's sign-off at
+# that much harder flat, and scan_in[1] to a descriptor port flop (SI) met the top's sign-off at
 # +3.5 ps and missed flat by 3.3 ps. The repair therefore reads each input's earliest arrival
 # ECO_HOLD_PORT_MARGIN ps (default 10) before the constraints' 0.
 

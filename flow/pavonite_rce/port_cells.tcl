@@ -1,8 +1,8 @@
 # The descriptor and completion handshakes have 420 ps inside the block, and their last gates
-# also take the raw core reset from the south edge. The placer leaves those gates between the two
-# pins, so they and their port_open flops are moved beside the west pin before legalization, and
-# so is the completion head's valid flop with its next-state logic. The reset then crosses the die
-# on a path of its own, bounded by its set_max_delay.
+# also take the raw core reset and its first two stages from the south edge. The placer leaves
+# those gates between the two pins, so they and their port_open flops are moved beside the west
+# pin before legalization, and so is the completion head's valid flop with its next-state logic.
+# The raw reset then crosses the die on a path of its own, bounded by its set_max_delay.
 set block [ord::get_db_block]
 foreach port {cpl_valid desc_ready} {
   set bterm [$block findBTerm $port]

@@ -75,14 +75,14 @@ module front_desc_queue (
 
   // pointers and fill
   // The ready flop looks one arrival ahead, so the input register never finds the
-  // sram full.
+  // sram full. It leaves reset at 1, because the port opens in the first cycle after the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       stored_q <= '0;
       read_pending_q <= 1'b0;
-      ready_q <= 1'b0;
+      ready_q <= 1'b1;
     end else begin
       write_pointer_q <= write_pointer_q + 6'(sram_write);
       read_pointer_q <= read_pointer_q + 6'(sram_read);

@@ -68,11 +68,11 @@ module pavonite_rce
 
   logic          core_rst_stage1_n;
   logic          core_rst_stage2_n;
+  logic          core_rst_stage3_n;
+  logic          handshake_enable;
   logic          port_open;
   logic          desc_port_open;
   logic          cpl_port_open;
-  logic          desc_port_stage2_n;
-  logic          cpl_port_stage2_n;
   logic          desc_ready_open;
   logic          cpl_valid_open;
   logic          awvalid_open;
@@ -162,12 +162,13 @@ module pavonite_rce
   logic [31:0]   ch_sts_crc [4];
 
   // core reset pipeline
-  // Stage 1 also feeds the channels, which register it once more, so the ports open one cycle
-  // after stage 2, once every core register has left reset. The raw reset closes them at its
-  // assertion, between edges.
+  // Stage 1 alone samples the asynchronous core_rst_n, and stage 2 alone samples stage 1, so every
+  // later flop takes a resolved value. Stage 2 drives the partitions, which register it once more,
+  // and stage 3 resets the top's units at the same edges.
   always_ff @(posedge core_clk) begin
     core_rst_stage1_n <= core_rst_n;
     core_rst_stage2_n <= core_rst_stage1_n;
+    core_rst_stage3_n <= core_rst_stage2_n;
   end
 
   // The descriptor and completion ports have 420 ps inside the block, too little to reach the west
@@ -175,45 +176,36 @@ module pavonite_rce
   // stops synthesis from merging the copies.
   (* keep *)
   always_ff @(posedge core_clk) begin
-    port_open <= core_rst_stage1_n & core_rst_stage2_n;
-  end
-
-  // The two far copies take stage 2 from copies of their own, because stage 2 itself reaches
-  // them only through the fanout tree of every unit's reset.
-  (* keep *)
-  always_ff @(posedge core_clk) begin
-    desc_port_stage2_n <= core_rst_stage1_n;
+    port_open <= core_rst_stage2_n;
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    desc_port_open <= core_rst_stage1_n & desc_port_stage2_n;
+    desc_port_open <= core_rst_stage2_n;
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    cpl_port_stage2_n <= core_rst_stage1_n;
+    cpl_port_open <= core_rst_stage2_n;
   end
 
-  (* keep *)
-  always_ff @(posedge core_clk) begin
-    cpl_port_open <= core_rst_stage1_n & cpl_port_stage2_n;
-  end
+  // The raw reset closes the handshake pins at its assertion, between edges, and stages 1 and 2
+  // keep them closed until port_open falls, while the units still run on with their state from
+  // before the reset. No register reads the raw reset.
+  assign handshake_enable = core_rst_n & core_rst_stage1_n & core_rst_stage2_n;
 
-  // The raw reset gates only the handshake pins, so that no register depends on it through
-  // logic. Inside, the units see port_open, a flop equal to stages 2 and 3 released.
-  assign desc_ready = desc_ready_open & core_rst_n;
-  assign cpl_valid = cpl_valid_open & core_rst_n;
-  assign m_axi_awvalid = awvalid_open & core_rst_n;
-  assign m_axi_wvalid = wvalid_open & core_rst_n;
-  assign m_axi_bready = bready_open & core_rst_n;
-  assign m_axi_arvalid = arvalid_open & core_rst_n;
-  assign m_axi_rready = rready_open & core_rst_n;
+  assign desc_ready = desc_ready_open & handshake_enable;
+  assign cpl_valid = cpl_valid_open & handshake_enable;
+  assign m_axi_awvalid = awvalid_open & handshake_enable;
+  assign m_axi_wvalid = wvalid_open & handshake_enable;
+  assign m_axi_bready = bready_open & handshake_enable;
+  assign m_axi_arvalid = arvalid_open & handshake_enable;
+  assign m_axi_rready = rready_open & handshake_enable;
 
   // descriptor queue
   front_desc_queue u_desc_queue (
     .clk        (core_clk),
-    .rst_n      (core_rst_stage2_n),
+    .rst_n      (core_rst_stage3_n),
     .port_open  (desc_port_open),
     .test_mode  (test_mode),
     .desc_valid (desc_valid),
@@ -228,7 +220,7 @@ module pavonite_rce
   // volume table
   front_volume_table u_volume_table (
     .clk           (core_clk),
-    .rst_n         (core_rst_stage2_n),
+    .rst_n         (core_rst_stage3_n),
     .vol_req_valid (vol_req_valid),
     .vol_req_write (vol_req_write),
     .vol_req_index (vol_req_index),
@@ -242,7 +234,7 @@ module pavonite_rce
   // mapper
   front_mapper u_mapper (
     .clk             (core_clk),
-    .rst_n           (core_rst_stage2_n),
+    .rst_n           (core_rst_stage3_n),
     .test_mode       (test_mode),
     .head_valid      (queue_head_valid),
     .head_data       (queue_head_data),
@@ -268,7 +260,7 @@ module pavonite_rce
   // stripe lock table
   front_lock_table u_lock_table (
     .clk                (core_clk),
-    .rst_n              (core_rst_stage2_n),
+    .rst_n              (core_rst_stage3_n),
     .test_mode          (test_mode),
     .lock_req_valid     (lock_req_valid),
     .lock_req           (lock_req),
@@ -298,7 +290,7 @@ module pavonite_rce
   // completion order and queue
   front_completion_order u_completion_order (
     .clk             (core_clk),
-    .rst_n           (core_rst_stage2_n),
+    .rst_n           (core_rst_stage3_n),
     .alloc           (queue_head_pop),
     .alloc_tag       (queue_head_data[15:8]),
     .alloc_seq       (seq_next),
@@ -322,7 +314,7 @@ module pavonite_rce
 
   front_completion_queue u_completion_queue (
     .clk        (core_clk),
-    .rst_n      (core_rst_stage2_n),
+    .rst_n      (core_rst_stage3_n),
     .port_open  (cpl_port_open),
     .test_mode  (test_mode),
     .push_valid (push_valid),
@@ -338,8 +330,7 @@ module pavonite_rce
     .fab_clk           (fab_clk),
     .fab_rst_n         (fab_rst_n),
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
-    .core_rst_stage2_n (core_rst_stage2_n),
+    .core_rst_stage3_n (core_rst_stage3_n),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),
@@ -366,7 +357,7 @@ module pavonite_rce
   // engine
   rce_engine u_engine (
     .core_clk           (core_clk),
-    .rst_n              (core_rst_stage2_n),
+    .rst_n              (core_rst_stage3_n),
     .port_open          (port_open),
     .test_mode          (test_mode),
     .job_valid          (job_valid),
@@ -439,7 +430,7 @@ module pavonite_rce
   // channel 0
   stripe_channel u_channel_0 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_stage1_n),
+    .core_rst_n   (core_rst_stage2_n),
     .cmd_valid    (ch_cmd_valid[0]),
     .cmd_ready    (ch_cmd_ready[0]),
     .cmd_data     (ch_cmd_data[0]),
@@ -473,7 +464,7 @@ module pavonite_rce
   // channel 1
   stripe_channel u_channel_1 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_stage1_n),
+    .core_rst_n   (core_rst_stage2_n),
     .cmd_valid    (ch_cmd_valid[1]),
     .cmd_ready    (ch_cmd_ready[1]),
     .cmd_data     (ch_cmd_data[1]),
@@ -507,7 +498,7 @@ module pavonite_rce
   // channel 2
   stripe_channel u_channel_2 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_stage1_n),
+    .core_rst_n   (core_rst_stage2_n),
     .cmd_valid    (ch_cmd_valid[2]),
     .cmd_ready    (ch_cmd_ready[2]),
     .cmd_data     (ch_cmd_data[2]),
@@ -541,7 +532,7 @@ module pavonite_rce
   // channel 3
   stripe_channel u_channel_3 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_stage1_n),
+    .core_rst_n   (core_rst_stage2_n),
     .cmd_valid    (ch_cmd_valid[3]),
     .cmd_ready    (ch_cmd_ready[3]),
     .cmd_data     (ch_cmd_data[3]),

@@ -2,10 +2,7 @@ module rce_control (
   input  logic         fab_clk,
   input  logic         fab_rst_n,
   input  logic         core_clk,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         core_rst_n,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic         core_rst_stage2_n,
+  input  logic         core_rst_stage3_n,
 
   // AHB-Lite subordinate
   input  logic         ahb_hsel,
@@ -253,7 +250,7 @@ module rce_control (
   // core domain side
   control_core u_core (
     .core_clk(core_clk),
-    .rst_n(core_rst_stage2_n),
+    .rst_n(core_rst_stage3_n),
     .request(request_q),
     .vol_req_valid(vol_req_valid),
     .vol_req_done(vol_req_done),
