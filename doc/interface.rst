@@ -114,9 +114,11 @@ first transfer on any core port can happen at edge 3, and a ``desc_valid`` held 
 cycle after the release is taken at edge 3. This holds for every reset length, down to one edge
 that samples ``core_rst_n`` 0.
 
-The AHB front end is reset by ``fab_rst_n`` alone. A transfer whose address phase comes at the
-first ``fab_clk`` edge after the release is taken and held with wait states until the registers
-behind the front end are out of reset, and then completes normally.
+The AHB front end is reset by ``fab_rst_n`` alone. At every ``fab_clk`` edge after the first one
+that samples ``fab_rst_n`` 0, up to and including the first one that samples it 1 again,
+``ahb_hreadyout`` is 1 and a data phase that ends there takes no effect. A transfer whose address
+phase comes at the first ``fab_clk`` edge after the release is taken and held with wait states
+until the registers behind the front end are out of reset, and then completes normally.
 
 Formats
 -------
@@ -221,7 +223,9 @@ Control registers
 
 Registers are 32 bits wide. A transfer with ``ahb_hsize`` other than 2 or an address that is not a
 multiple of 4 gets an ERROR response. Other offsets read 0 and ignore writes, and writes to
-read-only registers are ignored, both with OKAY.
+read-only registers are ignored, both with OKAY. A write takes effect at the ``fab_clk`` edge after
+the one that ends its data phase, and a transfer whose data phase directly follows a write's gets
+one wait state, so it sees the write.
 
 ========== ============= ====== ===================================================================
 Offset     Name          Access Fields
@@ -440,7 +444,9 @@ Where requests meet
        entry is written whole or not at all, and a read back shows the whole old or the whole new
        entry. No volume command can start until the dropped request has been seen through. An
        AHB write whose data phase ends at an edge at which ``fab_rst_n`` is already 0 is dropped.
-       The engine and its traffic are not affected.
+       A write to VOL_CMD or VOL_DATA, or the copy of a read command's entry into VOL_DATA, whose
+       last edge meets the assertion of ``fab_rst_n`` is carried out whole or dropped whole. The
+       engine and its traffic are not affected.
    * - Read error (SLVERR or DECERR on an R beat)
      - Every planned transfer still takes place and the status is READ_ERROR. In a
        read-modify-write, a destination beat whose source, old data, old P or old Q beat had the

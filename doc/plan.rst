@@ -445,11 +445,15 @@ Inside, both are synchronous resets, because no ASAP7 scan flop has an asynchron
   registered from stage 2 as well, open the ports as the units leave reset. Every handshake
   output is also gated by ``core_rst_n`` and stages 1 and 2, so it falls at the assertion and
   stays 0 until the ports open.
-* Fab reset. The AHB front end (address phase capture, ``ahb_hreadyout``, ``ahb_hresp``) is reset
-  directly by ``fab_rst_n``. The registers behind it are reset through a two-stage pipeline and
-  then wait until a request dropped by the reset has been seen through the synchronizers. Register
-  writes are also gated by ``fab_rst_n`` itself, and the volume request rises one cycle after its
-  command is stored. The held volume entry, index and operation have no reset.
+* Fab reset. ``fab_rst_n`` is registered once (stage 1), and no other flop samples it. The AHB
+  front end (address phase capture, ``ahb_hreadyout``, ``ahb_hresp``) follows stage 1: while it
+  is 0 no data phase completes and ``ahb_hreadyout`` is 1, but an address phase is still taken,
+  so the first transfer after the release is not lost. A register write is held for one cycle
+  and carried out only if stage 1, which sampled ``fab_rst_n`` at the edge that ended the write,
+  is 1. The registers behind the front end are reset through a second stage and then wait until
+  a request dropped by the reset has been seen through the synchronizers. The volume request
+  rises one cycle after its command is stored and only while stage 1 is 1. The held volume entry,
+  index and operation have no reset.
 
 Modes and scan
 --------------

@@ -67,6 +67,11 @@ module rce_control (
   logic           phase_open;
   logic           error_first;
   logic           phase_done;
+  logic           write_pending_q;
+  logic           write_command_q;
+  logic           write_entry_q;
+  logic [2:0]     write_word_q;
+  logic [31:0]    write_data_q;
   logic           write_accept;
   logic           entry_write;
   logic           command_write;
@@ -106,6 +111,8 @@ module rce_control (
   endfunction
 
   // register reset pipeline
+  // Stage 1 alone samples the asynchronous fab_rst_n. Every register decision follows stage 1 or
+  // stage 2, so an assertion that meets an edge is taken whole at that edge or the next.
   always_ff @(posedge fab_clk) begin
     fab_rst_stage1_n <= fab_rst_n;
     fab_rst_stage2_n <= fab_rst_stage1_n;
@@ -134,25 +141,26 @@ module rce_control (
     end
   end
 
-  assign registers_ready = settled & !reset_release_q;
+  // A transfer behind a write waits for the cycle in which the write is carried out.
+  assign registers_ready = fab_rst_stage1_n & settled & !reset_release_q & !write_pending_q;
 
   // address phase
+  // While stage 1 is low no data phase completes and ahb_hreadyout is 1, so a held transfer is
+  // dropped. The address phase is still taken, because the manager drives IDLE in reset and the
+  // first transfer after the release comes while stage 1 is low.
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_n) begin
+    if (ahb_hready) begin
+      phase_valid_q <= ahb_hsel & ahb_htrans[1];
+      phase_write_q <= ahb_hwrite;
+      phase_bad_q <= (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00);
+      phase_word_q <= ahb_haddr[11:2];
+    end else if (!fab_rst_stage1_n) begin
       phase_valid_q <= 1'b0;
       phase_write_q <= 1'b0;
       phase_bad_q <= 1'b0;
       phase_word_q <= '0;
-      error_second_q <= 1'b0;
-    end else begin
-      if (ahb_hready) begin
-        phase_valid_q <= ahb_hsel & ahb_htrans[1];
-        phase_write_q <= ahb_hwrite;
-        phase_bad_q <= (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00);
-        phase_word_q <= ahb_haddr[11:2];
-      end
-      error_second_q <= error_first;
     end
+    error_second_q <= error_first;
   end
 
   // register decode
@@ -171,13 +179,29 @@ module rce_control (
   assign error_first = phase_open & registers_ready & refuse;
   assign phase_done = phase_open & registers_ready & !refuse;
 
-  assign ahb_hreadyout = !phase_open | phase_done;
+  assign ahb_hreadyout = !phase_open | phase_done | !fab_rst_stage1_n;
   assign ahb_hresp = error_first | error_second_q;
 
-  // a write is dropped at an edge where fab_rst_n is already asserted
-  assign write_accept = phase_done & phase_write_q & fab_rst_n;
-  assign entry_write = write_accept & select_entry;
-  assign command_write = write_accept & select_command;
+  // register write
+  // A write is held for one cycle and carried out only if stage 1, which sampled fab_rst_n at the
+  // edge that ended its data phase, is high. The manager's write data is not valid once it is in
+  // reset, so a write that ends at an edge where fab_rst_n is already low is dropped whole.
+  always_ff @(posedge fab_clk) begin
+    write_pending_q <= phase_done & phase_write_q;
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (phase_done & phase_write_q) begin
+      write_command_q <= select_command;
+      write_entry_q <= select_entry;
+      write_word_q <= phase_word_q[2:0];
+      write_data_q <= ahb_hwdata;
+    end
+  end
+
+  assign write_accept = write_pending_q & fab_rst_stage1_n;
+  assign entry_write = write_accept & write_entry_q;
+  assign command_write = write_accept & write_command_q;
 
   // volume command
   always_comb begin
@@ -189,12 +213,12 @@ module rce_control (
         end
       end
       COMMAND_START: begin
-        if (fab_rst_n) begin
+        if (fab_rst_stage1_n) begin
           command_state_next = COMMAND_REQUEST;
         end
       end
       COMMAND_REQUEST: begin
-        if (acknowledge_synced & fab_rst_n) begin
+        if (acknowledge_synced & fab_rst_stage1_n) begin
           command_state_next = COMMAND_RELEASE;
         end
       end
@@ -224,20 +248,20 @@ module rce_control (
   // use them, across a fab reset too.
   always_ff @(posedge fab_clk) begin
     if (command_write) begin
-      command_index_q <= ahb_hwdata[5:0];
-      command_write_q <= !ahb_hwdata[8];
+      command_index_q <= write_data_q[5:0];
+      command_write_q <= !write_data_q[8];
     end
   end
 
-  assign entry_copy = (command_state_q == COMMAND_REQUEST) & acknowledge_synced & fab_rst_n & !command_write_q;
+  assign entry_copy = (command_state_q == COMMAND_REQUEST) & acknowledge_synced & fab_rst_stage1_n & !command_write_q;
 
   always_ff @(posedge fab_clk) begin
     if (entry_copy) begin
       volume_entry_q <= read_entry;
     end else begin
       for (int word = 0; word < 8; word++) begin
-        if (entry_write & (phase_word_q[2:0] == word[2:0])) begin
-          volume_entry_q[32 * word +: 32] <= ahb_hwdata;
+        if (entry_write & (write_word_q == word[2:0])) begin
+          volume_entry_q[32 * word +: 32] <= write_data_q;
         end
       end
     end
@@ -272,7 +296,7 @@ module rce_control (
     .WIDTH(2)
   ) u_handshake_sync (
     .clk(fab_clk),
-    .rst_n(fab_rst_n),
+    .rst_n(fab_rst_stage1_n),
     .d({core_acknowledge, core_active}),
     .q({acknowledge_synced, active_synced})
   );
@@ -281,7 +305,7 @@ module rce_control (
     .WIDTH(2)
   ) u_status_sync (
     .clk(fab_clk),
-    .rst_n(fab_rst_n),
+    .rst_n(fab_rst_stage1_n),
     .d({core_in_reset, core_idle_flag}),
     .q({in_reset_synced, idle_synced})
   );
@@ -290,7 +314,7 @@ module rce_control (
     .WIDTH(16)
   ) u_completed_sync (
     .clk(fab_clk),
-    .rst_n(fab_rst_n),
+    .rst_n(fab_rst_stage1_n),
     .d(completed_gray),
     .q(completed_gray_synced)
   );
@@ -299,7 +323,7 @@ module rce_control (
     .WIDTH(16)
   ) u_errors_sync (
     .clk(fab_clk),
-    .rst_n(fab_rst_n),
+    .rst_n(fab_rst_stage1_n),
     .d(errors_gray),
     .q(errors_gray_synced)
   );
