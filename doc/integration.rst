@@ -175,8 +175,8 @@ Clocks
 
 The two clocks are asynchronous, and all crossings between them lie inside the block (four-phase
 request with held data, two-flop synchronizers, Gray-coded counters). The block's constraints bound
-each crossing to 1,000 ps without clock latency and cut its hold check. They declare no clock
-groups. In ``shift`` both clock pins carry the 100 MHz tester clock.
+each crossing to 1,000 ps without clock latency, the flag that holds the counters across a core
+reset to 500 ps, and cut its hold check. They declare no clock groups. In ``shift`` both clock pins carry the 100 MHz tester clock.
 
 From the ``core_clk`` pin the tree builder makes the tree of the top's own registers, and the
 ``fab_clk`` tree is built separately. Each partition clock pin and each SRAM clock pin then has a

@@ -433,10 +433,11 @@ Where requests meet
        lost. A channel's CRC of a descriptor cut off by the reset is dropped, and the next
        descriptor's CRC starts from the initial value. The AXI side is reset with it, since
        ``core_rst_n`` is ARESETn. The 64 volume valid bits are cleared, so firmware must write
-       the volume table again. CPL_COUNT and ERR_COUNT return to 0. A VOL_CMD write while the
-       core domain is in reset gets ERROR, and other registers answer normally. A volume command
-       that is crossing when the reset asserts may take effect or not, and firmware repeats it
-       once STATUS[0] reads 0.
+       the volume table again. CPL_COUNT and ERR_COUNT return to 0, and a read of either around
+       the reset returns the count from before it or 0, never another value. A VOL_CMD write
+       while the core domain is in reset gets ERROR, and other registers answer normally. A
+       volume command that is crossing when the reset asserts may take effect or not, and
+       firmware repeats it once STATUS[0] reads 0.
    * - Fab reset alone, in mid-traffic
      - The registers return to their reset values, except the held volume entry, its index and
        its operation, which keep their value. A pending volume request is dropped. The core side

@@ -432,7 +432,10 @@ fab_clk     2.5 ns    10 ns     75 ps             10 ps
 ``core_clk`` clocks all of the engine except the control registers, which run on ``fab_clk``. The
 two clocks are asynchronous. Volume table commands cross by a four-phase request and acknowledge
 with the entry held stable while the request is up. Status crosses by two-flop synchronizers
-(``rce_sync``) and the counters in Gray code.
+(``rce_sync``) and the counters in Gray code. A core reset clears several bits of a count at one
+edge, so a flag crosses beside the counts that rises one ``core_clk`` edge before they clear and
+falls two edges after their reset ends, and while it is set the fab side reads the last count it
+took.
 
 Each domain has its own active-low reset. ``core_rst_n`` is the AXI ARESETn and ``fab_rst_n`` the
 AHB HRESETn, so each can be asserted at any time and is released synchronously to its clock.

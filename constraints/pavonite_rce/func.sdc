@@ -88,7 +88,7 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # crossings between core_clk and fab_clk
 # The clocks are asynchronous. Each crossing is bounded to 1000 ps, one functional core_clk
-# period, without clock latency, and its hold check is cut.
+# period, or less where its reason says so, without clock latency, and its hold check is cut.
 
 # volume command request, into its core_clk synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_pins u_control.u_core.u_request_sync.stage1_q*/D]
@@ -109,6 +109,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_control.u_hand
 set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_control.u_core.u_completed_counter.gray* u_control.u_core.u_errors_counter.gray*}] -to [get_pins {u_control.u_completed_sync.stage1_q*/D u_control.u_errors_sync.stage1_q*/D}]
 # asynchronous clocks: no hold relation
 set_false_path -hold -from [get_cells {u_control.u_core.u_completed_counter.gray* u_control.u_core.u_errors_counter.gray*}] -to [get_pins {u_control.u_completed_sync.stage1_q*/D u_control.u_errors_sync.stage1_q*/D}]
+
+# count hold flag, into its fab_clk synchronizer
+# Bounded to half a core_clk period: the flag rises one core_clk edge before a core reset clears the
+# Gray counts, and must reach its synchronizer ahead of every Gray bit that the reset changes.
+set_max_delay 500 -ignore_clock_latency -from [get_cells u_control.u_core.count_hold_q*] -to [get_pins u_control.u_count_hold_sync.stage1_q*/D]
+# asynchronous clocks: no hold relation
+set_false_path -hold -from [get_cells u_control.u_core.count_hold_q*] -to [get_pins u_control.u_count_hold_sync.stage1_q*/D]
 
 # entry read back, held by the core side until the acknowledge has crossed
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_control.u_core.read_entry*] -to [get_clocks fab_clk]

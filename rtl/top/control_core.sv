@@ -1,5 +1,6 @@
 module control_core (
   input  logic         core_clk,
+  input  logic         rst_early_n,
   input  logic         rst_n,
 
   // volume table crossing
@@ -18,7 +19,8 @@ module control_core (
   input  logic         cpl_event,
   input  logic         cpl_event_error,
   output logic [15:0]  completed_gray,
-  output logic [15:0]  errors_gray
+  output logic [15:0]  errors_gray,
+  output logic         count_hold
 );
 
   logic         request_synced;
@@ -33,6 +35,9 @@ module control_core (
   logic [255:0] read_entry_q;
   logic         in_reset_q;
   logic         idle_q;
+  logic         count_reset;
+  logic         count_reset_delayed_q;
+  logic         count_hold_q;
 
   // request edge
   rce_sync #(
@@ -109,5 +114,18 @@ module control_core (
     .increment(cpl_event & cpl_event_error),
     .gray(errors_gray)
   );
+
+  // count hold flag
+  // A reset clears several Gray bits at one edge. The flag rises at the edge before, the first
+  // that samples rst_early_n low, and falls two edges after the counters' reset ends, so the fab
+  // side, which samples it with the counts, keeps its last value around that edge.
+  assign count_reset = !(rst_early_n & rst_n);
+
+  always_ff @(posedge core_clk) begin
+    count_reset_delayed_q <= count_reset;
+    count_hold_q <= count_reset | count_reset_delayed_q;
+  end
+
+  assign count_hold = count_hold_q;
 
 endmodule

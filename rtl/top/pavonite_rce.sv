@@ -330,6 +330,7 @@ module pavonite_rce
     .fab_clk           (fab_clk),
     .fab_rst_n         (fab_rst_n),
     .core_clk          (core_clk),
+    .core_rst_stage2_n (core_rst_stage2_n),
     .core_rst_stage3_n (core_rst_stage3_n),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),

@@ -2,6 +2,7 @@ module rce_control (
   input  logic         fab_clk,
   input  logic         fab_rst_n,
   input  logic         core_clk,
+  input  logic         core_rst_stage2_n,
   input  logic         core_rst_stage3_n,
 
   // AHB-Lite subordinate
@@ -93,12 +94,18 @@ module rce_control (
   logic           core_idle_flag;
   logic [15:0]    completed_gray;
   logic [15:0]    errors_gray;
+  logic           core_count_hold;
   logic           acknowledge_synced;
   logic           active_synced;
   logic           in_reset_synced;
   logic           idle_synced;
   logic [15:0]    completed_gray_synced;
   logic [15:0]    errors_gray_synced;
+  logic           count_hold_synced;
+  logic [15:0]    completed_gray_read;
+  logic [15:0]    errors_gray_read;
+  logic [15:0]    completed_gray_last_q;
+  logic [15:0]    errors_gray_last_q;
   logic [15:0]    completed_count;
   logic [15:0]    errors_count;
 
@@ -274,6 +281,7 @@ module rce_control (
   // core domain side
   control_core u_core (
     .core_clk(core_clk),
+    .rst_early_n(core_rst_stage2_n),
     .rst_n(core_rst_stage3_n),
     .request(request_q),
     .vol_req_valid(vol_req_valid),
@@ -288,7 +296,8 @@ module rce_control (
     .cpl_event(cpl_event),
     .cpl_event_error(cpl_event_error),
     .completed_gray(completed_gray),
-    .errors_gray(errors_gray)
+    .errors_gray(errors_gray),
+    .count_hold(core_count_hold)
   );
 
   // synchronizers into fab_clk
@@ -328,8 +337,33 @@ module rce_control (
     .q(errors_gray_synced)
   );
 
-  assign completed_count = gray_to_binary(completed_gray_synced);
-  assign errors_count = gray_to_binary(errors_gray_synced);
+  rce_sync #(
+    .WIDTH(1)
+  ) u_count_hold_sync (
+    .clk(fab_clk),
+    .rst_n(fab_rst_stage1_n),
+    .d(core_count_hold),
+    .q(count_hold_synced)
+  );
+
+  // counts across a core reset
+  // The hold flag is sampled at the same edges as the counts. While it is high a sample can be
+  // taken as several Gray bits change, so the last value taken is read instead.
+  assign completed_gray_read = count_hold_synced ? completed_gray_last_q : completed_gray_synced;
+  assign errors_gray_read = count_hold_synced ? errors_gray_last_q : errors_gray_synced;
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_stage1_n) begin
+      completed_gray_last_q <= '0;
+      errors_gray_last_q <= '0;
+    end else begin
+      completed_gray_last_q <= completed_gray_read;
+      errors_gray_last_q <= errors_gray_read;
+    end
+  end
+
+  assign completed_count = gray_to_binary(completed_gray_read);
+  assign errors_count = gray_to_binary(errors_gray_read);
 
   // read data
   always_comb begin
