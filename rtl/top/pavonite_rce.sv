@@ -168,12 +168,17 @@ module pavonite_rce
   always_ff @(posedge core_clk) begin
     core_rst_stage1_n <= core_rst_n;
     core_rst_stage2_n <= core_rst_stage1_n;
+  end
+
+  // Stage 3 and the port_open copies below all register stage 2. Keep stops synthesis from
+  // merging them, which would hang the units' reset tree on a flop placed beside a port.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
     core_rst_stage3_n <= core_rst_stage2_n;
   end
 
   // The descriptor and completion ports have 420 ps inside the block, too little to reach the west
-  // edge from the spine, so each gets a copy of port_open that is placed beside its pins. Keep
-  // stops synthesis from merging the copies.
+  // edge from the spine, so each gets a copy of port_open that is placed beside its pins.
   (* keep *)
   always_ff @(posedge core_clk) begin
     port_open <= core_rst_stage2_n;
