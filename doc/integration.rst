@@ -176,7 +176,8 @@ Clocks
 The two clocks are asynchronous, and all crossings between them lie inside the block (four-phase
 request with held data, two-flop synchronizers, Gray-coded counters). The block's constraints bound
 each crossing to 1,000 ps without clock latency, the flag that holds the counters across a core
-reset to 500 ps, and cut its hold check. They declare no clock groups. In ``shift`` both clock pins carry the 100 MHz tester clock.
+reset to 500 ps, and cut its hold check. They declare no clock groups. In ``shift`` both clock
+pins carry the 100 MHz tester clock.
 
 From the ``core_clk`` pin the tree builder makes the tree of the top's own registers, and the
 ``fab_clk`` tree is built separately. Each partition clock pin and each SRAM clock pin then has a
@@ -504,8 +505,8 @@ each release are given in the Pavonite-RCE interface specification, Port opening
      - the handshake outputs (``desc_ready``, ``cpl_valid``, ``m_axi_awvalid``, ``m_axi_wvalid``,
        ``m_axi_bready``, ``m_axi_arvalid``, ``m_axi_rready``) fall at once, not at the next edge
      - the AHB front end (address phase capture, ``ahb_hreadyout``, ``ahb_hresp``) and the
-       registers behind it follow one flop that samples the reset, and a register write whose
-       data phase ends at an edge that samples the reset 0 is dropped
+       registers behind it follow the second of two flops on the reset, and a register write
+       whose data phase ends at an edge that samples the reset 0 is dropped
    * - First cycle after the release
      - With edge 0 the first ``core_clk`` edge that samples the reset 1, the handshake outputs stay
        0 until edge 2, and the first transfer on any core port can happen at edge 3. A

@@ -20,10 +20,12 @@ Port             Dir  Width Description
 ================ ==== ===== ======================================================================
 ``core_clk``     in   1     engine clock, 1.0 GHz
 ``core_rst_n``   in   1     core domain reset (AXI ARESETn), asserted at any time, released
-                            synchronously to ``core_clk``
+                            synchronously to ``core_clk``; at least one edge must sample it 0
+                            with setup and hold met, or the reset can be missed
 ``fab_clk``      in   1     control register clock, 400 MHz, asynchronous to ``core_clk``
 ``fab_rst_n``    in   1     control register reset (AHB HRESETn), asserted at any time,
-                            released synchronously to ``fab_clk``
+                            released synchronously to ``fab_clk``; at least one edge must
+                            sample it 0 with setup and hold met
 ``scan_in``      in   20    scan chain inputs
 ``scan_out``     out  20    scan chain outputs
 ``scan_en``      in   1     scan shift enable
@@ -114,8 +116,9 @@ first transfer on any core port can happen at edge 3, and a ``desc_valid`` held 
 cycle after the release is taken at edge 3. This holds for every reset length, down to one edge
 that samples ``core_rst_n`` 0.
 
-The AHB front end is reset by ``fab_rst_n`` alone. At every ``fab_clk`` edge after the first one
-that samples ``fab_rst_n`` 0, up to and including the first one that samples it 1 again,
+The AHB front end is reset by ``fab_rst_n`` alone. A write whose data phase ends at an edge that
+samples ``fab_rst_n`` 0 takes no effect. From the second edge after the first one that samples
+``fab_rst_n`` 0, up to and including the edge after the first one that samples it 1 again,
 ``ahb_hreadyout`` is 1 and a data phase that ends there takes no effect. A transfer whose address
 phase comes at the first ``fab_clk`` edge after the release is taken and held with wait states
 until the registers behind the front end are out of reset, and then completes normally.
@@ -223,9 +226,9 @@ Control registers
 
 Registers are 32 bits wide. A transfer with ``ahb_hsize`` other than 2 or an address that is not a
 multiple of 4 gets an ERROR response. Other offsets read 0 and ignore writes, and writes to
-read-only registers are ignored, both with OKAY. A write takes effect at the ``fab_clk`` edge after
-the one that ends its data phase, and a transfer whose data phase directly follows a write's gets
-one wait state, so it sees the write.
+read-only registers are ignored, both with OKAY. A write takes effect at the second ``fab_clk`` edge
+after the one that ends its data phase, and a transfer whose data phase directly follows a
+write's gets two wait states, so it sees the write.
 
 ========== ============= ====== ===================================================================
 Offset     Name          Access Fields

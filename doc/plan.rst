@@ -448,15 +448,15 @@ Inside, both are synchronous resets, because no ASAP7 scan flop has an asynchron
   registered from stage 2 as well, open the ports as the units leave reset. Every handshake
   output is also gated by ``core_rst_n`` and stages 1 and 2, so it falls at the assertion and
   stays 0 until the ports open.
-* Fab reset. ``fab_rst_n`` is registered once (stage 1), and no other flop samples it. The AHB
-  front end (address phase capture, ``ahb_hreadyout``, ``ahb_hresp``) follows stage 1: while it
-  is 0 no data phase completes and ``ahb_hreadyout`` is 1, but an address phase is still taken,
-  so the first transfer after the release is not lost. A register write is held for one cycle
-  and carried out only if stage 1, which sampled ``fab_rst_n`` at the edge that ended the write,
-  is 1. The registers behind the front end are reset through a second stage and then wait until
-  a request dropped by the reset has been seen through the synchronizers. The volume request
-  rises one cycle after its command is stored and only while stage 1 is 1. The held volume entry,
-  index and operation have no reset.
+* Fab reset. ``fab_rst_n`` is registered once (stage 1), and stage 1 once more (stage 2). No
+  other flop samples ``fab_rst_n`` or stage 1, and every fab register follows stage 2. While stage
+  2 is 0 the AHB front end completes no data phase and drives ``ahb_hreadyout`` 1, but still
+  takes an address phase, so the first transfer after the release is not lost. A register write
+  is held for two cycles and carried out only if stage 2, which then holds the value that
+  ``fab_rst_n`` had at the edge that ended the write, is 1. The registers behind the front end
+  then wait until a request dropped by the reset has been seen through the synchronizers. The
+  volume request rises one cycle after its command is stored and only while stage 2 is 1. The
+  held volume entry, index and operation have no reset.
 
 Modes and scan
 --------------

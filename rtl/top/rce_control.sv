@@ -69,6 +69,7 @@ module rce_control (
   logic           error_first;
   logic           phase_done;
   logic           write_pending_q;
+  logic           write_commit_q;
   logic           write_command_q;
   logic           write_entry_q;
   logic [2:0]     write_word_q;
@@ -118,8 +119,9 @@ module rce_control (
   endfunction
 
   // register reset pipeline
-  // Stage 1 alone samples the asynchronous fab_rst_n. Every register decision follows stage 1 or
-  // stage 2, so an assertion that meets an edge is taken whole at that edge or the next.
+  // Stage 1 alone samples the asynchronous fab_rst_n, and stage 2 alone samples stage 1. Every
+  // other register follows stage 2, so an assertion that meets an edge is taken whole or not at
+  // all.
   always_ff @(posedge fab_clk) begin
     fab_rst_stage1_n <= fab_rst_n;
     fab_rst_stage2_n <= fab_rst_stage1_n;
@@ -149,19 +151,19 @@ module rce_control (
   end
 
   // A transfer behind a write waits for the cycle in which the write is carried out.
-  assign registers_ready = fab_rst_stage1_n & settled & !reset_release_q & !write_pending_q;
+  assign registers_ready = settled & !reset_release_q & !write_pending_q & !write_commit_q;
 
   // address phase
-  // While stage 1 is low no data phase completes and ahb_hreadyout is 1, so a held transfer is
-  // dropped. The address phase is still taken, because the manager drives IDLE in reset and the
-  // first transfer after the release comes while stage 1 is low.
+  // While stage 2 is low no data phase completes and ahb_hreadyout is 1, so a held transfer is
+  // dropped. The address phase is still taken, because the manager drives IDLE in reset and its
+  // first transfer after the release comes while stage 2 is low.
   always_ff @(posedge fab_clk) begin
     if (ahb_hready) begin
       phase_valid_q <= ahb_hsel & ahb_htrans[1];
       phase_write_q <= ahb_hwrite;
       phase_bad_q <= (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00);
       phase_word_q <= ahb_haddr[11:2];
-    end else if (!fab_rst_stage1_n) begin
+    end else if (!fab_rst_stage2_n) begin
       phase_valid_q <= 1'b0;
       phase_write_q <= 1'b0;
       phase_bad_q <= 1'b0;
@@ -186,15 +188,17 @@ module rce_control (
   assign error_first = phase_open & registers_ready & refuse;
   assign phase_done = phase_open & registers_ready & !refuse;
 
-  assign ahb_hreadyout = !phase_open | phase_done | !fab_rst_stage1_n;
+  assign ahb_hreadyout = !phase_open | phase_done | !fab_rst_stage2_n;
   assign ahb_hresp = error_first | error_second_q;
 
   // register write
-  // A write is held for one cycle and carried out only if stage 1, which sampled fab_rst_n at the
-  // edge that ended its data phase, is high. The manager's write data is not valid once it is in
-  // reset, so a write that ends at an edge where fab_rst_n is already low is dropped whole.
+  // A write is held for two cycles and carried out only if stage 2, which then holds the value
+  // that fab_rst_n had at the edge that ended its data phase, is high. The manager's write data is
+  // not valid once it is in reset, so a write that ends at an edge where fab_rst_n is already low
+  // is dropped whole.
   always_ff @(posedge fab_clk) begin
     write_pending_q <= phase_done & phase_write_q;
+    write_commit_q <= write_pending_q;
   end
 
   always_ff @(posedge fab_clk) begin
@@ -206,7 +210,7 @@ module rce_control (
     end
   end
 
-  assign write_accept = write_pending_q & fab_rst_stage1_n;
+  assign write_accept = write_commit_q & fab_rst_stage2_n;
   assign entry_write = write_accept & write_entry_q;
   assign command_write = write_accept & write_command_q;
 
@@ -220,12 +224,12 @@ module rce_control (
         end
       end
       COMMAND_START: begin
-        if (fab_rst_stage1_n) begin
+        if (fab_rst_stage2_n) begin
           command_state_next = COMMAND_REQUEST;
         end
       end
       COMMAND_REQUEST: begin
-        if (acknowledge_synced & fab_rst_stage1_n) begin
+        if (acknowledge_synced & fab_rst_stage2_n) begin
           command_state_next = COMMAND_RELEASE;
         end
       end
@@ -260,7 +264,7 @@ module rce_control (
     end
   end
 
-  assign entry_copy = (command_state_q == COMMAND_REQUEST) & acknowledge_synced & fab_rst_stage1_n & !command_write_q;
+  assign entry_copy = (command_state_q == COMMAND_REQUEST) & acknowledge_synced & fab_rst_stage2_n & !command_write_q;
 
   always_ff @(posedge fab_clk) begin
     if (entry_copy) begin
@@ -305,7 +309,7 @@ module rce_control (
     .WIDTH(2)
   ) u_handshake_sync (
     .clk(fab_clk),
-    .rst_n(fab_rst_stage1_n),
+    .rst_n(fab_rst_stage2_n),
     .d({core_acknowledge, core_active}),
     .q({acknowledge_synced, active_synced})
   );
@@ -314,7 +318,7 @@ module rce_control (
     .WIDTH(2)
   ) u_status_sync (
     .clk(fab_clk),
-    .rst_n(fab_rst_stage1_n),
+    .rst_n(fab_rst_stage2_n),
     .d({core_in_reset, core_idle_flag}),
     .q({in_reset_synced, idle_synced})
   );
@@ -323,7 +327,7 @@ module rce_control (
     .WIDTH(16)
   ) u_completed_sync (
     .clk(fab_clk),
-    .rst_n(fab_rst_stage1_n),
+    .rst_n(fab_rst_stage2_n),
     .d(completed_gray),
     .q(completed_gray_synced)
   );
@@ -332,7 +336,7 @@ module rce_control (
     .WIDTH(16)
   ) u_errors_sync (
     .clk(fab_clk),
-    .rst_n(fab_rst_stage1_n),
+    .rst_n(fab_rst_stage2_n),
     .d(errors_gray),
     .q(errors_gray_synced)
   );
@@ -341,7 +345,7 @@ module rce_control (
     .WIDTH(1)
   ) u_count_hold_sync (
     .clk(fab_clk),
-    .rst_n(fab_rst_stage1_n),
+    .rst_n(fab_rst_stage2_n),
     .d(core_count_hold),
     .q(count_hold_synced)
   );
@@ -353,7 +357,7 @@ module rce_control (
   assign errors_gray_read = count_hold_synced ? errors_gray_last_q : errors_gray_synced;
 
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_stage1_n) begin
+    if (!fab_rst_stage2_n) begin
       completed_gray_last_q <= '0;
       errors_gray_last_q <= '0;
     end else begin
