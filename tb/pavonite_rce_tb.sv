@@ -770,6 +770,7 @@ module pavonite_rce_tb;
 
   // random back-pressure on AW, W and AR, random R delays, several channels reading
   task automatic run_backpressure();
+    address_rule_t rules [2] = '{AW_AFTER_WVALID, AW_AFTER_DATA};
     set_timing(30, 30, 4, 30, 12, 30);
     add_volume(20, make_volume(1, 10, 12, 4, 0));
     add_volume(21, make_volume(0, 5, 10, 24, 1));
@@ -784,6 +785,19 @@ module pavonite_rce_tb;
     post(random_copy(21, 3000, 1'b1));
     post(random_copy(22, 700, 1'b0));
     check_phase("back-pressure");
+
+    // A subordinate may wait for write data before it takes the address, so a W beat must not
+    // wait for its AW handshake.
+    set_timing(0, 0, 4, 4, 4, 0);
+    add_volume(0, make_volume(0, 3, 9, 4, 1));
+    foreach (rules[number]) begin
+      u_memory.address_rule = rules[number];
+      start_phase();
+      post(copy(0, 'h405, 'h28, 64));
+      wait_done(3000, $sformatf("copy with AWREADY %s", rules[number].name()));
+      check_phase($sformatf("AWREADY %s", rules[number].name()));
+    end
+    u_memory.address_rule = AW_RANDOM;
   endtask
 
   // SLVERR and DECERR on reads and writes, and R beats out of protocol

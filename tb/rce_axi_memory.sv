@@ -78,6 +78,9 @@ module rce_axi_memory
   int unsigned write_latency_min = 1;
   int unsigned write_latency_max = 4;
 
+  // AWREADY rule
+  address_rule_t address_rule = AW_RANDOM;
+
   read_burst_t    read_bursts [$];
   int unsigned    read_beat;
   write_burst_t   write_bursts [$];
@@ -321,7 +324,11 @@ module rce_axi_memory
       end
     end
 
-    awready <= !chance(random_state, aw_stall_percent);
+    case (address_rule)
+      AW_AFTER_WVALID: awready <= wvalid;
+      AW_AFTER_DATA:   awready <= core_rst_n && write_data.size() > 0;
+      default:         awready <= !chance(random_state, aw_stall_percent);
+    endcase
     wready <= !chance(random_state, w_stall_percent);
     arready <= !chance(random_state, ar_stall_percent);
   end

@@ -61,6 +61,10 @@ package rce_ref_model;
     longint unsigned response_cycle;
   } write_burst_log_t;
 
+  // AWREADY of the subordinate: drawn at random, registered from the WVALID of the cycle before,
+  // or raised only once a W beat has been taken ahead of its address
+  typedef enum {AW_RANDOM, AW_AFTER_WVALID, AW_AFTER_DATA} address_rule_t;
+
   localparam int STATUS_OK = 0;
   localparam int STATUS_BAD_OPCODE = 1;
   localparam int STATUS_BAD_VOLUME = 2;
