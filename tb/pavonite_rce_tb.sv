@@ -225,6 +225,51 @@ module pavonite_rce_tb;
     end
   end
 
+  // W beats taken in the current burst
+  int unsigned burst_beats;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      burst_beats <= 0;
+    end else if (m_axi_wvalid && m_axi_wready) begin
+      burst_beats <= m_axi_wlast ? 0 : burst_beats + 1;
+    end
+  end
+
+  // port opening after a core reset, sampled just before an edge
+  function automatic void check_closed(string where);
+    string transfers;
+    if (desc_ready || cpl_valid || m_axi_awvalid || m_axi_wvalid || m_axi_bready || m_axi_arvalid || m_axi_rready) begin
+      error($sformatf("core reset, %s: desc_ready %0d cpl_valid %0d awvalid %0d wvalid %0d bready %0d arvalid %0d rready %0d, expected all 0",
+                      where, desc_ready, cpl_valid, m_axi_awvalid, m_axi_wvalid, m_axi_bready, m_axi_arvalid, m_axi_rready));
+    end
+    transfers = "";
+    if (desc_valid && desc_ready) begin
+      transfers = {transfers, " descriptor"};
+    end
+    if (cpl_valid && cpl_ready) begin
+      transfers = {transfers, " completion"};
+    end
+    if (m_axi_awvalid && m_axi_awready) begin
+      transfers = {transfers, " AW"};
+    end
+    if (m_axi_wvalid && m_axi_wready) begin
+      transfers = {transfers, " W"};
+    end
+    if (m_axi_bvalid && m_axi_bready) begin
+      transfers = {transfers, " B"};
+    end
+    if (m_axi_arvalid && m_axi_arready) begin
+      transfers = {transfers, " AR"};
+    end
+    if (m_axi_rvalid && m_axi_rready) begin
+      transfers = {transfers, " R"};
+    end
+    if (transfers != "") begin
+      error($sformatf("core reset, %s: transfer on%s", where, transfers));
+    end
+  endfunction
+
   // test state
   volume_t     live [$];
   int unsigned live_index [$];
@@ -1022,6 +1067,57 @@ module pavonite_rce_tb;
       end
       check_counters();
     end
+
+    // Shortest core reset in a W burst: edge r alone samples core_rst_n 0, so edge r + 1 is edge 0,
+    // and a descriptor offered just before the assertion stays offered across it.
+    live.delete();
+    live_index.delete();
+    dram.delete();
+    expected.delete();
+    add_volume(0, make_volume(0, 3, 9, 16, 0));
+    start_phase();
+    u_memory.wready_period = 4;
+    post(copy(0, 'h2003, 'h5, 3072));
+    for (int cycle = 0; cycle < 20000 && burst_beats != 3; cycle++) begin
+      @(negedge core_clk);
+    end
+    if (burst_beats != 3) begin
+      error("shortest core reset: no W burst reached 3 beats");
+    end
+    descriptor = copy(0, 'h40, 'h1000, 256);
+    entry = encode_descriptor(descriptor, 256'h0);
+    u_port.desc_data = entry;
+    u_port.desc_valid = 1;
+    #(core_period * 0.25);
+    $display("shortest core reset asserted at %0.3f ns with desc_ready %0d cpl_valid %0d awvalid %0d wvalid %0d arvalid %0d bready %0d rready %0d",
+             $realtime, desc_ready, cpl_valid, m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_bready, m_axi_rready);
+    core_rst_n = 0;
+    u_port.kill();
+    u_port.push(descriptor, entry);
+    for (int index = 0; index < 64; index++) begin
+      volumes[index].valid = 0;
+    end
+    #0.001;
+    check_closed("at the assertion");
+    #(core_period * 0.2);
+    check_closed("ahead of edge r");
+    @(posedge core_clk);
+    #(core_period * 0.1);
+    core_rst_n = 1;
+    transfers = u_memory.transfers;
+    for (int edge_number = 0; edge_number < 3; edge_number++) begin
+      #(core_period * 0.85);
+      check_closed($sformatf("edge %0d", edge_number));
+      @(posedge core_clk);
+      #(core_period * 0.1);
+    end
+    wait_done(2000, "descriptor offered across the shortest core reset");
+    if (u_port.completed != 1 || u_memory.transfers != transfers) begin
+      error($sformatf("shortest core reset: %0d completions and %0d AXI bursts after it, expected the offered descriptor alone without transfers",
+                      u_port.completed, u_memory.transfers - transfers));
+    end
+    check_counters();
+    u_memory.wready_period = 0;
 
     // and the engine works again once firmware has written the table
     live.delete();

@@ -81,6 +81,9 @@ module rce_axi_memory
   // AWREADY rule
   address_rule_t address_rule = AW_RANDOM;
 
+  // wready low in one cycle of every wready_period, or drawn at random when 0
+  int unsigned wready_period = 0;
+
   read_burst_t    read_bursts [$];
   int unsigned    read_beat;
   write_burst_t   write_bursts [$];
@@ -329,7 +332,11 @@ module rce_axi_memory
       AW_AFTER_DATA:   awready <= core_rst_n && write_data.size() > 0;
       default:         awready <= !chance(random_state, aw_stall_percent);
     endcase
-    wready <= !chance(random_state, w_stall_percent);
+    if (wready_period != 0) begin
+      wready <= cycle % wready_period != wready_period - 1;
+    end else begin
+      wready <= !chance(random_state, w_stall_percent);
+    end
     arready <= !chance(random_state, ar_stall_percent);
   end
 
