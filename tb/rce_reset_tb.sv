@@ -237,24 +237,73 @@ module rce_reset_tb;
   end
 
   // AXI subordinate
-  // Reads return a fixed pattern and every write is taken at once. ARESETn is core_rst_n, so
-  // everything outstanding is dropped with it. An unknown length, ID or last flag on a transfer
-  // is counted as a failure and replaced, so that no input of the block becomes unknown.
+  // A memory of three 16 KB disks, the volume's, which starts with a pattern of its addresses.
+  // Write beats wait until their AW is there, in either order. ARESETn is core_rst_n, so
+  // everything outstanding is dropped with it. An unknown address, length, ID or last flag on a
+  // transfer is counted as a failure and replaced, so that no input of the block becomes unknown.
   localparam int BURSTS = 64;
+  localparam int MEMORY_BEATS = 1536;
 
-  logic [7:0] read_length [BURSTS];
-  logic [3:0] write_id [BURSTS];
-  logic [3:0] response_id [BURSTS];
-  int         read_head = 0;
-  int         read_tail = 0;
-  int         read_beat = 0;
-  int         address_head = 0;
-  int         address_tail = 0;
-  int         response_head = 0;
-  int         response_tail = 0;
-  int         reads = 0;
-  int         writes = 0;
-  int         responses = 0;
+  logic [255:0] memory [MEMORY_BEATS];
+  logic [34:0]  read_address [BURSTS];
+  logic [7:0]   read_length [BURSTS];
+  logic [34:0]  write_address [BURSTS];
+  logic [3:0]   write_id [BURSTS];
+  logic [255:0] beat_data [BURSTS];
+  logic [31:0]  beat_strobes [BURSTS];
+  logic         beat_last [BURSTS];
+  logic [3:0]   response_id [BURSTS];
+  int           read_head = 0;
+  int           read_tail = 0;
+  int           read_beat = 0;
+  int           address_head = 0;
+  int           address_tail = 0;
+  int           beat_head = 0;
+  int           beat_tail = 0;
+  int           write_beat = 0;
+  int           response_head = 0;
+  int           response_tail = 0;
+  int           reads = 0;
+  int           writes = 0;
+  int           write_beats = 0;
+  int           responses = 0;
+
+  // no new R or B beat while stall is set, and every ready low
+  logic         stall = 1'b0;
+
+  function automatic logic [255:0] initial_beat(input int beat);
+    logic [255:0] value;
+    for (int w = 0; w < 8; w++) begin
+      value[32 * w +: 32] = 32'(beat) * 32'h9e37_79b1 ^ 32'(w) * 32'h85eb_ca77 ^ 32'hc0de_0000;
+    end
+    return value;
+  endfunction
+
+  initial begin
+    for (int beat = 0; beat < MEMORY_BEATS; beat++) begin
+      memory[beat] = initial_beat(beat);
+    end
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      read_address[burst] = '0;
+    end
+  end
+
+  // unknown data bits are stored as 0
+  function automatic logic [7:0] known_byte(input logic [7:0] value);
+    for (int b = 0; b < 8; b++) begin
+      value[b] = value[b] === 1'b1;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [34:0] beat_address(input logic [39:0] address, input string channel);
+    if (^address === 1'bx || address[39:5] >= MEMORY_BEATS) begin
+      errors++;
+      $display("FAIL %s at address %h outside the memory at %0.3f ns", channel, address, $realtime);
+      return 35'd0;
+    end
+    return address[39:5];
+  endfunction
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -263,6 +312,9 @@ module rce_reset_tb;
       read_beat = 0;
       address_head = 0;
       address_tail = 0;
+      beat_head = 0;
+      beat_tail = 0;
+      write_beat = 0;
       response_head = 0;
       response_tail = 0;
       m_axi_rvalid <= 1'b0;
@@ -274,6 +326,7 @@ module rce_reset_tb;
           errors++;
           $display("FAIL AR with an unknown length at %0.3f ns", $realtime);
         end
+        read_address[read_tail % BURSTS] = beat_address(m_axi_araddr, "AR");
         read_length[read_tail % BURSTS] = (^m_axi_arlen === 1'bx) ? 8'd0 : m_axi_arlen;
         read_tail++;
         reads++;
@@ -291,6 +344,7 @@ module rce_reset_tb;
           errors++;
           $display("FAIL AW with an unknown ID at %0.3f ns", $realtime);
         end
+        write_address[address_tail % BURSTS] = beat_address(m_axi_awaddr, "AW");
         write_id[address_tail % BURSTS] = (^m_axi_awid === 1'bx) ? 4'd0 : m_axi_awid;
         address_tail++;
         writes++;
@@ -300,20 +354,40 @@ module rce_reset_tb;
           errors++;
           $display("FAIL W beat with an unknown last flag at %0.3f ns", $realtime);
         end
-        if (m_axi_wlast === 1'b1 && address_head != address_tail) begin
+        beat_data[beat_tail % BURSTS] = m_axi_wdata;
+        beat_strobes[beat_tail % BURSTS] = m_axi_wstrb;
+        beat_last[beat_tail % BURSTS] = m_axi_wlast === 1'b1;
+        beat_tail++;
+        write_beats++;
+      end
+
+      // W beats into memory in AW order
+      while (beat_head != beat_tail && address_head != address_tail) begin
+        logic [34:0] address;
+        address = write_address[address_head % BURSTS] + 35'(write_beat);
+        for (int lane = 0; lane < 32; lane++) begin
+          if (beat_strobes[beat_head % BURSTS][lane] === 1'b1 && address < MEMORY_BEATS) begin
+            memory[address][8 * lane +: 8] = known_byte(beat_data[beat_head % BURSTS][8 * lane +: 8]);
+          end
+        end
+        write_beat++;
+        if (beat_last[beat_head % BURSTS]) begin
           response_id[response_tail % BURSTS] = write_id[address_head % BURSTS];
           address_head++;
           response_tail++;
+          write_beat = 0;
         end
+        beat_head++;
       end
+
       if (m_axi_bvalid && m_axi_bready === 1'b1) begin
         response_head++;
         responses++;
       end
-      m_axi_rvalid <= read_head != read_tail;
+      m_axi_rvalid <= read_head != read_tail && (!stall || m_axi_rvalid && m_axi_rready !== 1'b1);
       m_axi_rlast <= read_head != read_tail && read_beat == read_length[read_head % BURSTS];
-      m_axi_rdata <= {8{32'hc0de_0000 | 32'(read_beat)}};
-      m_axi_bvalid <= response_head != response_tail;
+      m_axi_rdata <= memory[(read_address[read_head % BURSTS] + 35'(read_beat)) % MEMORY_BEATS];
+      m_axi_bvalid <= response_head != response_tail && (!stall || m_axi_bvalid && m_axi_bready !== 1'b1);
       m_axi_bid <= response_id[response_head % BURSTS];
     end
   end
@@ -442,14 +516,29 @@ module rce_reset_tb;
   int   completions = 0;
   int   completions_ok = 0;
 
+  // status of each tag's last completion
+  logic       tag_done [256];
+  logic [3:0] tag_status [256];
+
+  initial begin
+    for (int tag = 0; tag < 256; tag++) begin
+      tag_done[tag] = 1'b0;
+      tag_status[tag] = 4'd0;
+    end
+  end
+
   always @(posedge core_clk) begin
     if (cpl_valid === 1'b1 && cpl_ready) begin
       completions++;
       if (cpl_data[11:8] === 4'd0) begin
         completions_ok++;
       end
+      if (^cpl_data[7:0] !== 1'bx) begin
+        tag_done[cpl_data[7:0]] = 1'b1;
+        tag_status[cpl_data[7:0]] = cpl_data[11:8];
+      end
     end
-    cpl_ready <= ~cpl_ready | ~core_traffic;
+    cpl_ready <= (~cpl_ready | ~core_traffic) & ~stall;
   end
 
   task automatic offer_descriptor();
@@ -549,6 +638,254 @@ module rce_reset_tb;
     phase = name;
   endtask
 
+`ifndef RESET_SIM_NETLIST
+
+  // directed cases
+  // Each starts from a core reset of four cycles and drives the ports itself, with the traffic
+  // above stopped. The tasks that force a value are static, because a force cannot read an
+  // automatic variable.
+  function automatic int physical_byte(input int logical);
+    int strip;
+    int stripe;
+    int disk;
+    strip = logical / 512;
+    stripe = strip / 2;
+    disk = (3 - stripe % 3 + strip % 2) % 3;
+    return disk * 16384 + stripe * 512 + logical % 512;
+  endfunction
+
+  function automatic logic [7:0] memory_byte(input int address);
+    return memory[address / 32][8 * (address % 32) +: 8];
+  endfunction
+
+  task automatic check_copy(input string what, input int source, input int destination,
+                            input int length);
+    int wrong;
+    int first;
+    wrong = 0;
+    first = 0;
+    for (int i = 0; i < length; i++) begin
+      if (memory_byte(physical_byte(destination + i)) !== memory_byte(physical_byte(source + i))) begin
+        if (wrong == 0) begin
+          first = destination + i;
+        end
+        wrong++;
+      end
+    end
+    if (wrong != 0) begin
+      errors++;
+      $display("FAIL %s: %0d of %0d destination bytes differ from the source, first at logical %0d",
+               what, wrong, length, first);
+    end
+  endtask
+
+  task automatic post_copy(input logic [3:0] opcode, input logic [7:0] tag, input int source,
+                           input int destination, input int length, input string what);
+    logic taken;
+    @(negedge core_clk);
+    tag_done[tag] = 1'b0;
+    desc_data <= '0;
+    desc_data[3:0] <= opcode;
+    desc_data[15:8] <= tag;
+    desc_data[21:16] <= VOLUME;
+    desc_data[63:32] <= 32'(length);
+    desc_data[103:64] <= 40'(source);
+    desc_data[167:128] <= 40'(destination);
+    desc_valid <= 1'b1;
+    taken = 1'b0;
+    for (int cycle = 0; cycle < 200 && !taken; cycle++) begin
+      @(posedge core_clk);
+      taken = desc_ready === 1'b1 && core_rst_n;
+    end
+    desc_valid <= 1'b0;
+    if (!taken) begin
+      errors++;
+      $display("FAIL %s: descriptor %0d not taken in 200 cycles", what, tag);
+    end
+  endtask
+
+  task automatic wait_tag(input logic [7:0] tag, input int limit, output logic done);
+    done = 1'b0;
+    for (int cycle = 0; cycle < limit && !done; cycle++) begin
+      @(negedge core_clk);
+      done = tag_done[tag];
+    end
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data,
+                                input string what);
+    ahb_transfer(address, 1'b1, data);
+    if (!transfer_done || transfer_error) begin
+      errors++;
+      $display("FAIL %s: write of %h at 0x%03h not taken", what, data, address);
+    end
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data,
+                               input string what);
+    ahb_transfer(address, 1'b0, 32'd0);
+    data = transfer_data;
+    if (!transfer_done || transfer_error) begin
+      errors++;
+      $display("FAIL %s: read at 0x%03h not answered", what, address);
+    end
+  endtask
+
+  task automatic read_held(output logic [255:0] entry, input string what);
+    logic [31:0] word;
+    for (int w = 0; w < 8; w++) begin
+      register_read(VOL_DATA + 12'(4 * w), word, what);
+      entry[32 * w +: 32] = word;
+    end
+  endtask
+
+  task automatic write_entry(input logic [5:0] index, input logic [255:0] entry, input string what);
+    wait_command_free();
+    for (int w = 0; w < 8; w++) begin
+      register_write(VOL_DATA + 12'(4 * w), entry[32 * w +: 32], what);
+    end
+    register_write(VOL_CMD, {26'd0, index}, what);
+    wait_command_free();
+  endtask
+
+  task automatic read_entry(input logic [5:0] index, output logic [255:0] entry, input string what);
+    wait_command_free();
+    register_write(VOL_CMD, {23'd0, 1'b1, 2'd0, index}, what);
+    wait_command_free();
+    read_held(entry, what);
+  endtask
+
+  task automatic restart_core(input logic write_volume, input string what);
+    assert_core();
+    repeat (4) @(posedge core_clk);
+    release_core();
+    volume_ready = 1'b0;
+    if (write_volume) begin
+      program_volume();
+      if (!volume_ready) begin
+        errors++;
+        $display("FAIL %s: volume %0d not written after the core reset", what, VOLUME);
+      end
+    end else begin
+      wait_command_free();
+    end
+  endtask
+
+  // core reset asserted inside the setup and hold window of edge r
+  // Stage 1 is unknown from edge r. Right after edge r + 1 each flop that sampled it there, and
+  // is unknown therefore, takes top_value in the top and the other value in the partitions.
+  // The subordinate, whose ARESETn is the same pin, resolves its own sample as the top does, so
+  // the pulse falls just ahead of edge r when the top takes the reset and just after it when the
+  // top does not. The ports stall from edge r - 3 until the event has resolved, so that no
+  // transfer rests on an output that follows the unknown stage.
+`define RESOLVE(flop, value) \
+    if (flop === 1'bx) begin \
+      force flop = value; \
+      release flop; \
+      resolved = {resolved, " ", `"flop`"}; \
+    end
+
+  task unresolved_core_reset(input logic top_value);
+    string resolved;
+    logic  partition_value;
+    partition_value = !top_value;
+    @(posedge core_clk);
+    #0.01;
+    stall = 1'b1;
+    m_axi_awready = 1'b0;
+    m_axi_wready = 1'b0;
+    m_axi_arready = 1'b0;
+    repeat (2) @(posedge core_clk);
+    if (!top_value) begin
+      #0.98;
+      core_rst_n = 1'b0;
+    end
+    @(posedge core_clk);
+    #0.001;
+    core_rst_n = 1'b0;
+
+    // outputs that follow the unknown stage are not judged until it is resolved
+    checking = 1'b0;
+    #0.009;
+    force dut.core_rst_stage1_n = 1'bx;
+    release dut.core_rst_stage1_n;
+    core_rst_n = 1'b1;
+    @(posedge core_clk);
+    #0.01;
+    resolved = "";
+    `RESOLVE(dut.core_rst_stage2_n, top_value)
+    `RESOLVE(dut.port_open, top_value)
+    `RESOLVE(dut.desc_port_open, top_value)
+    `RESOLVE(dut.cpl_port_open, top_value)
+    `RESOLVE(dut.u_channel_0.u_control.rst_n, partition_value)
+    `RESOLVE(dut.u_channel_1.u_control.rst_n, partition_value)
+    `RESOLVE(dut.u_channel_2.u_control.rst_n, partition_value)
+    `RESOLVE(dut.u_channel_3.u_control.rst_n, partition_value)
+    checking = 1'b1;
+    stall = 1'b0;
+    m_axi_awready = 1'b1;
+    m_axi_wready = 1'b1;
+    m_axi_arready = 1'b1;
+    $display("note unresolved core reset at %0.3f ns, resolved in the top to %b and in the partitions to %b:%s",
+             $realtime, top_value, !top_value, resolved);
+  endtask
+
+`undef RESOLVE
+
+  // A descriptor in flight across the unresolved reset either completes with its data, or the
+  // whole engine was reset and the next descriptor completes.
+  task automatic unresolved_core_reset_case(input logic top_value, input logic [7:0] tag);
+    string       what;
+    logic [255:0] entry;
+    logic        done;
+    int          beats;
+    what = $sformatf("unresolved core reset, top %b, partitions %b", top_value, !top_value);
+    start_phase(top_value ? "unresolved reset 1" : "unresolved reset 0", 1'b0, 1'b0);
+    restart_core(1'b1, what);
+    post_copy(4'd1, tag, 3, 8192 + 37, 1200, what);
+    beats = write_beats;
+    for (int cycle = 0; cycle < 2000 && write_beats < beats + 4; cycle++) begin
+      @(negedge core_clk);
+    end
+    unresolved_core_reset(top_value);
+    wait_tag(tag, 1500, done);
+    if (done) begin
+      $display("note %s: descriptor %0d completed with status %0d", what, tag, tag_status[tag]);
+      if (tag_status[tag] !== 4'd0) begin
+        errors++;
+        $display("FAIL %s: descriptor %0d completed with status %0d", what, tag, tag_status[tag]);
+      end
+      check_copy(what, 3, 8192 + 37, 1200);
+    end else begin
+      read_entry(VOLUME, entry, what);
+      if (entry[0] !== 1'b0) begin
+        errors++;
+        $display("FAIL %s: descriptor %0d neither completed in 1500 cycles nor was ended by a reset of the engine (volume %0d still valid)",
+                 what, tag, VOLUME);
+      end else begin
+        $display("note %s: descriptor %0d ended by a reset of the engine", what, tag);
+      end
+      volume_ready = 1'b0;
+      program_volume();
+    end
+
+    // the next descriptor
+    post_copy(4'd1, tag + 8'd1, 5000, 12000 + 5, 700, what);
+    wait_tag(tag + 8'd1, 1500, done);
+    if (!done) begin
+      errors++;
+      $display("FAIL %s: next descriptor %0d did not complete in 1500 cycles", what, tag + 8'd1);
+    end else if (tag_status[tag + 8'd1] !== 4'd0) begin
+      errors++;
+      $display("FAIL %s: next descriptor %0d completed with status %0d", what, tag + 8'd1,
+               tag_status[tag + 8'd1]);
+    end else begin
+      check_copy({what, ", next descriptor"}, 5000, 12000 + 5, 700);
+    end
+  endtask
+
+`endif
+
   // sequence
   initial begin
     repeat (40) @(posedge core_clk);
@@ -581,6 +918,14 @@ module rce_reset_tb;
     fab_traffic = 1'b0;
     start_phase("idle", 1'b0, 1'b0);
     repeat (100) @(posedge core_clk);
+
+    // cases that give unresolved samples resolved values, on the RTL alone
+`ifndef RESET_SIM_NETLIST
+    unresolved_core_reset_case(1'b1, 8'd200);
+    unresolved_core_reset_case(1'b0, 8'd202);
+`else
+    $display("note forcing cases skipped on the netlist, run on the RTL: unresolved core reset");
+`endif
     start_phase("end", 1'b0, 1'b0);
     checking = 1'b0;
     report();
@@ -616,7 +961,7 @@ module rce_reset_tb;
 
   // watchdog
   initial begin
-    #5000;
+    #20000;
     $display("FAIL watchdog at %0.3f ns", $realtime);
     $display("RESET SIM FAIL");
     $finish;

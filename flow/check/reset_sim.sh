@@ -95,9 +95,13 @@ simulate() {
   shift
   echo "== $top $form"
 
+  # The testbench leaves out, on a netlist, the cases that reach inside the design.
+  local form_flags=()
+  [ "$form" = netlist ] && form_flags=(-DRESET_SIM_NETLIST)
+
   # Icarus reports an always_* block that reads part of a vector as sensitive to all of it,
   # which changes no result. Every other message of that kind fails the form.
-  if ! timeout 300 iverilog -g2012 "${define_flags[@]}" -o "$out/$form.vvp" -s "$bench" \
+  if ! timeout 300 iverilog -g2012 "${define_flags[@]}" "${form_flags[@]}" -o "$out/$form.vvp" -s "$bench" \
       "tb/$bench.sv" "$@" "${models[@]}" >"$out/$form.compile.log" 2>&1; then
     grep -v 'sorry: constant selects in always_\* processes' "$out/$form.compile.log" | head -n 20
     fail "$form: Icarus could not build the simulation (exit or time-out)"
@@ -121,7 +125,7 @@ simulate() {
   elif [ "$verdicts" -ne 1 ]; then
     fail "$form: the simulation gave $verdicts verdicts"
   elif ! grep -qx 'RESET SIM PASS' "$out/$form.log"; then
-    fail "$form: a control output was unknown or a port stayed closed"
+    fail "$form: a control output was unknown, a port stayed closed or a case failed"
   elif grep -q '^FAIL' "$out/$form.log"; then
     fail "$form: FAIL lines beside a pass"
   else
