@@ -884,6 +884,185 @@ module rce_reset_tb;
     end
   endtask
 
+  // Flops that sample the raw fab_rst_n through logic at the edge E that ends an access, with the
+  // values that an assertion inside the setup and hold window of E can leave in them: the old
+  // value in the bits of keep and the new value in the others. This list and the copy edge below
+  // follow the design and change with it. The checks of the cases below do not.
+  task resolve_fab_assertion(input string access, input logic [255:0] old_value,
+                             input logic [255:0] new_value);
+    logic [255:0] keep;
+    logic [255:0] mixed;
+    logic [5:0]   index;
+    if (access == "command") begin
+      keep = 256'h7;
+    end else if (access == "word") begin
+      keep = {8{32'h0000_ffff}};
+    end else begin
+      keep = {{128{1'b1}}, 128'd0};
+    end
+    mixed = old_value & keep | new_value & ~keep;
+    index = mixed[5:0];
+    if (access == "command") begin
+      force dut.u_control.command_index_q = index;
+      release dut.u_control.command_index_q;
+      force dut.u_control.command_write_q = 1'b1;
+      release dut.u_control.command_write_q;
+
+      // START, which the zero-delay simulation also reaches at E
+      if (dut.u_control.command_state_q !== 2'd1) begin
+        errors++;
+        $display("FAIL fab reset at a command: the command state is %0d at E, not START",
+                 dut.u_control.command_state_q);
+      end
+    end else begin
+      force dut.u_control.volume_entry_q = mixed;
+      release dut.u_control.volume_entry_q;
+    end
+    force dut.u_control.fab_rst_stage1_n = 1'b1;
+    release dut.u_control.fab_rst_stage1_n;
+  endtask
+
+  // the read copy of a volume command ends at the next edge
+  function automatic logic copy_edge_next();
+    return dut.u_control.entry_copy === 1'b1;
+  endfunction
+
+  // fab_rst_n falls just after edge E, is sampled 0 at E + 1 and 1 at E + 2
+  task automatic fab_reset_at_edge(input string access, input logic [255:0] old_value,
+                                   input logic [255:0] new_value);
+    @(posedge fab_clk);
+    #0.05;
+    fab_rst_n = 1'b0;
+    resolve_fab_assertion(access, old_value, new_value);
+    $display("note fab reset at the edge of a %s at %0.3f ns", access, $realtime);
+    @(posedge fab_clk);
+    #0.1;
+    fab_rst_n = 1'b1;
+  endtask
+
+  // an AHB write whose data phase ends at edge E
+  task automatic write_cut_by_fab_reset(input logic [11:0] address, input logic [31:0] data,
+                                        input string access, input logic [255:0] old_value,
+                                        input logic [255:0] new_value);
+    @(negedge fab_clk);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'd2;
+    ahb_haddr <= address;
+    ahb_hwrite <= 1'b1;
+    @(posedge fab_clk);
+    while (!ahb_hready) begin
+      @(posedge fab_clk);
+    end
+    ahb_idle();
+    ahb_hwdata <= data;
+    @(negedge fab_clk);
+    for (int cycle = 0; cycle < 100 && ahb_hreadyout !== 1'b1; cycle++) begin
+      @(negedge fab_clk);
+    end
+    if (ahb_hresp !== 1'b0) begin
+      errors++;
+      $display("FAIL fab reset at a %s: the write at 0x%03h was refused", access, address);
+    end
+    fab_reset_at_edge(access, old_value, new_value);
+  endtask
+
+  // A command, a VOL_DATA word write or a read copy whose last edge meets the fab reset assertion
+  // is taken whole or dropped whole.
+  task automatic fab_reset_at_access();
+    localparam logic [5:0] NAMED = 6'd42;
+    localparam logic [5:0] LAST = 6'd21;
+    localparam logic [5:0] MIXED = 6'd45;
+    logic [255:0] mixed_entry;
+    logic [255:0] old_entry;
+    logic [255:0] last_entry;
+    logic [255:0] new_entry;
+    logic [255:0] held;
+    logic [255:0] entry;
+    logic [31:0]  word;
+    logic         started;
+    string        what;
+    mixed_entry = ~initial_beat(4000);
+    old_entry = ~initial_beat(4001);
+    last_entry = ~initial_beat(4002);
+    new_entry = ~initial_beat(4003);
+
+    // command: index 42 written after a write of 21, so that 45 mixes the two
+    what = "fab reset at a command";
+    start_phase("fab reset command", 1'b0, 1'b0);
+    restart_core(1'b0, what);
+    write_entry(MIXED, mixed_entry, what);
+    write_entry(NAMED, old_entry, what);
+    write_entry(LAST, last_entry, what);
+    for (int w = 0; w < 8; w++) begin
+      register_write(VOL_DATA + 12'(4 * w), new_entry[32 * w +: 32], what);
+    end
+    wait_command_free();
+    write_cut_by_fab_reset(VOL_CMD, {26'd0, NAMED}, "command", {250'd0, LAST}, {250'd0, NAMED});
+    wait_command_free();
+    read_entry(MIXED, entry, what);
+    if (entry !== mixed_entry) begin
+      errors++;
+      $display("FAIL %s: entry %0d, which firmware never named, changed to %h", what, MIXED, entry);
+    end
+    read_entry(LAST, entry, what);
+    if (entry !== last_entry) begin
+      errors++;
+      $display("FAIL %s: entry %0d of the last command changed to %h", what, LAST, entry);
+    end
+    read_entry(NAMED, entry, what);
+    if (entry !== old_entry && entry !== new_entry) begin
+      errors++;
+      $display("FAIL %s: entry %0d reads %h, neither old nor new", what, NAMED, entry);
+    end else begin
+      $display("note %s: entry %0d reads whole %s", what, NAMED, entry === new_entry ? "new" : "old");
+    end
+
+    // VOL_DATA word 3
+    what = "fab reset at a VOL_DATA write";
+    start_phase("fab reset word", 1'b0, 1'b0);
+    read_held(held, what);
+    entry = held;
+    entry[96 +: 32] = ~held[96 +: 32];
+    wait_command_free();
+    write_cut_by_fab_reset(VOL_DATA + 12'd12, entry[96 +: 32], "word", held, entry);
+    wait_command_free();
+    register_read(VOL_DATA + 12'd12, word, what);
+    if (word !== held[96 +: 32] && word !== entry[96 +: 32]) begin
+      errors++;
+      $display("FAIL %s: VOL_DATA3 reads %h, neither old %h nor new %h", what, word, held[96 +: 32],
+               entry[96 +: 32]);
+    end else begin
+      $display("note %s: VOL_DATA3 reads whole %s", what, word === entry[96 +: 32] ? "new" : "old");
+    end
+
+    // read copy of entry 21 over a held entry that differs in every word
+    what = "fab reset at a read copy";
+    start_phase("fab reset copy", 1'b0, 1'b0);
+    wait_command_free();
+    for (int w = 0; w < 8; w++) begin
+      register_write(VOL_DATA + 12'(4 * w), old_entry[32 * w +: 32], what);
+    end
+    register_write(VOL_CMD, {23'd0, 1'b1, 2'd0, LAST}, what);
+    started = 1'b0;
+    for (int cycle = 0; cycle < 200 && !started; cycle++) begin
+      @(negedge fab_clk);
+      started = copy_edge_next();
+    end
+    if (!started) begin
+      errors++;
+      $display("FAIL %s: no read copy in 200 cycles", what);
+    end
+    fab_reset_at_edge("copy", old_entry, last_entry);
+    wait_command_free();
+    read_held(held, what);
+    if (held !== old_entry && held !== last_entry) begin
+      errors++;
+      $display("FAIL %s: VOL_DATA reads %h, neither the old held entry nor entry %0d", what, held, LAST);
+    end else begin
+      $display("note %s: VOL_DATA reads whole %s", what, held === last_entry ? "new" : "old");
+    end
+  endtask
+
 `endif
 
   // sequence
@@ -923,8 +1102,9 @@ module rce_reset_tb;
 `ifndef RESET_SIM_NETLIST
     unresolved_core_reset_case(1'b1, 8'd200);
     unresolved_core_reset_case(1'b0, 8'd202);
+    fab_reset_at_access();
 `else
-    $display("note forcing cases skipped on the netlist, run on the RTL: unresolved core reset");
+    $display("note forcing cases skipped on the netlist, run on the RTL: unresolved core reset, fab reset at the edge of an access");
 `endif
     start_phase("end", 1'b0, 1'b0);
     checking = 1'b0;
