@@ -1063,6 +1063,141 @@ module rce_reset_tb;
     end
   endtask
 
+  // The fab side's first stage of a count synchronizer takes, at the fab edge that meets a change of
+  // several bits, the old value of the bits in keep and the new value of the others.
+  task torn_capture(input logic [15:0] keep);
+    logic [15:0] completed;
+    logic [15:0] failed;
+    logic [15:0] changed;
+    logic        seen;
+    completed = dut.u_control.u_completed_sync.stage1_q;
+    failed = dut.u_control.u_errors_sync.stage1_q;
+    seen = 1'b0;
+    for (int cycle = 0; cycle < 100 && !seen; cycle++) begin
+      @(posedge fab_clk);
+      #0.01;
+      seen = dut.u_control.u_completed_sync.stage1_q !== completed;
+    end
+    if (!seen) begin
+      errors++;
+      $display("FAIL counts across a core reset: the completion count never changed at the fab side");
+      return;
+    end
+    changed = keep & (completed ^ dut.u_control.u_completed_sync.stage1_q);
+    completed = completed & changed | dut.u_control.u_completed_sync.stage1_q & ~changed;
+    changed = keep & (failed ^ dut.u_control.u_errors_sync.stage1_q);
+    failed = failed & changed | dut.u_control.u_errors_sync.stage1_q & ~changed;
+    force dut.u_control.u_completed_sync.stage1_q = completed;
+    release dut.u_control.u_completed_sync.stage1_q;
+    force dut.u_control.u_errors_sync.stage1_q = failed;
+    release dut.u_control.u_errors_sync.stage1_q;
+    $display("note counts across a core reset: first stages take %h and %h at %0.3f ns", completed, failed,
+             $realtime);
+  endtask
+
+  // An address phase in every cycle, so that every fab cycle ends a read. Each must read the
+  // count before the reset or 0.
+  task automatic read_count_across(input logic [11:0] address, input string name,
+                                   input logic [15:0] count, input int total);
+    logic        pending;
+    logic [31:0] value;
+    int          old_reads;
+    int          zero_reads;
+    int          wrong;
+    pending = 1'b0;
+    old_reads = 0;
+    zero_reads = 0;
+    wrong = 0;
+    @(negedge fab_clk);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'd2;
+    ahb_haddr <= address;
+    ahb_hwrite <= 1'b0;
+    while (old_reads + zero_reads + wrong < total) begin
+      @(posedge fab_clk);
+      if (ahb_hready && pending) begin
+        value = ahb_hrdata;
+        if (ahb_hresp !== 1'b0) begin
+          wrong++;
+          $display("FAIL %s read across a core reset got ERROR at %0.3f ns", name, $realtime);
+        end else if (value === {16'd0, count}) begin
+          old_reads++;
+        end else if (value === 32'd0) begin
+          zero_reads++;
+        end else begin
+          wrong++;
+          $display("FAIL %s reads %0d at %0.3f ns across a core reset, expected %0d or 0", name, value,
+                   $realtime, count);
+        end
+      end
+      pending = pending | ahb_hready;
+    end
+    ahb_idle();
+    @(posedge fab_clk);
+    while (!ahb_hready) begin
+      @(posedge fab_clk);
+    end
+    errors += wrong;
+    if (old_reads == 0 || zero_reads == 0) begin
+      errors++;
+      $display("FAIL %s: %0d reads of %0d and %0d of 0, the reads did not span the core reset", name, old_reads,
+               count, zero_reads);
+    end
+    $display("note %s across a core reset: %0d reads of %0d, %0d of 0, %0d others", name, old_reads, count,
+             zero_reads, wrong);
+  endtask
+
+  // CPL_COUNT or ERR_COUNT read back to back across a core reset that clears a count of several
+  // one bits in Gray code at one edge
+  task count_across_reset(input logic errors_register, input logic forced,
+                          input logic [15:0] count, input logic [15:0] keep);
+    string       name;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [15:0] gray;
+    logic        done;
+    name = errors_register ? "ERR_COUNT" : "CPL_COUNT";
+    address = errors_register ? ERR_COUNT : CPL_COUNT;
+    start_phase(errors_register ? "errors across reset" : "counts across reset", 1'b0, 1'b0);
+    restart_core(1'b0, name);
+    if (!forced) begin
+      for (int number = 0; number < count; number++) begin
+        post_copy(4'd0, 8'(220 + number), 0, 2048, 64, name);
+      end
+      wait_tag(8'(220 + count - 1), 500, done);
+    end else begin
+
+      // a count that no short test reaches
+      gray = count ^ count >> 1;
+      force dut.u_control.u_core.u_completed_counter.count_q = count;
+      release dut.u_control.u_core.u_completed_counter.count_q;
+      force dut.u_control.u_core.u_completed_counter.gray_q = gray;
+      release dut.u_control.u_core.u_completed_counter.gray_q;
+      force dut.u_control.u_core.u_errors_counter.count_q = count;
+      release dut.u_control.u_core.u_errors_counter.count_q;
+      force dut.u_control.u_core.u_errors_counter.gray_q = gray;
+      release dut.u_control.u_core.u_errors_counter.gray_q;
+    end
+    value = 0;
+    for (int poll = 0; poll < 20 && value !== {16'd0, count}; poll++) begin
+      register_read(address, value, name);
+    end
+    if (value !== {16'd0, count}) begin
+      errors++;
+      $display("FAIL %s reads %0d before the core reset, expected %0d", name, value, count);
+    end
+    fork
+      read_count_across(address, name, count, 40);
+      torn_capture(keep);
+      begin
+        repeat (8) @(posedge fab_clk);
+        assert_core();
+        repeat (3) @(posedge core_clk);
+        release_core();
+      end
+    join
+  endtask
+
 `endif
 
   // sequence
@@ -1103,8 +1238,12 @@ module rce_reset_tb;
     unresolved_core_reset_case(1'b1, 8'd200);
     unresolved_core_reset_case(1'b0, 8'd202);
     fab_reset_at_access();
+    count_across_reset(1'b0, 1'b0, 16'd5, 16'h0004);
+    count_across_reset(1'b1, 1'b0, 16'd5, 16'h0004);
+    count_across_reset(1'b0, 1'b1, 16'h8000, 16'h4000);
+    count_across_reset(1'b1, 1'b1, 16'h8000, 16'h4000);
 `else
-    $display("note forcing cases skipped on the netlist, run on the RTL: unresolved core reset, fab reset at the edge of an access");
+    $display("note forcing cases skipped on the netlist, run on the RTL: unresolved core reset, fab reset at the edge of an access, counts across a core reset");
 `endif
     start_phase("end", 1'b0, 1'b0);
     checking = 1'b0;
