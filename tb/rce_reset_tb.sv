@@ -884,40 +884,11 @@ module rce_reset_tb;
     end
   endtask
 
-  // Flops that sample the raw fab_rst_n through logic at the edge E that ends an access, with the
-  // values that an assertion inside the setup and hold window of E can leave in them: the old
-  // value in the bits of keep and the new value in the others. This list and the copy edge below
-  // follow the design and change with it. The checks of the cases below do not.
-  task resolve_fab_assertion(input string access, input logic [255:0] old_value,
-                             input logic [255:0] new_value);
-    logic [255:0] keep;
-    logic [255:0] mixed;
-    logic [5:0]   index;
-    if (access == "command") begin
-      keep = 256'h7;
-    end else if (access == "word") begin
-      keep = {8{32'h0000_ffff}};
-    end else begin
-      keep = {{128{1'b1}}, 128'd0};
-    end
-    mixed = old_value & keep | new_value & ~keep;
-    index = mixed[5:0];
-    if (access == "command") begin
-      force dut.u_control.command_index_q = index;
-      release dut.u_control.command_index_q;
-      force dut.u_control.command_write_q = 1'b1;
-      release dut.u_control.command_write_q;
-
-      // START, which the zero-delay simulation also reaches at E
-      if (dut.u_control.command_state_q !== 2'd1) begin
-        errors++;
-        $display("FAIL fab reset at a command: the command state is %0d at E, not START",
-                 dut.u_control.command_state_q);
-      end
-    end else begin
-      force dut.u_control.volume_entry_q = mixed;
-      release dut.u_control.volume_entry_q;
-    end
+  // Flops that sample the raw fab_rst_n at the edge E that ends an access, with the values that an
+  // assertion inside the setup and hold window of E can leave in them. Only the first reset stage
+  // samples it, and it takes 1, as if the assertion came after E. This list and the copy edge
+  // below follow the design and change with it. The checks of the cases below do not.
+  task resolve_fab_assertion();
     force dut.u_control.fab_rst_stage1_n = 1'b1;
     release dut.u_control.fab_rst_stage1_n;
   endtask
@@ -928,12 +899,11 @@ module rce_reset_tb;
   endfunction
 
   // fab_rst_n falls just after edge E, is sampled 0 at E + 1 and 1 at E + 2
-  task automatic fab_reset_at_edge(input string access, input logic [255:0] old_value,
-                                   input logic [255:0] new_value);
+  task automatic fab_reset_at_edge(input string access);
     @(posedge fab_clk);
     #0.05;
     fab_rst_n = 1'b0;
-    resolve_fab_assertion(access, old_value, new_value);
+    resolve_fab_assertion();
     $display("note fab reset at the edge of a %s at %0.3f ns", access, $realtime);
     @(posedge fab_clk);
     #0.1;
@@ -942,8 +912,7 @@ module rce_reset_tb;
 
   // an AHB write whose data phase ends at edge E
   task automatic write_cut_by_fab_reset(input logic [11:0] address, input logic [31:0] data,
-                                        input string access, input logic [255:0] old_value,
-                                        input logic [255:0] new_value);
+                                        input string access);
     @(negedge fab_clk);
     ahb_hsel <= 1'b1;
     ahb_htrans <= 2'd2;
@@ -963,7 +932,7 @@ module rce_reset_tb;
       errors++;
       $display("FAIL fab reset at a %s: the write at 0x%03h was refused", access, address);
     end
-    fab_reset_at_edge(access, old_value, new_value);
+    fab_reset_at_edge(access);
   endtask
 
   // A command, a VOL_DATA word write or a read copy whose last edge meets the fab reset assertion
@@ -997,7 +966,7 @@ module rce_reset_tb;
       register_write(VOL_DATA + 12'(4 * w), new_entry[32 * w +: 32], what);
     end
     wait_command_free();
-    write_cut_by_fab_reset(VOL_CMD, {26'd0, NAMED}, "command", {250'd0, LAST}, {250'd0, NAMED});
+    write_cut_by_fab_reset(VOL_CMD, {26'd0, NAMED}, "command");
     wait_command_free();
     read_entry(MIXED, entry, what);
     if (entry !== mixed_entry) begin
@@ -1024,7 +993,7 @@ module rce_reset_tb;
     entry = held;
     entry[96 +: 32] = ~held[96 +: 32];
     wait_command_free();
-    write_cut_by_fab_reset(VOL_DATA + 12'd12, entry[96 +: 32], "word", held, entry);
+    write_cut_by_fab_reset(VOL_DATA + 12'd12, entry[96 +: 32], "word");
     wait_command_free();
     register_read(VOL_DATA + 12'd12, word, what);
     if (word !== held[96 +: 32] && word !== entry[96 +: 32]) begin
@@ -1052,7 +1021,7 @@ module rce_reset_tb;
       errors++;
       $display("FAIL %s: no read copy in 200 cycles", what);
     end
-    fab_reset_at_edge("copy", old_entry, last_entry);
+    fab_reset_at_edge("copy");
     wait_command_free();
     read_held(held, what);
     if (held !== old_entry && held !== last_entry) begin
