@@ -20,10 +20,12 @@ Port             Dir  Width Description
 ================ ==== ===== ======================================================================
 ``core_clk``     in   1     engine clock, 1.0 GHz
 ``core_rst_n``   in   1     core domain reset (AXI ARESETn), asserted at any time, released
-                            synchronously to ``core_clk``
+                            synchronously to ``core_clk``; at least one edge must sample it 0
+                            with setup and hold met, or the reset can be missed
 ``fab_clk``      in   1     control register clock, 400 MHz, asynchronous to ``core_clk``
 ``fab_rst_n``    in   1     control register reset (AHB HRESETn), asserted at any time,
-                            released synchronously to ``fab_clk``
+                            released synchronously to ``fab_clk``; at least one edge must
+                            sample it 0 with setup and hold met
 ``scan_in``      in   20    scan chain inputs
 ``scan_out``     out  20    scan chain outputs
 ``scan_en``      in   1     scan shift enable
@@ -111,11 +113,15 @@ The handshake outputs ``desc_ready``, ``cpl_valid``, ``m_axi_awvalid``, ``m_axi_
 from the moment of the assertion and not only from the next edge. Let edge 0 be the first
 ``core_clk`` edge at which ``core_rst_n`` is sampled 1. These outputs stay 0 until edge 2, so the
 first transfer on any core port can happen at edge 3, and a ``desc_valid`` held from the first
-cycle after the release is taken at edge 3.
+cycle after the release is taken at edge 3. This holds for every reset length, down to one edge
+that samples ``core_rst_n`` 0.
 
-The AHB front end is reset by ``fab_rst_n`` alone. A transfer whose address phase comes at the
-first ``fab_clk`` edge after the release is taken and held with wait states until the registers
-behind the front end are out of reset, and then completes normally.
+The AHB front end is reset by ``fab_rst_n`` alone. A write whose data phase ends at an edge that
+samples ``fab_rst_n`` 0 takes no effect. From the second edge after the first one that samples
+``fab_rst_n`` 0, up to and including the edge after the first one that samples it 1 again,
+``ahb_hreadyout`` is 1 and a data phase that ends there takes no effect. A transfer whose address
+phase comes at the first ``fab_clk`` edge after the release is taken and held with wait states
+until the registers behind the front end are out of reset, and then completes normally.
 
 Formats
 -------
@@ -221,7 +227,9 @@ Control registers
 
 Registers are 32 bits wide. A transfer with ``ahb_hsize`` other than 2 or an address that is not a
 multiple of 4 gets an ERROR response. Other offsets read 0 and ignore writes, and writes to
-read-only registers are ignored, both with OKAY.
+read-only registers are ignored, both with OKAY. A write takes effect at the second ``fab_clk`` edge
+after the one that ends its data phase, and a transfer whose data phase directly follows a
+write's gets two wait states, so it sees the write.
 
 ========== ============= ====== ===================================================================
 Offset     Name          Access Fields
@@ -256,7 +264,7 @@ revisions.
 Port                Dir  Width Description
 =================== ==== ===== ====================================================================
 ``core_clk``        in   1
-``core_rst_n``      in   1     the top's first reset stage; registered once more inside
+``core_rst_n``      in   1     the top's second reset stage; registered once more inside
 ``cmd_valid``       in   1     descriptor setup, once per descriptor, before its first slot
 ``cmd_ready``       out  1     1 when the channel holds no descriptor
 ``cmd_data``        in   7     [4:0] rot - 1, [5] raid6, [6] CRC enable (``final``; unloaded in
@@ -346,13 +354,14 @@ Reset of the partition
 
 Let edge r be the first ``core_clk`` edge at which the partition samples ``core_rst_n`` 0, and
 edge 0 the first edge after it at which ``core_rst_n`` is sampled 1 (edge r + 1 for the shortest
-reset). The second reset stage falls at edge r and rises at edge 0, and every channel register
-with a reset takes its reset value at each edge from r + 1 to 0. ``cmd_ready``, ``sts_valid``, ``wr_valid`` and
+reset). The channel's own reset stage falls at edge r and rises at edge 0, and every channel
+register with a reset takes its reset value at each edge from r + 1 to 0. ``cmd_ready``, ``sts_valid``, ``wr_valid`` and
 ``sts_crc`` are therefore 0 from edge r + 1, and ``cmd_ready`` rises at edge 1, so the first
 ``cmd_`` handshake can happen at edge 2. Between edges r and r + 1 the outputs keep their values. A
 handshake at edge r + 1 is discarded, and so are slots from edge r + 1 to edge 0. The top's side of
-the port is reset by the same stage at the same edges, so neither side keeps a transfer from
-them.
+the port is reset by the top's third stage, which is registered from the same signal as the
+channel's own stage and so takes the reset at the same edges, and neither side keeps a transfer
+from them.
 
 CRC-32C of the channel
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -433,10 +442,11 @@ Where requests meet
        lost. A channel's CRC of a descriptor cut off by the reset is dropped, and the next
        descriptor's CRC starts from the initial value. The AXI side is reset with it, since
        ``core_rst_n`` is ARESETn. The 64 volume valid bits are cleared, so firmware must write
-       the volume table again. CPL_COUNT and ERR_COUNT return to 0. A VOL_CMD write while the
-       core domain is in reset gets ERROR, and other registers answer normally. A volume command
-       that is crossing when the reset asserts may take effect or not, and firmware repeats it
-       once STATUS[0] reads 0.
+       the volume table again. CPL_COUNT and ERR_COUNT return to 0, and a read of either around
+       the reset returns the count from before it or 0, never another value. A VOL_CMD write
+       while the core domain is in reset gets ERROR, and other registers answer normally. A
+       volume command that is crossing when the reset asserts may take effect or not, and
+       firmware repeats it once STATUS[0] reads 0.
    * - Fab reset alone, in mid-traffic
      - The registers return to their reset values, except the held volume entry, its index and
        its operation, which keep their value. A pending volume request is dropped. The core side
@@ -444,7 +454,9 @@ Where requests meet
        entry is written whole or not at all, and a read back shows the whole old or the whole new
        entry. No volume command can start until the dropped request has been seen through. An
        AHB write whose data phase ends at an edge at which ``fab_rst_n`` is already 0 is dropped.
-       The engine and its traffic are not affected.
+       A write to VOL_CMD or VOL_DATA, or the copy of a read command's entry into VOL_DATA, whose
+       last edge meets the assertion of ``fab_rst_n`` is carried out whole or dropped whole. The
+       engine and its traffic are not affected.
    * - Read error (SLVERR or DECERR on an R beat)
      - Every planned transfer still takes place and the status is READ_ERROR. In a
        read-modify-write, a destination beat whose source, old data, old P or old Q beat had the
@@ -462,7 +474,8 @@ Where requests meet
      - Every AR uses ID 0, so R beats return in AR order, as the engine relies on. The number of
        ARs outstanding is free. ``m_axi_rready`` can be 0 for any time, in or between bursts.
    * - AXI write ordering
-     - W bursts follow the order of their AWs with no interleaving, and a burst's first W beat
-       is not offered before its AW handshake. ``m_axi_wvalid`` can fall between beats. AWs of
-       one channel use one ID, so their B responses return in order. The order of B responses
-       across channels is free.
+     - W bursts follow the order of their AWs with no interleaving. A burst's W beats can be
+       offered before, with or after its AW handshake, and ``m_axi_wvalid`` does not wait for
+       ``m_axi_awready``. ``m_axi_wvalid`` can fall between beats. AWs of one channel use one
+       ID, so their B responses return in order. The order of B responses across channels is
+       free.

@@ -2,10 +2,8 @@ module rce_control (
   input  logic         fab_clk,
   input  logic         fab_rst_n,
   input  logic         core_clk,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         core_rst_n,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         core_rst_stage2_n,
+  input  logic         core_rst_stage3_n,
 
   // AHB-Lite subordinate
   input  logic         ahb_hsel,
@@ -70,6 +68,12 @@ module rce_control (
   logic           phase_open;
   logic           error_first;
   logic           phase_done;
+  logic           write_pending_q;
+  logic           write_commit_q;
+  logic           write_command_q;
+  logic           write_entry_q;
+  logic [2:0]     write_word_q;
+  logic [31:0]    write_data_q;
   logic           write_accept;
   logic           entry_write;
   logic           command_write;
@@ -91,12 +95,18 @@ module rce_control (
   logic           core_idle_flag;
   logic [15:0]    completed_gray;
   logic [15:0]    errors_gray;
+  logic           core_count_hold;
   logic           acknowledge_synced;
   logic           active_synced;
   logic           in_reset_synced;
   logic           idle_synced;
   logic [15:0]    completed_gray_synced;
   logic [15:0]    errors_gray_synced;
+  logic           count_hold_synced;
+  logic [15:0]    completed_gray_read;
+  logic [15:0]    errors_gray_read;
+  logic [15:0]    completed_gray_last_q;
+  logic [15:0]    errors_gray_last_q;
   logic [15:0]    completed_count;
   logic [15:0]    errors_count;
 
@@ -109,6 +119,9 @@ module rce_control (
   endfunction
 
   // register reset pipeline
+  // Stage 1 alone samples the asynchronous fab_rst_n, and stage 2 alone samples stage 1. Every
+  // other register follows stage 2, so an assertion that meets an edge is taken whole or not at
+  // all.
   always_ff @(posedge fab_clk) begin
     fab_rst_stage1_n <= fab_rst_n;
     fab_rst_stage2_n <= fab_rst_stage1_n;
@@ -137,25 +150,26 @@ module rce_control (
     end
   end
 
-  assign registers_ready = settled & !reset_release_q;
+  // A transfer behind a write waits for the cycle in which the write is carried out.
+  assign registers_ready = settled & !reset_release_q & !write_pending_q & !write_commit_q;
 
   // address phase
+  // While stage 2 is low no data phase completes and ahb_hreadyout is 1, so a held transfer is
+  // dropped. The address phase is still taken, because the manager drives IDLE in reset and its
+  // first transfer after the release comes while stage 2 is low.
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_n) begin
+    if (ahb_hready) begin
+      phase_valid_q <= ahb_hsel & ahb_htrans[1];
+      phase_write_q <= ahb_hwrite;
+      phase_bad_q <= (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00);
+      phase_word_q <= ahb_haddr[11:2];
+    end else if (!fab_rst_stage2_n) begin
       phase_valid_q <= 1'b0;
       phase_write_q <= 1'b0;
       phase_bad_q <= 1'b0;
       phase_word_q <= '0;
-      error_second_q <= 1'b0;
-    end else begin
-      if (ahb_hready) begin
-        phase_valid_q <= ahb_hsel & ahb_htrans[1];
-        phase_write_q <= ahb_hwrite;
-        phase_bad_q <= (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00);
-        phase_word_q <= ahb_haddr[11:2];
-      end
-      error_second_q <= error_first;
     end
+    error_second_q <= error_first;
   end
 
   // register decode
@@ -174,13 +188,31 @@ module rce_control (
   assign error_first = phase_open & registers_ready & refuse;
   assign phase_done = phase_open & registers_ready & !refuse;
 
-  assign ahb_hreadyout = !phase_open | phase_done;
+  assign ahb_hreadyout = !phase_open | phase_done | !fab_rst_stage2_n;
   assign ahb_hresp = error_first | error_second_q;
 
-  // a write is dropped at an edge where fab_rst_n is already asserted
-  assign write_accept = phase_done & phase_write_q & fab_rst_n;
-  assign entry_write = write_accept & select_entry;
-  assign command_write = write_accept & select_command;
+  // register write
+  // A write is held for two cycles and carried out only if stage 2, which then holds the value
+  // that fab_rst_n had at the edge that ended its data phase, is high. The manager's write data is
+  // not valid once it is in reset, so a write that ends at an edge where fab_rst_n is already low
+  // is dropped whole.
+  always_ff @(posedge fab_clk) begin
+    write_pending_q <= phase_done & phase_write_q;
+    write_commit_q <= write_pending_q;
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (phase_done & phase_write_q) begin
+      write_command_q <= select_command;
+      write_entry_q <= select_entry;
+      write_word_q <= phase_word_q[2:0];
+      write_data_q <= ahb_hwdata;
+    end
+  end
+
+  assign write_accept = write_commit_q & fab_rst_stage2_n;
+  assign entry_write = write_accept & write_entry_q;
+  assign command_write = write_accept & write_command_q;
 
   // volume command
   always_comb begin
@@ -192,12 +224,12 @@ module rce_control (
         end
       end
       COMMAND_START: begin
-        if (fab_rst_n) begin
+        if (fab_rst_stage2_n) begin
           command_state_next = COMMAND_REQUEST;
         end
       end
       COMMAND_REQUEST: begin
-        if (acknowledge_synced & fab_rst_n) begin
+        if (acknowledge_synced & fab_rst_stage2_n) begin
           command_state_next = COMMAND_RELEASE;
         end
       end
@@ -227,20 +259,20 @@ module rce_control (
   // use them, across a fab reset too.
   always_ff @(posedge fab_clk) begin
     if (command_write) begin
-      command_index_q <= ahb_hwdata[5:0];
-      command_write_q <= !ahb_hwdata[8];
+      command_index_q <= write_data_q[5:0];
+      command_write_q <= !write_data_q[8];
     end
   end
 
-  assign entry_copy = (command_state_q == COMMAND_REQUEST) & acknowledge_synced & fab_rst_n & !command_write_q;
+  assign entry_copy = (command_state_q == COMMAND_REQUEST) & acknowledge_synced & fab_rst_stage2_n & !command_write_q;
 
   always_ff @(posedge fab_clk) begin
     if (entry_copy) begin
       volume_entry_q <= read_entry;
     end else begin
       for (int word = 0; word < 8; word++) begin
-        if (entry_write & (phase_word_q[2:0] == word[2:0])) begin
-          volume_entry_q[32 * word +: 32] <= ahb_hwdata;
+        if (entry_write & (write_word_q == word[2:0])) begin
+          volume_entry_q[32 * word +: 32] <= write_data_q;
         end
       end
     end
@@ -253,7 +285,8 @@ module rce_control (
   // core domain side
   control_core u_core (
     .core_clk(core_clk),
-    .rst_n(core_rst_stage2_n),
+    .rst_early_n(core_rst_stage2_n),
+    .rst_n(core_rst_stage3_n),
     .request(request_q),
     .vol_req_valid(vol_req_valid),
     .vol_req_done(vol_req_done),
@@ -267,7 +300,8 @@ module rce_control (
     .cpl_event(cpl_event),
     .cpl_event_error(cpl_event_error),
     .completed_gray(completed_gray),
-    .errors_gray(errors_gray)
+    .errors_gray(errors_gray),
+    .count_hold(core_count_hold)
   );
 
   // synchronizers into fab_clk
@@ -275,7 +309,7 @@ module rce_control (
     .WIDTH(2)
   ) u_handshake_sync (
     .clk(fab_clk),
-    .rst_n(fab_rst_n),
+    .rst_n(fab_rst_stage2_n),
     .d({core_acknowledge, core_active}),
     .q({acknowledge_synced, active_synced})
   );
@@ -284,7 +318,7 @@ module rce_control (
     .WIDTH(2)
   ) u_status_sync (
     .clk(fab_clk),
-    .rst_n(fab_rst_n),
+    .rst_n(fab_rst_stage2_n),
     .d({core_in_reset, core_idle_flag}),
     .q({in_reset_synced, idle_synced})
   );
@@ -293,7 +327,7 @@ module rce_control (
     .WIDTH(16)
   ) u_completed_sync (
     .clk(fab_clk),
-    .rst_n(fab_rst_n),
+    .rst_n(fab_rst_stage2_n),
     .d(completed_gray),
     .q(completed_gray_synced)
   );
@@ -302,13 +336,38 @@ module rce_control (
     .WIDTH(16)
   ) u_errors_sync (
     .clk(fab_clk),
-    .rst_n(fab_rst_n),
+    .rst_n(fab_rst_stage2_n),
     .d(errors_gray),
     .q(errors_gray_synced)
   );
 
-  assign completed_count = gray_to_binary(completed_gray_synced);
-  assign errors_count = gray_to_binary(errors_gray_synced);
+  rce_sync #(
+    .WIDTH(1)
+  ) u_count_hold_sync (
+    .clk(fab_clk),
+    .rst_n(fab_rst_stage2_n),
+    .d(core_count_hold),
+    .q(count_hold_synced)
+  );
+
+  // counts across a core reset
+  // The hold flag is sampled at the same edges as the counts. While it is high a sample can be
+  // taken as several Gray bits change, so the last value taken is read instead.
+  assign completed_gray_read = count_hold_synced ? completed_gray_last_q : completed_gray_synced;
+  assign errors_gray_read = count_hold_synced ? errors_gray_last_q : errors_gray_synced;
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_stage2_n) begin
+      completed_gray_last_q <= '0;
+      errors_gray_last_q <= '0;
+    end else begin
+      completed_gray_last_q <= completed_gray_read;
+      errors_gray_last_q <= errors_gray_read;
+    end
+  end
+
+  assign completed_count = gray_to_binary(completed_gray_read);
+  assign errors_count = gray_to_binary(errors_gray_read);
 
   // read data
   always_comb begin
