@@ -700,8 +700,9 @@ package rce_ref_model;
   // Written-through data beats: each W beat of a data strip comes at least WRITE_THROUGH_EDGES edges
   // after the R handshake of the source beat that completes it (the realigner's cur slot), and exactly
   // that many when its path was uncontended: no back-pressure on AW, W or AR from the R handshake to the
-  // W beat, the R skid empty at the handshake (the previous R beat already launched, known from its own
-  // W beat) and no other W beat on the port between the expected edge and the actual one.
+  // W beat, the R skid empty at the handshake (the previous R beat, taken in the cycle before, already
+  // launched, known from its own W beat) and no other W beat on the port between the expected edge and
+  // the actual one.
   function automatic void check_latency(output int unsigned exact, output int unsigned bounded);
     int unsigned     reads_at [beat_address_t][$];
     longint unsigned write_cycle_of_read [int unsigned];
@@ -816,11 +817,13 @@ package rce_ref_model;
           uncontended = 0;
         end
       end
-      if (pair_read[index] > 0) begin
-        if (!write_cycle_of_read.exists(pair_read[index] - 1) ||
-            write_cycle_of_read[pair_read[index] - 1] > read_cycle + WRITE_THROUGH_EDGES - 1) begin
-          uncontended = 0;
-        end
+      // An idle read port restarts the warm-up that holds the first slots after it, so a beat is
+      // judged exactly only behind an R handshake in the cycle before.
+      if (pair_read[index] == 0 || read_log[pair_read[index] - 1].cycle + 1 != read_cycle) begin
+        uncontended = 0;
+      end else if (!write_cycle_of_read.exists(pair_read[index] - 1) ||
+                   write_cycle_of_read[pair_read[index] - 1] > read_cycle + WRITE_THROUGH_EDGES - 1) begin
+        uncontended = 0;
       end
       for (longint unsigned cycle_number = read_cycle + WRITE_THROUGH_EDGES; cycle_number < write_cycle; cycle_number++) begin
         if (write_at_cycle.exists(cycle_number)) begin

@@ -4,10 +4,12 @@ THROUGHPUT_DESIGN := designs/pavonite_rce-base.json
 THROUGHPUT_JOBS := 3
 
 # plusargs of each case, after +test=workload
-THROUGHPUT_CASES := workload unaligned_source latency_100 latency_150 latency_250 r_gap_10 latency_6
+THROUGHPUT_CASES := workload unaligned_source latency_100 latency_109 latency_110 latency_150 latency_250 r_gap_10 latency_6
 throughput_workload :=
 throughput_unaligned_source := +copies=4 +source_offset=8
 throughput_latency_100 := +read_latency_min=100 +read_latency_max=100
+throughput_latency_109 := +read_latency_min=109 +read_latency_max=109
+throughput_latency_110 := +read_latency_min=110 +read_latency_max=110
 throughput_latency_150 := +read_latency_min=150 +read_latency_max=150
 throughput_latency_250 := +read_latency_min=250 +read_latency_max=250
 throughput_r_gap_10 := +r_gap_percent=10 +read_latency_min=10 +read_latency_max=60
