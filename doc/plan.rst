@@ -121,8 +121,15 @@ e8   W skid entry; the W port is driven from the skid head                 top
 The following sizes are derived from this list.
 
 * A beat is written to its accumulator at e6, 6 cycles after its R handshake when it does not wait
-  in the skid. The requirement allows 9, which leaves 3 cycles for registers that placement may
-  ask for. Each such register adds one cycle to the fixed delay and one entry to the W skid.
+  in the skid. The requirement's 9 cycles are those of this fixed path, which leaves 3 cycles for
+  registers that placement may ask for. Each such register adds one cycle to the fixed delay and
+  one entry to the W skid.
+* A beat taken ahead of its slot waits in the R skid before the fixed path. After an idle read
+  port the first slots wait for the read warm-up (64 cycles from the first AR), so with a 6-cycle
+  read latency the first beats of a descriptor take 65 cycles from R handshake to W handshake.
+  Beats read for the next stripe wait through the P and Q readout of the stripe before, up to 256
+  cycles with 4 KB strips (``make throughput-figures``, every case up to 109 cycles of read
+  latency).
 * The fixed delay of the sequencer, from slot launch to W skid entry, is e8 - e1 = 7 cycles. A
   beat is visible on ``m_axi_w*`` in the cycle after e8, so a written-through data beat reaches
   the W port 8 cycles after its R handshake at the earliest.
@@ -158,6 +165,26 @@ accepted from the first to the last W beat (B), the cycles of that window, both 
 (C), and ``Q_LANES`` (Q). The goal is
 
    ``write_rate_vs_plan`` = B (1024 x 32 / Q + 256) / (1280 C) >= 1.0.
+
+The goal holds for a source that is 32-byte aligned, a read latency of up to 109 cycles and R
+beats in every cycle of a strip's data. The read lead sets the latency limit: the reader issues an
+AR only while at most 112 beats are outstanding (128 less one 16-beat burst), which is 112 cycles
+at one read beat per cycle, and the AR register, the R valid register and the skid take 3 of
+them. Outside these conditions the figures of ``make throughput-figures`` are as follows.
+
+================================================ ============= ======================
+Condition                                        W beats, C    ``write_rate_vs_plan``
+================================================ ============= ======================
+source not 32-byte aligned (four one-stripe      5,120, 5,151  0.994
+copies); the first slot of every segment only
+fills the carry, one more slot a strip
+read latency 110 cycles (six one-stripe copies)  7,680, 7,722  0.995
+read latency 150 cycles                          7,680, 9,402  0.817
+read latency 250 cycles                          7,680, 13,602 0.565
+R beats in 90% of cycles, latency 10 to 60       7,680, 8,387  0.916
+cycles; a gap in R beats during a strip's data
+becomes a gap on the W port
+================================================ ============= ======================
 
 The read beats of a read-modify-write need no W slot, so another channel overlaps them with the
 first channel's P and Q write-out.

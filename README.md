@@ -110,8 +110,8 @@ in for any of its checks.
 | static IR drop, partition | 0.75% | base: 0.566% VDD (3.96 mV), 0.512% VSS; final: 0.541% VDD, 0.649% VSS (4.54 mV); estimates | channel_eco_05; channel_final_eco_01 |
 | router violations, partition | none | base: 0; final: 1,079 markers in the datapath column after its ECO route (1,079 in channel_final_eco_01; open, see below) | channel_eco_05, channel_rebuild_03 |
 | core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | 0.0 ps; +1.5 ps at global route | top_route_02, commit 8358056 |
-| W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) | bench test=workload |
-| beat to accumulator write | at most 9 cycles | 6 (fixed path), 8 to the W port, checked per beat | bench, every run |
+| W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) with a 32-byte aligned source, read latency up to 109 cycles and R beats in every cycle of a strip's data; outside them 0.994 with an unaligned source, 0.995 at 110 cycles of latency, 0.817 at 150, 0.565 at 250, 0.916 with R beats in 90% of cycles | bench test=workload; `make throughput-figures` |
+| beat to accumulator write | at most 9 cycles on the fixed path | 6 (fixed path), 8 to the W port, checked per beat; a beat taken ahead of its slot waits up to 256 cycles in the R skid, and a descriptor's first beats take 65 cycles from R handshake to W handshake at a 6-cycle read latency | bench, every run; `make throughput-figures` |
 | core_clk insertion delay | at most 595 ps, flat, every corner | 529.2 ps max at SS, 341.0 ps at FF (flat, routed) | `make metrics-clock`, top_eco_05 (flow of commit 971abc7) |
 | core_clk skew | at most 100 ps, flat | routed: 93.9 ps at SS, 94.4 ps at FF, from the partitions' accumulator SRAMs to the writer's `m_axi_wdata` registers (top_eco_05); 98.6 and 110.7 ps in top_eco_03, 207.5 and 160.7 ps in top_route_01; partition alone 32.4 ps at SS in its sign-off run | `make metrics-clock`, top_eco_05, top_eco_03; channel_eco_05 |
 | SRAM clock ahead of the registers, partition | inside the flat window | 18 to 24 ps ahead of the mean at SS, extracted, in the ECO stage | channel_eco_05 |
