@@ -105,7 +105,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pi
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_control.u_handshake_sync.stage1_q*/D u_control.u_status_sync.stage1_q*/D}]
 
 # Gray-coded completion and error counts, into their fab_clk synchronizers
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_control.u_core.u_completed_counter.gray* u_control.u_core.u_errors_counter.gray*}] -to [get_pins {u_control.u_completed_sync.stage1_q*/D u_control.u_errors_sync.stage1_q*/D}]
+# Bounded to 700 ps: two increments on consecutive core_clk edges must never reach the synchronizer
+# together, so the bits of one count arrive within one core_clk period of each other with room for
+# the launch and capture skew.
+set_max_delay 700 -ignore_clock_latency -from [get_cells {u_control.u_core.u_completed_counter.gray* u_control.u_core.u_errors_counter.gray*}] -to [get_pins {u_control.u_completed_sync.stage1_q*/D u_control.u_errors_sync.stage1_q*/D}]
 # asynchronous clocks: no hold relation
 set_false_path -hold -from [get_cells {u_control.u_core.u_completed_counter.gray* u_control.u_core.u_errors_counter.gray*}] -to [get_pins {u_control.u_completed_sync.stage1_q*/D u_control.u_errors_sync.stage1_q*/D}]
 
