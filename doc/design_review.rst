@@ -4,8 +4,11 @@ Design review
 The plan was reviewed against the Pavonite-RCE requirements before design work, and its revised
 lock, error, W path and reset rules were reviewed again. Each finding below is a failing case that
 was worked through the plan, with its fix and the test or run that covers it. Rows R1 to R15 are
-from the first review, S1 to S6 from the second and CRC-1 to CRC-7 from a review of the CRC-32C
-path of the ``final`` revision. Serious findings break function, a target or
+from the first review, S1 to S6 from the second, CRC-1 to CRC-7 from a review of the CRC-32C
+path of the ``final`` revision and RST-1 to RST-11 from a review of the reset and crossing rules
+as they were changed so that each reset is sampled by one flop and resolved by a second, the
+counts are held across a core reset and W beats no longer wait for their AW. Rows marked open
+have no fix yet. Serious findings break function, a target or
 a sign-off check; minor ones cost margin or leave a case unstated.
 
 .. list-table::
@@ -235,3 +238,89 @@ a sign-off check; minor ones cost margin or leave a case unstated.
        RTL. No RTL change.
      - floorplan stage of ``base``, whose pin order stops on a missing or extra port; not yet
        covered by a run of ``final``
+   * - RST-1
+     - minor
+     - An AHB write, one idle cycle, then a read of the same register. Read as "a transfer whose
+       data phase directly follows a write's gets two wait states", the rule let the read end one
+       edge before the write takes effect.
+     - The rule now says that any later data phase ends no earlier than the edge after the write
+       takes effect, which the registers' ready already holds while either held-write flop is
+       set. No RTL change.
+     - bench runs test=registers and test=fab_reset (writes and reads back to back); the case
+       with exactly one idle cycle is not yet a bench case
+   * - RST-2
+     - serious, open
+     - Planned order AR1, AR2, AW1, with W burst 1 written through from AR1. A subordinate that
+       holds ``m_axi_wready`` 0 until it sees AWVALID, and ``m_axi_arready`` 0 while its read
+       buffer is full, stops the port: AW1 waits behind AR2, AR2 behind the R drain, and the R
+       drain behind the full W skid. Both stalls are legal for a subordinate, and the order was
+       the same while W waited for its AW.
+     - Open. A burst's AW must not wait on an AR that the plan orders ahead of it, which changes
+       the planner.
+     - not covered; the bench has no subordinate mode with both stalls
+   * - RST-3
+     - minor
+     - Two count increments on consecutive ``core_clk`` edges, with the count bits bounded to
+       1,000 ps and 80 ps of launch skew: the fab side can take 0 between 1 and 3.
+     - The count bits are bounded to 700 ps and the hold flag to 500 ps, both derived in the plan
+       (Clocks, resets and crossings).
+     - ``signoff run``, crossings and timing of the top; not yet run on this RTL
+   * - RST-4
+     - minor
+     - The plan gave the reset pins no input delay, and at 400 ps the raw ``core_rst_n`` has 20 ps
+       to reach ``desc_ready`` and ``cpl_valid``.
+     - The budgets give 400 ps and 1.0 ns for the reset pins, as the constraints do. The raw reset
+       reaches the handshake outputs only to close them at its assertion, since stage 1 masks its
+       release, so that path is bounded to 2.0 ns with its reason. No RTL change.
+     - ``signoff run``, timing and exceptions of the top; not yet run on this RTL
+   * - RST-5
+     - minor
+     - An address phase at f0, the first ``fab_clk`` edge that samples ``fab_rst_n`` 1: the front
+       end ends it at f1 with no effect, while the interface said that it is held.
+     - The interface gives the edges. A manager reset by ``fab_rst_n`` has its first address phase
+       at f1 at the earliest, phases from f1 on are held, and one at f0 ends with OKAY and no
+       effect. No RTL change.
+     - bench run test=fab_reset (an access in the first cycle after the release)
+   * - RST-6
+     - minor
+     - A fab reset alone with CPL_COUNT at 5. The reset clears the count synchronizers, so a read
+       soon after the release could return 0.
+     - None needed. The registers stay closed for eight cycles after the release, and the
+       synchronizers hold the count again after two.
+     - not covered by a read at the first access after a fab reset alone
+   * - RST-7
+     - minor, open
+     - A fab reset drops a volume request whose acknowledge has not risen yet, because the core
+       side's volume access waits behind lookups. A later acknowledge can be taken for the next
+       command's.
+     - Open. The plan bounds neither the core side's time from request to acknowledge nor the
+       fab side's wait for it after a fab reset.
+     - not covered
+   * - RST-8
+     - minor
+     - Reset stage 1 placed at the ``core_rst_n`` pin gates ``cpl_valid`` about 459 um away, with
+       about 350 ps left after its clock-to-output delay.
+     - The reset stages are placed by timing, and the output budgets of the seven handshake
+       outputs are checked at the top.
+     - top placement and ``signoff run``, timing; not yet run on this RTL
+   * - RST-9
+     - minor
+     - The interface did not say that the command processor's ``desc_`` and ``cpl_`` logic is
+       reset by ``core_rst_n``, while ``desc_ready`` and ``cpl_valid`` fall at the assertion at any
+       time in the cycle.
+     - Stated in the interface specification, Port opening after reset.
+     - none; a rule for the integrator
+   * - RST-10
+     - minor, open
+     - A register with a reset behind a closed clock gate misses the single reset edge of the
+       shortest reset.
+     - Open. It is not yet shown that every clock gate is open while its unit's reset stage is 0.
+     - bench run test=core_reset (a one-edge reset in mid-traffic, then a copy); a four-state
+       check of every register after a one-edge reset is not yet run
+   * - RST-11
+     - minor
+     - ``m_axi_rready`` was called a flop output though the reset gate follows it, and a VOL_CMD
+       write carried out at the assertion of ``fab_rst_n`` left open whether its command starts.
+       The register table gives no reset values.
+     - Both rows are restated in the interface. The reset values are not yet in the table.
+     - none

@@ -82,7 +82,8 @@ Port                Dir  Width Description
 ``m_axi_rlast``     in   1     must mark exactly the last beat of each burst, else a protocol
                                error
 ``m_axi_rvalid``    in   1
-``m_axi_rready``    out  1     a flop output; it can fall in the middle of a burst
+``m_axi_rready``    out  1     a flop output gated by the core reset (Port opening after
+                               reset); it can fall in the middle of a burst
 =================== ==== ===== ====================================================================
 
 AHB-Lite subordinate (fab_clk)
@@ -119,9 +120,15 @@ that samples ``core_rst_n`` 0.
 The AHB front end is reset by ``fab_rst_n`` alone. A write whose data phase ends at an edge that
 samples ``fab_rst_n`` 0 takes no effect. From the second edge after the first one that samples
 ``fab_rst_n`` 0, up to and including the edge after the first one that samples it 1 again,
-``ahb_hreadyout`` is 1 and a data phase that ends there takes no effect. A transfer whose address
-phase comes at the first ``fab_clk`` edge after the release is taken and held with wait states
-until the registers behind the front end are out of reset, and then completes normally.
+``ahb_hreadyout`` is 1 and a data phase that ends there takes no effect. Let f0 be the first
+``fab_clk`` edge that samples ``fab_rst_n`` 1. A manager reset by ``fab_rst_n`` drives IDLE up to
+f0, so its first address phase comes at f1 at the earliest. A transfer whose address phase comes
+at f1 or later is held with wait states until the registers behind the front end are out of reset
+and then completes normally. An address phase at f0 ends at f1 with
+OKAY and no effect.
+
+The command processor's ``desc_`` and ``cpl_`` logic must be reset by ``core_rst_n`` too, since
+``desc_ready`` and ``cpl_valid`` fall at the assertion, at any time in the cycle.
 
 Formats
 -------
@@ -228,8 +235,9 @@ Control registers
 Registers are 32 bits wide. A transfer with ``ahb_hsize`` other than 2 or an address that is not a
 multiple of 4 gets an ERROR response. Other offsets read 0 and ignore writes, and writes to
 read-only registers are ignored, both with OKAY. A write takes effect at the second ``fab_clk`` edge
-after the one that ends its data phase, and a transfer whose data phase directly follows a
-write's gets two wait states, so it sees the write.
+after the one that ends its data phase, and the data phase of any later transfer ends no earlier
+than the edge after that (two wait states directly behind the write, one after a single idle
+cycle), so it sees the write.
 
 ========== ============= ====== ===================================================================
 Offset     Name          Access Fields
@@ -455,7 +463,9 @@ Where requests meet
        entry. No volume command can start until the dropped request has been seen through. An
        AHB write whose data phase ends at an edge at which ``fab_rst_n`` is already 0 is dropped.
        A write to VOL_CMD or VOL_DATA, or the copy of a read command's entry into VOL_DATA, whose
-       last edge meets the assertion of ``fab_rst_n`` is carried out whole or dropped whole. The
+       last edge meets the assertion of ``fab_rst_n`` is carried out whole or dropped whole. A
+       VOL_CMD write carried out at the assertion stores its index and operation but starts no
+       command. The
        engine and its traffic are not affected.
    * - Read error (SLVERR or DECERR on an R beat)
      - Every planned transfer still takes place and the status is READ_ERROR. In a

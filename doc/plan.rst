@@ -462,7 +462,11 @@ with the entry held stable while the request is up. Status crosses by two-flop s
 (``rce_sync``) and the counters in Gray code. A core reset clears several bits of a count at one
 edge, so a flag crosses beside the counts that rises one ``core_clk`` edge before they clear and
 falls two edges after their reset ends, and while it is set the fab side reads the last count it
-took.
+took. Each crossing is bounded to 1,000 ps without clock latency, with two exceptions. The bits of
+a count are bounded to 700 ps, so that two increments on consecutive ``core_clk`` edges never
+reach the synchronizer together, which would read as a value the count never held. The flag is
+bounded to 500 ps, so that it reaches its synchronizer at least 500 ps ahead of any count bit that
+a reset changes.
 
 Each domain has its own active-low reset. ``core_rst_n`` is the AXI ARESETn and ``fab_rst_n`` the
 AHB HRESETn, so each can be asserted at any time and is released synchronously to its clock.
@@ -595,7 +599,11 @@ Setup                 SS 0.63 V 100 C, 5% OCV, scan flops and clock gates in, pl
                       worse than -50 ps before routing starts
 Hold                  FF corner, with 50 ps hold at SRAM inputs
 Top port delays       AXI 400 ps, ``desc_`` and ``cpl_`` 550 ps, AHB 1.0 ns, in and out,
-                      against the mean clock arrival
+                      against the mean clock arrival; ``core_rst_n`` 400 ps and
+                      ``fab_rst_n`` 1.0 ns in. The raw ``core_rst_n`` reaches the seven
+                      handshake outputs only to close them at its assertion, which is
+                      bounded to 2.0 ns from the pin, since its release is masked by
+                      reset stage 1 until edge 0
 Partition port split  350 ps outside and 650 ps inside, every partition port, in and out
 core_clk insertion    at most 595 ps from the block pin to every flop and SRAM clock pin:
                       top trunk 300 ps, partition tree 250 ps, margin 45 ps
