@@ -115,9 +115,9 @@ set_false_path -hold -from [get_cells {u_control.u_core.u_completed_counter.gray
 # count hold flag, into its fab_clk synchronizer
 # Bounded to half a core_clk period: the flag rises one core_clk edge before a core reset clears the
 # Gray counts, and must reach its synchronizer ahead of every Gray bit that the reset changes.
-set_max_delay 500 -ignore_clock_latency -from [get_cells u_control.u_core.count_hold_q*] -to [get_pins u_control.u_count_hold_sync.stage1_q*/D]
+set_max_delay 500 -ignore_clock_latency -from [get_cells u_control.u_core.count_hold*] -to [get_pins u_control.u_count_hold_sync.stage1_q*/D]
 # asynchronous clocks: no hold relation
-set_false_path -hold -from [get_cells u_control.u_core.count_hold_q*] -to [get_pins u_control.u_count_hold_sync.stage1_q*/D]
+set_false_path -hold -from [get_cells u_control.u_core.count_hold*] -to [get_pins u_control.u_count_hold_sync.stage1_q*/D]
 
 # entry read back, held by the core side until the acknowledge has crossed
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_control.u_core.read_entry*] -to [get_clocks fab_clk]
