@@ -249,15 +249,18 @@ a sign-off check; minor ones cost margin or leave a case unstated.
      - bench runs test=registers and test=fab_reset (writes and reads back to back); the case
        with exactly one idle cycle is not yet a bench case
    * - RST-2
-     - serious, open
+     - serious
      - Planned order AR1, AR2, AW1, with W burst 1 written through from AR1. A subordinate that
        holds ``m_axi_wready`` 0 until it sees AWVALID, and ``m_axi_arready`` 0 while its read
-       buffer is full, stops the port: AW1 waits behind AR2, AR2 behind the R drain, and the R
-       drain behind the full W skid. Both stalls are legal for a subordinate, and the order was
-       the same while W waited for its AW.
-     - Open. A burst's AW must not wait on an AR that the plan orders ahead of it, which changes
-       the planner.
-     - not covered; the bench has no subordinate mode with both stalls
+       buffer is full, would stop the port if AW1 waited behind AR2: AR2 waits for the R drain,
+       the R drain for the full W skid and the W skid for ``m_axi_wready``.
+     - None needed in the RTL. A burst's AW enters the AW queue when its first beat launches from
+       the R skid, which needs only its own read data, and the queue drains on ``m_axi_awready``
+       alone, so AW issue never waits for an AR and AWVALID is up before the burst's first W
+       beat. The interface states this (Where requests meet, AXI write ordering).
+     - not a bench case; a probe outside the bench ran test=workload, rmw, raid5 and
+       backpressure with a subordinate that holds ``m_axi_wready`` until the AW handshake and
+       ``m_axi_arready`` while one or two bursts are undrained, and every run completed
    * - RST-3
      - minor
      - Two count increments on consecutive ``core_clk`` edges, with the count bits bounded to

@@ -486,6 +486,7 @@ Where requests meet
    * - AXI write ordering
      - W bursts follow the order of their AWs with no interleaving. A burst's W beats can be
        offered before, with or after its AW handshake, and ``m_axi_wvalid`` does not wait for
-       ``m_axi_awready``. ``m_axi_wvalid`` can fall between beats. AWs of one channel use one
+       ``m_axi_awready``. A burst's AW is queued before its first W beat is formed, and AW issue
+       never waits for an AR handshake. ``m_axi_wvalid`` can fall between beats. AWs of one channel use one
        ID, so their B responses return in order. The order of B responses across channels is
        free.
