@@ -81,6 +81,10 @@ cat >"$out/clock_gate_cells.v" <<'EOF'
 module ICGx2_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
   asap7_icg model (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 endmodule
+
+module AND4x1_ASAP7_75t_R (input A, input B, input C, input D, output Y);
+  assign Y = A & B & C & D;
+endmodule
 EOF
 models+=("$out/clock_gate_cells.v")
 

@@ -27,6 +27,8 @@ throughput-figures:
 	@mkdir -p $(THROUGHPUT)
 	@printf '%s\n' 'module ICGx2_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' \
 	  '  asap7_icg model (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));' 'endmodule' \
+	  'module AND4x1_ASAP7_75t_R (input A, input B, input C, input D, output Y);' \
+	  '  assign Y = A & B & C & D;' 'endmodule' \
 	  >$(THROUGHPUT)/clock_gate_cells.sv
 	@design=$(THROUGHPUT_DESIGN); \
 	models=(tb/asap7_icg.sv $(THROUGHPUT)/clock_gate_cells.sv); \

@@ -69,7 +69,6 @@ module pavonite_rce
   logic          core_rst_stage1_n;
   logic          core_rst_stage2_n;
   logic          core_rst_stage3_n;
-  logic          handshake_enable;
   logic          port_open;
   logic          desc_port_open;
   logic          cpl_port_open;
@@ -194,18 +193,67 @@ module pavonite_rce
     cpl_port_open <= core_rst_stage2_n;
   end
 
+  // handshake pin gates
   // The raw reset closes the handshake pins at its assertion, between edges, and stages 1 and 2
   // keep them closed until port_open falls, while the units still run on with their state from
-  // before the reset. No register reads the raw reset.
-  assign handshake_enable = core_rst_n & core_rst_stage1_n & core_rst_stage2_n;
+  // before the reset. No register reads the raw reset. Each pin has a kit gate of its own, so that
+  // synthesis cannot share the reset terms between the west and south edges and each gate can be
+  // placed beside its pin.
+  AND4x1_ASAP7_75t_R u_desc_ready_gate (
+    .A (desc_ready_open),
+    .B (core_rst_n),
+    .C (core_rst_stage1_n),
+    .D (core_rst_stage2_n),
+    .Y (desc_ready)
+  );
 
-  assign desc_ready = desc_ready_open & handshake_enable;
-  assign cpl_valid = cpl_valid_open & handshake_enable;
-  assign m_axi_awvalid = awvalid_open & handshake_enable;
-  assign m_axi_wvalid = wvalid_open & handshake_enable;
-  assign m_axi_bready = bready_open & handshake_enable;
-  assign m_axi_arvalid = arvalid_open & handshake_enable;
-  assign m_axi_rready = rready_open & handshake_enable;
+  AND4x1_ASAP7_75t_R u_cpl_valid_gate (
+    .A (cpl_valid_open),
+    .B (core_rst_n),
+    .C (core_rst_stage1_n),
+    .D (core_rst_stage2_n),
+    .Y (cpl_valid)
+  );
+
+  AND4x1_ASAP7_75t_R u_awvalid_gate (
+    .A (awvalid_open),
+    .B (core_rst_n),
+    .C (core_rst_stage1_n),
+    .D (core_rst_stage2_n),
+    .Y (m_axi_awvalid)
+  );
+
+  AND4x1_ASAP7_75t_R u_wvalid_gate (
+    .A (wvalid_open),
+    .B (core_rst_n),
+    .C (core_rst_stage1_n),
+    .D (core_rst_stage2_n),
+    .Y (m_axi_wvalid)
+  );
+
+  AND4x1_ASAP7_75t_R u_bready_gate (
+    .A (bready_open),
+    .B (core_rst_n),
+    .C (core_rst_stage1_n),
+    .D (core_rst_stage2_n),
+    .Y (m_axi_bready)
+  );
+
+  AND4x1_ASAP7_75t_R u_arvalid_gate (
+    .A (arvalid_open),
+    .B (core_rst_n),
+    .C (core_rst_stage1_n),
+    .D (core_rst_stage2_n),
+    .Y (m_axi_arvalid)
+  );
+
+  AND4x1_ASAP7_75t_R u_rready_gate (
+    .A (rready_open),
+    .B (core_rst_n),
+    .C (core_rst_stage1_n),
+    .D (core_rst_stage2_n),
+    .Y (m_axi_rready)
+  );
 
   // descriptor queue
   front_desc_queue u_desc_queue (
