@@ -23,82 +23,51 @@ west (spine) edge.
 
 ## Status
 
-The design is **not signed off** as a whole, and release 1.0 is not declared. Revision `base`
-signs off at both levels with the sign-off command (SIGNOFF PASS), and one own check, flat
-timing, misses hold by 3.3 ps at one endpoint; the top of revision `final` is not signed off.
-Both revisions of the partition `stripe_channel` are signed off in the fixed base outline (105.408 x 146.880 um): `base` with
-SIGNOFF PASS and 29 checks (channel_eco_05, commit bd0026a; again from an empty build folder with
-every recorded figure unchanged, channel_rebuild_01, commit 66a9481), and `final` (CRC-32C) with
-SIGNOFF PASS and 28 checks (channel_final_eco_01, commit 3820c9c), its outline, 635 pins and six
-SRAMs identical to base's (`make compare-layout` on the final databases). The final partition
-misses its specified utilization (57.5% placed against near 54%, `signoff/pending`), and its
-ECO route ended with 1,079 router markers in the datapath column that the sign-off's DRC deck,
-run on 36 of 165 windows, did not find.
+The design is **not signed off** as a whole, and release 1.0 is not declared.
 
-The machine was replaced before the latest session and the build folder was lost, so both
-partitions were rebuilt from synthesis (channel_rebuild_03). The base partition gives every
-recorded figure again with SIGNOFF PASS. The final partition was given three tries at the cause
-of its ECO route's markers: its hold repair before the route at 10, 20 and 15 ps. At 20 and 15 ps
-the legalizer found no room for 12 and 2 of the tree stage's hold buffers in the datapath column
-(DPL-0036), so the column is full at the tree stage and the repair after the route cannot move
-before it in this outline. The markers stay (1,079 again), and the final partition's ECO route
-now stops after 24 passes; it holds 1,079 from its eleventh on. Its whole sign-off run gives
-SIGNOFF PASS with every recorded figure again. The base top was rebuilt through detailed route with the tree stage's hold repair at the ECO
-stage's requirement (top_route_06, commit f1feeec); its route ended with 0 violations after 35 passes in 2 h 22 min. The final top was
-rebuilt through global route on the rebuilt final partition (top_final_grt_02). Neither top has
-been through its ECO stage or a sign-off run on this flow, so the recorded base top stays
-top_eco_05 (flow of commit 971abc7); the top's tree and ECO stages have changed since (commits
-c39ec8b, f1feeec, 415993f, 240dd3b), and a clean `make signoff` of `base` would build a top whose figures
-are not yet measured.
+The top's RTL has changed since its last layout (commits 5bfb6b7 to 211bbee). W beats no longer
+wait for their AW handshake. The core reset and the fab reset are each sampled by one flop and
+resolved by a second before any other register uses them, so a reset of one edge, asserted at any
+time, resets the top and every partition at the same edges and opens no core port before edge 3.
+A register write, a volume command and a read copy that meet a fab reset are carried out whole or
+dropped whole, and CPL_COUNT and ERR_COUNT read the count from before a core reset or 0. Each
+handshake pin has a kit AND4 of its own for the reset terms. The partition's RTL is unchanged.
+The changed reset and crossing rules were reviewed again (doc/design_review.rst, RST-1 to RST-11,
+two of them open).
 
-The base top `pavonite_rce` signs off. Its whole sign-off run on the top built by the committed
-rules from the signed-off partition, routed (top_route_05) and passed through the ECO stage
-(top_eco_05, flow of commit 971abc7), gives SIGNOFF PASS with 29 checks and is the recorded run:
-setup +16.9 ps at SS, hold +3.5 ps at FF, clock slew 51.4 ps at TT, port skew 44.1 ps at FF,
-IR drop 1.62% VDD and 1.56% VSS (estimates), 0 opens and shorts, the DRC deck on 192 of the die's
-960 windows, LVS, power (228 mW, estimate), gate simulation, bench, mutants and coverage. The
-own checks on the same top: the flat `core_clk` window is 93.9 ps at SS and 94.4 ps at FF
-(insertion at most 529.2 ps), both within 100 ps; flat timing passes setup and hold at SS in both
-modes and in `shift` at FF, and misses hold in `func` at FF by 3.3 ps at one endpoint,
-`scan_in[1]` to `desc_port_stage2_n` (SI), which the top's own sign-off meets at +3.5 ps: flat,
-the port budgets' reference register is taken over the partitions' registers too and comes 6.7
-ps earlier. That miss is open (`signoff/pending`), so revision `base` is not closed in full. SLVT
-share (0%), scan shift of all 20 chains and the four-state reset simulation pass.
+On the current RTL:
 
-The ECO stage of top_eco_05 moved the tree buffer ahead of the north-west register groups off a
-63.5 um detour, which brought the descriptor queue's `input_fields` registers, the latest of
-the top in top_eco_03 and top_eco_04, 28.6 ps earlier at FF on the stage's estimate, and it reads
-the nets that its clock step changes with their placement estimate (before, with pin loads only,
-which was top_eco_04's hold miss). Its route met no DRT-1231 stop and took 1 h 32 min; the stage
-took 1 h 41 min against about 3 h before (runs/top_eco_05.rst).
+- `signoff run --only lock,design,bench,mutants,coverage` passes for both revisions of the top:
+  mutants 29 of 30 and 17 of 20 in control logic, coverage 99.2% of lines and 98.8% of branches.
+  Each fault that the change mends has a test that failed on the RTL before it (bench runs
+  test=backpressure and test=core_reset, and three forcing cases of the four-state reset
+  simulation, which run on the RTL only).
+- The four-state reset simulation passes at both levels and both revisions, on the RTL and the
+  netlist.
+- The partition is signed off in both revisions in the fixed base outline (105.408 x 146.880 um).
+  It was rebuilt from synthesis on this machine (channel_rebuild_04): `base` gives SIGNOFF PASS
+  with the setup, hold, area and router figures of channel_eco_05 again, and 46.835 mW against
+  46.849 mW of power from the bench's activity on the changed top.
+- The top has no layout past global route. The base top of the current RTL reaches global route
+  with no overflow (top_route_07); its detailed route, ECO stage, sign-off run and own checks have
+  not been run, and neither has any layout of the final top on this RTL.
 
-Since top_route_01, the previous whole run of the top:
+The last signed-off top, top_eco_05 (base, flow of commit 971abc7), is a layout of the RTL before
+the change. Its whole sign-off run gave SIGNOFF PASS with 29 checks: setup +16.9 ps at SS, hold
++3.5 ps at FF, clock slew 51.4 ps at TT, port skew 44.1 ps at FF, IR drop 1.62% VDD and 1.56% VSS
+(estimates), 0 opens and shorts, the DRC deck on 192 of the die's 960 windows, LVS, power (228 mW,
+estimate), gate simulation, bench, mutants and coverage. Its flat `core_clk` window was 93.9 ps at
+SS and 94.4 ps at FF, and flat timing missed hold in `func` at FF by 3.3 ps at one endpoint
+(`signoff/pending`). The figures of the table below that name top runs are figures of those
+layouts.
 
-- The ECO stage read its own extraction back with 1,794 drivers partly without parasitics, since
-  the tree names its branch buffers after their nets; it saw the SRAM branches 104 to 146 ps early
-  and delayed them by that much, which was top_eco_01's hold miss of 105 ps. It now renames those
-  cells as the final stage does (commit 3c05387); on top_route_04 it then read setup -1.1 ps and
-  hold -17.9 ps before repair instead of -66.7 and -59.8 ps, and its repairs took 5 minutes
-  instead of about 80.
-- The ECO stage makes the nets of its new cells again once the incremental global route has
-  started, so that they get guides (commit 9537d28); every net of top_eco_03 has its parasitics.
-- The top's tree settles (commit 8e33677), and top_route_04 routed in 2 h 14 min at 12 threads
-  (7 passes, 0 violations) against 3 h 45 min at 8 for top_route_01.
-- The final revision's top is built through global route on the signed-off final partition
-  (top_final_grt_01): 0 overflow, setup +0.66 ps, its outline, 1,137 pins, SRAMs and partitions
-  identical to base's at global route; flat window 100.2 ps at SS and 71.4 ps at FF on estimates.
-  Its detailed route (top_final_route_01) ended with 0 violations after 35 passes, in 1 h 36 min
-  at 12 threads (25.5 GB), and its outline, 1,137 pins, SRAMs and partitions are identical to the
-  routed base top's (`make compare-layout COMPARE_STAGE=5_route`); its ECO stage, sign-off run and
-  hand-off set were not run.
+The final partition misses its specified utilization (57.5% placed against near 54%,
+`signoff/pending`). The hand-off set has been built for the partition of both revisions and for
+the top of top_eco_05, which is no longer the current RTL. No clean `make signoff` of either
+revision has been timed.
 
-The hand-off set has been built for the partition of both revisions and for the signed-off base
-top of top_eco_05 (`make handoff-top`, 4 min); the final top has none. Release 1.0 is
-not declared, and no clean `make signoff` of either revision has been timed.
-
-The make targets for both revisions, the layout comparison, the hand-off set and the rebuild report
-are in place. The sign-off command is named below as the project's sign-off; no own check stands
-in for any of its checks.
+The sign-off command is named below as the project's sign-off; no own check stands in for any of
+its checks.
 
 ## Targets and measured results
 
@@ -131,18 +100,20 @@ in for any of its checks.
 | cells, top | about 41,500 (plan, corrected to the measured size) | 41,473 placed after clock gating | top_place_03 |
 | SRAMs | 27 | 27 (6 per partition, 3 at the top) | RTL |
 | scan shift simulation | every chain | partition: 4 chains of 675 flops; top: all 20 chains, 21,489 scan flops (top chains 3,443, 3,444, 3,444 and 358); both on the final netlists | `make scan-sim`, channel_eco_05, top_eco_05 |
-| four-state reset simulation | no control output unknown | passes at both levels, RTL and netlist | `make reset-sim` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | base: top 29 of 30 and 16 of 20 (commit d508123), partition 29 of 30 and 18 of 20 (commit d4707bf); final: top 29 of 30 and 17 of 20, partition 30 of 30 and 20 of 20 with its own bench (28 and 18 without it) (commit 5ae0890) | `signoff run --only mutants` |
-| coverage | `signoff` coverage | passes at both levels and both revisions; final top lines 98.9%, branches 98.6% | `signoff run --only coverage` |
+| four-state reset simulation | no control output unknown | passes at both levels and both revisions, RTL and netlist; on the RTL also an unresolved one-edge core reset, a fab reset at the edge of a register write, command or read copy, and a torn count capture across a core reset | `make reset-sim`, `make reset-sim REV=final` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | current RTL, top: base 29 of 30 and 17 of 20, final 29 of 30 and 17 of 20 (commit 211bbee); partition, RTL unchanged: base 29 of 30 and 18 of 20 (commit d4707bf), final 30 of 30 and 20 of 20 with its own bench (commit 5ae0890) | `signoff run --only mutants` |
+| coverage | `signoff` coverage | passes at both levels and both revisions; current RTL, top: base lines 99.2%, branches 98.8%, final lines 99.2%, branches 98.8% (commit 211bbee) | `signoff run --only coverage` |
 | rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 22 min, 11.9 GB peak (2 h 18 min in channel_rebuild_02); partition of final 3 h 54 min, 2 h 0 min of it its ECO stage (4 h 22 min and 2 h 32 min in channel_rebuild_02, before its ECO route stopped after 24 passes), 12.4 GB; top of base through global route 24 min, 2.3 GB; its detailed route 2 h 22 min, 26.8 GB (top_route_06, 35 passes; 2 h 31 min in top_route_05); the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05), final stage 4 min; sign-off runs 19 min (partition, now beside the top's build) and 25 min (top): about 7 h 20 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_03, top_route_06, top_eco_05 |
 
-Four mutants of `final` survive at the top, each inside a channel where the top's ports cannot
-reach it: the inverted test pin of `u_channel_0`'s carry clock gate (seen only with another slot
-kind between two DATA slots of one segment), `u_channel_2`'s `cmd_ready` out of reset at 1, a
-stuck `delta_done` in `u_channel_1`, and a lost reset of `coarse_load_p` in `u_channel_1`. The
-partition's own bench kills the first three kinds at its level. The top's remaining coverage gaps
-are the writer's spare AW path, the lock table's `release_two` and `!range_write` branches and
-default case arms.
+Four mutants survive at the top in both revisions, each inside a channel where the top's ports
+cannot reach it: the inverted test pin of `u_channel_0`'s carry clock gate (seen only with another
+slot kind between two DATA slots of one segment), `u_channel_2`'s `cmd_ready` out of reset at 1,
+a stuck `delta_done` in `u_channel_1`, and a lost reset of `coarse_load_p` in `u_channel_1`. The
+partition's own bench kills the first three kinds at its level. The top's uncovered branches are
+a step-done arm of the completion unit, the lock table's `release_two` and `!range_write`
+branches, default case arms, and the control registers' clearing of a captured address phase
+while `ahb_hready` is 0 during a fab reset, which no bench drives because its `ahb_hready`
+follows `ahb_hreadyout`.
 
 Cell counts are the synthesized netlists with their SRAMs, before placement buffers. Figures that
 rest on the SRAMs' typical-only timing views are estimates.
@@ -175,6 +146,7 @@ the ASAP7 platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 | `make scan-sim`, `make scan-sim-faults` | scan shift simulation through every chain of the partition and all 20 of the top |
 | `make metrics`, `make metrics-faults` | SLVT share, utilization, flat insertion delay and skew, flat timing |
 | `make check-floorplan` | the floorplan and scan rules on the placed levels |
+| `make throughput-figures` | the workload run under other read conditions (unaligned source, read latency, R gaps), with `write_rate_vs_plan`, the first and longest R-to-W times and the longest R skid wait of each, in `build/throughput/figures.txt` |
 | `make model` | the Murphi models of the stripe lock protocol and lock table pipeline |
 
 Each flow stage is stamped with a hash of its inputs' content and the command line, so a fresh
