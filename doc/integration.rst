@@ -10,9 +10,10 @@ It contains four instances of the hardened partition ``stripe_channel`` around a
 logic, and 27 SRAMs, three in the spine and six in each partition. It comes in two revisions with
 one outline and one pin map, ``base`` and ``final``. ``final`` adds a CRC-32C of the source bytes to
 each completion. The partition is signed off in both revisions (channel_eco_05 for ``base``,
-channel_final_eco_01 for ``final``, both again in channel_rebuild_03). The ``base`` top is signed
-off (top_eco_05). The ``final`` top is routed (top_final_route_01) but has not been through its
-ECO stage or a sign-off run, so its figures below are not final and are marked so.
+channel_final_eco_01 for ``final``, rebuilt in channel_rebuild_03 and channel_rebuild_04). No top
+of the current RTL is signed off. The ``base`` top was signed off on the RTL before its latest
+change (top_eco_05), and the top of the current RTL reaches global route (top_route_07), so the
+figures of the top below are those of top_eco_05 unless a run is named, and are not final.
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates. This holds for all power
 and IR drop figures and for timing paths through an SRAM. Timing of the top from its own sign-off
@@ -582,8 +583,8 @@ limits of both levels fix the outline area for both revisions. The ID register r
 in both revisions. The ``final`` partition is signed off in the ``base`` outline at 57.5% placed
 (channel_final_eco_01, again in channel_rebuild_03), with its outline, all 635 pins and the six
 SRAMs identical to ``base``'s (``make compare-layout``), and its hand-off set is built. The
-``final`` top is routed with 0 router violations (top_final_route_01) and has not been through its
-ECO stage, a sign-off run or the own checks.
+``final`` top of the RTL before its latest change was routed with 0 router violations
+(top_final_route_01); no ``final`` top of the current RTL has been laid out past global route.
 
 The Makefile takes ``REV=base`` (the default) or ``REV=final``, and any other value stops it.
 ``final`` builds as the flow's variant ``final`` with ``-D RCE_FINAL``, so each revision has its
@@ -652,11 +653,10 @@ signed-off base top have been built; the final top has none (Open items).
 Open items
 ----------
 
-The base top signs off (top_eco_05, SIGNOFF PASS in its whole sign-off run). The top's tree and
-ECO stages have changed since (commits c39ec8b, f1feeec, 415993f and 240dd3b: the hold requirement
-of both repairs), and a top built by the current rules has been rebuilt through detailed route (top_route_06, 0
-violations) but not through its ECO stage or a sign-off run. The items below stay open; the own
-checks' misses are kept in ``signoff/pending`` with their figures and causes.
+No top of the current RTL is signed off. The base top was signed off on the RTL before its latest
+change (top_eco_05, SIGNOFF PASS in its whole sign-off run), and the base top of the current RTL
+reaches global route (top_route_07). The items below stay open; the own checks' misses are kept in
+``signoff/pending`` with their figures and causes.
 
 .. list-table::
    :header-rows: 1
@@ -666,50 +666,42 @@ checks' misses are kept in ``signoff/pending`` with their figures and causes.
      - Figure (limit)
      - Run
      - State
+   * - top of the current RTL
+     - global route: 0 overflow, setup +0.33 ps at SS, flat window 98.6 ps at SS and 91.7 ps at FF
+       (100 ps), 3,120 hold endpoints before repair
+     - top_route_07
+     - detailed route, ECO stage, sign-off run, own checks and hand-off set not run for either
+       revision; the tree stage's branch loop did not settle in its 16 rounds, which left
+       ``u_channel_2`` 15.2 ps late on its shortest branch
    * - flat timing on the routed netlists
-     - hold -3.3 ps at FF in ``func`` at one endpoint, ``scan_in[1]`` to ``desc_port_stage2_n``
-       (SI) (0); setup +18.3 ps at SS, hold +10.4 ps at SS and +2.8 ps at FF in ``shift`` pass
+     - hold -3.3 ps at FF in ``func`` at one endpoint (0)
      - top_eco_05
-     - the top's own sign-off meets the same path at +3.5 ps; flat, the port budgets' reference
-       register (nearest the mean arrival) is taken over the partitions' registers too and comes
-       6.7 ps earlier at FF. One more hold buffer behind the port in the top's ECO stage would
-       cover it; not run. top_eco_03: -8.2 ps, top_eco_04: -42.2 ps
-   * - top ECO route
-     - 0 violations after 28 passes; 0 opens and shorts; the DRC deck passes on 192 of 960 windows
-     - top_eco_05
-     - the deck's other windows were not run
+     - a layout of the RTL before the change; not yet run on the current RTL
    * - rebuild time, ``base``
-     - from an empty build folder, beside other runs: partition 2 h 22 min, top through global
-       route 24 min, detailed route 2 h 22 min (top_route_06), the top's ECO stage 1 h 41 min (top_eco_05), sign-off
-       runs 19 min (the partition's, beside the top's build) and 25 min; about 7 h 20 min one after
-       the other (6 h per revision). ``final``'s partition alone took 3 h 54 min, 2 h 0 min of it
-       its ECO stage
-     - channel_rebuild_03, top_route_06, top_eco_05
+     - from an empty build folder, beside other runs: partition 2 h 22 to 2 h 49 min, top through
+       global route 47 min, detailed route 2 h 22 min, ECO stage 1 h 41 min, sign-off runs 25 and
+       25 min; about 7 h 40 min one after the other (6 h per revision). ``final``'s partition took
+       4 h 07 min
+     - channel_rebuild_04, top_route_07, top_route_06, top_eco_05
      - a clean ``make signoff`` has not been timed end to end; every router stage, the ECO stages
        too, walks the whole die in its first passes
-   * - ``final`` layout
-     - partition signed off at 57.5% placed, setup +17.1 ps, hold +10.7 ps, 48.01 mW, IR 0.541%
-       VDD and 0.649% VSS; outline, pins and SRAMs identical to ``base``
+   * - ``final`` partition utilization
+     - 57.5% placed in the base outline (near 54%)
      - channel_final_eco_01
-     - The top of ``final`` is routed (top_final_route_01, 0 router violations) but has not been
-       through its ECO stage; its timing, power and IR and the comparison of the routed top with
-       ``base`` are not yet measured. The partition's ECO route left 1,079
-       router markers in the datapath column that the sign-off's sampled DRC did not find; its
-       rebuild (channel_rebuild_03) gives the same figures, and a larger hold repair before the
-       route, tried at 20 and 15 ps, found no room in that column at the tree stage. The final top
-       was rebuilt through global route (top_final_grt_02): its flat window at SS is 100.2 ps at
-       the tree and at global route (limit 100 ps), with three partition branches 7.7 to 11.8 ps
-       behind their target
+     - the outline stays; the partition routes with 0 markers after its ECO stage
+       (channel_rebuild_04)
+   * - design review
+     - RST-7 (a volume request dropped by a fab reset before its acknowledge) and RST-10 (a reset
+       register behind a closed clock gate at a one-edge reset) open
+     - none
+     - Pavonite-RCE design review, rows RST-7 and RST-10
    * - hand-off views
-     - the partition's set of each revision (``make handoff-channel``, ``make handoff-channel
-       REV=final``) and the base top's set (``make handoff-top``: GDS, LEF, Liberty at SS, TT
-       and FF, netlist, SPEF, SDC of both modes, sign-off report); no top set of ``final``
+     - the partition's set of each revision; the base top's set of top_eco_05
      - channel_rebuild_01, channel_final_eco_01, top_eco_05
-     - the base top's set is built from the signed-off top_eco_05 and its recorded sign-off
-       report; ``final``'s top has no signed-off layout
+     - the top's set is of the RTL before the change; no set of the current top
 
 The following figures are not yet measured or not recorded:
 
 * the ``fab_clk`` insertion delay and skew on the current tree,
 * the power of either level at workloads other than the sustained 8+2 RAID 6 run,
-* all layout figures of the ``final`` revision's top past its detailed route.
+* every layout figure of the top of the current RTL past global route, in both revisions.

@@ -17,8 +17,11 @@ pavonite_rce-base,synth_cells,36807
 pavonite_rce-base,timed_endpoints,47118
 pavonite_rce-base,wire_length_um,571204
 pavonite_rce-base,write_rate_vs_plan,1
-stripe_channel-base,bench_cycles,7966
+stripe_channel-base,bench_cycles,7991
 stripe_channel-base,bench_q_lanes,32
+stripe_channel-base,bench_read_skid_wait_max_cycles,256
+stripe_channel-base,bench_read_to_write_first_cycles,63
+stripe_channel-base,bench_read_to_write_max_cycles,265
 stripe_channel-base,bench_write_beats,7680
 stripe_channel-base,bench_write_window_cycles,7680
 stripe_channel-base,cell_area_um2,3074.3
@@ -28,7 +31,7 @@ stripe_channel-base,excepted_endpoints,0
 stripe_channel-base,exceptions,4
 stripe_channel-base,hold_slack_ns,0.008805
 stripe_channel-base,period_ns,1
-stripe_channel-base,power_mw,46.8494
+stripe_channel-base,power_mw,46.8349
 stripe_channel-base,setup_slack_ns,0.02176
 stripe_channel-base,synth_cells,19890
 stripe_channel-base,timed_endpoints,14580

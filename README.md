@@ -77,7 +77,7 @@ its checks.
 | core_clk, setup WNS at global route, partition | met | +2.4 ps, no overflow | channel_cts_01, commit 3f41f42 |
 | setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | base: setup +21.8 ps, hold +8.8 ps at FF; SIGNOFF PASS, and again on two rebuilds from an empty build folder. final: setup +17.1 ps, hold +10.7 ps; SIGNOFF PASS, and again on its rebuild | channel_eco_05, commit bd0026a; channel_rebuild_01, commit 66a9481; channel_final_eco_01, commit 3820c9c; channel_rebuild_02, flow of commit 63fad6c |
 | static IR drop, partition | 0.75% | base: 0.566% VDD (3.96 mV), 0.512% VSS; final: 0.541% VDD, 0.649% VSS (4.54 mV); estimates | channel_eco_05; channel_final_eco_01 |
-| router violations, partition | none | base: 0; final: 1,079 markers in the datapath column after its ECO route (1,079 in channel_final_eco_01; open, see below) | channel_eco_05, channel_rebuild_03 |
+| router violations, partition | none | base: 0; final: 0 after its ECO route, where the cell at its DRT-1231 pin loses its wires before the first attempt (1,079 markers in channel_final_eco_01 to channel_rebuild_03, after that error's restart) | channel_eco_05, channel_rebuild_04 |
 | core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | 0.0 ps; +1.5 ps at global route | top_route_02, commit 8358056 |
 | W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) with a 32-byte aligned source, read latency up to 109 cycles and R beats in every cycle of a strip's data; outside them 0.994 with an unaligned source, 0.995 at 110 cycles of latency, 0.817 at 150, 0.565 at 250, 0.916 with R beats in 90% of cycles | bench test=workload; `make throughput-figures` |
 | beat to accumulator write | at most 9 cycles on the fixed path | 6 (fixed path), 8 to the W port, checked per beat; a beat taken ahead of its slot waits up to 256 cycles in the R skid, and a descriptor's first beats take 65 cycles from R handshake to W handshake at a 6-cycle read latency | bench, every run; `make throughput-figures` |
@@ -103,7 +103,7 @@ its checks.
 | four-state reset simulation | no control output unknown | passes at both levels and both revisions, RTL and netlist; on the RTL also an unresolved one-edge core reset, a fab reset at the edge of a register write, command or read copy, and a torn count capture across a core reset | `make reset-sim`, `make reset-sim REV=final` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | current RTL, top: base 29 of 30 and 17 of 20, final 29 of 30 and 17 of 20 (commit 211bbee); partition, RTL unchanged: base 29 of 30 and 18 of 20 (commit d4707bf), final 30 of 30 and 20 of 20 with its own bench (commit 5ae0890) | `signoff run --only mutants` |
 | coverage | `signoff` coverage | passes at both levels and both revisions; current RTL, top: base lines 99.2%, branches 98.8%, final lines 99.2%, branches 98.8% (commit 211bbee) | `signoff run --only coverage` |
-| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 22 min, 11.9 GB peak (2 h 18 min in channel_rebuild_02); partition of final 3 h 54 min, 2 h 0 min of it its ECO stage (4 h 22 min and 2 h 32 min in channel_rebuild_02, before its ECO route stopped after 24 passes), 12.4 GB; top of base through global route 24 min, 2.3 GB; its detailed route 2 h 22 min, 26.8 GB (top_route_06, 35 passes; 2 h 31 min in top_route_05); the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05), final stage 4 min; sign-off runs 19 min (partition, now beside the top's build) and 25 min (top): about 7 h 20 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_03, top_route_06, top_eco_05 |
+| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 22 min (channel_rebuild_03) and 2 h 49 min (channel_rebuild_04), 11.9 GB peak; partition of final 4 h 07 min, 1 h 51 min of it its ECO stage, 10.0 GB (channel_rebuild_04); top of base through global route 47 min, 2.4 GB (top_route_07); its detailed route 2 h 22 min, 26.8 GB (top_route_06); the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05), final stage 4 min; sign-off runs 25 min (partition, beside the top's build) and 25 min (top): about 7 h 40 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_04, top_route_07, top_route_06, top_eco_05 |
 
 Four mutants survive at the top in both revisions, each inside a channel where the top's ports
 cannot reach it: the inverted test pin of `u_channel_0`'s carry clock gate (seen only with another
