@@ -68,6 +68,18 @@ route::
     worst slack min 13.5
     eco after: 0 slew and 0 capacitance violations
 
+The whole sign-off run, with ``--record``::
+
+    signoff run signoff/stripe_channel.toml -D rev=final -j 3 --record --out ...
+    figures: ... synth_cells=24526 ... cell_area_um2=3648.9 wire_length_um=2.8609e+05 power_mw=47.992
+      period_ns=1 setup_slack_ns=0.01745 hold_slack_ns=0.010455 ...
+    SIGNOFF PASS stripe_channel-final: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +17.4 ps and hold +10.5 ps against +17.1 and +10.7 ps in channel_rebuild_03, and the
+wires are 8 um shorter, since the route is no longer the restart's. The record check writes these
+figures into ``runs/signoff.csv``. The DRC deck again runs on the windows that the command draws,
+and the router left no marker for it to miss.
+
 ``make rebuild-report REV=final``::
 
     stripe_channel route            6878 s
@@ -84,4 +96,7 @@ base partition's ECO stage, the top's build and its function checks beside it.
 The final partition after its ECO stage: the stripe cache and accumulator SRAMs in two columns and
 the datapath column between them, routed clean.
 
-Not run: the final partition's own checks (SLVT, scan shift, utilization) on this database.
+Own checks on the final database: SLVT 0.00% (``make metrics-slvt-channel REV=final``, PASS), scan
+shift through all 4 chains (``make scan-sim-channel REV=final``, PASS), utilization 57.49% placed
+against the window of 52 to 56% (``make metrics-utilization-channel REV=final``, FAIL, in
+``signoff/pending``). The base partition's own checks were not run on this rebuild.

@@ -36,8 +36,11 @@ stripe_channel-base,setup_slack_ns,0.02176
 stripe_channel-base,synth_cells,19890
 stripe_channel-base,timed_endpoints,14580
 stripe_channel-base,wire_length_um,261923
-stripe_channel-final,bench_cycles,7966
+stripe_channel-final,bench_cycles,7991
 stripe_channel-final,bench_q_lanes,32
+stripe_channel-final,bench_read_skid_wait_max_cycles,256
+stripe_channel-final,bench_read_to_write_first_cycles,63
+stripe_channel-final,bench_read_to_write_max_cycles,265
 stripe_channel-final,bench_write_beats,7680
 stripe_channel-final,bench_write_window_cycles,7680
 stripe_channel-final,cell_area_um2,3648.94
@@ -45,10 +48,10 @@ stripe_channel-final,core_area_um2,15211
 stripe_channel-final,die_area_um2,15482.3
 stripe_channel-final,excepted_endpoints,0
 stripe_channel-final,exceptions,4
-stripe_channel-final,hold_slack_ns,0.010701
+stripe_channel-final,hold_slack_ns,0.010455
 stripe_channel-final,period_ns,1
-stripe_channel-final,power_mw,48.0095
-stripe_channel-final,setup_slack_ns,0.017144
+stripe_channel-final,power_mw,47.9924
+stripe_channel-final,setup_slack_ns,0.01745
 stripe_channel-final,synth_cells,24526
 stripe_channel-final,timed_endpoints,15344
-stripe_channel-final,wire_length_um,286096
+stripe_channel-final,wire_length_um,286088

@@ -47,7 +47,8 @@ On the current RTL:
 - The partition is signed off in both revisions in the fixed base outline (105.408 x 146.880 um).
   It was rebuilt from synthesis on this machine (channel_rebuild_04): `base` gives SIGNOFF PASS
   with the setup, hold, area and router figures of channel_eco_05 again, and 46.835 mW against
-  46.849 mW of power from the bench's activity on the changed top.
+  46.849 mW of power from the bench's activity on the changed top. `final` gives SIGNOFF PASS with
+  setup +17.4 ps and hold +10.5 ps, and its ECO route now ends with 0 violations.
 - The top has no layout past global route. The base top of the current RTL reaches global route
   with no overflow (top_route_07); its detailed route, ECO stage, sign-off run and own checks have
   not been run, and neither has any layout of the final top on this RTL.
@@ -75,7 +76,7 @@ its checks.
 |---|---|---|---|
 | core_clk, placed setup WNS at SS, partition | no worse than -50 ps | +25.0 ps, TNS 0 | channel_cts_01 (placement), commit 3f41f42 |
 | core_clk, setup WNS at global route, partition | met | +2.4 ps, no overflow | channel_cts_01, commit 3f41f42 |
-| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | base: setup +21.8 ps, hold +8.8 ps at FF; SIGNOFF PASS, and again on two rebuilds from an empty build folder. final: setup +17.1 ps, hold +10.7 ps; SIGNOFF PASS, and again on its rebuild | channel_eco_05, commit bd0026a; channel_rebuild_01, commit 66a9481; channel_final_eco_01, commit 3820c9c; channel_rebuild_02, flow of commit 63fad6c |
+| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | base: setup +21.8 ps, hold +8.8 ps at FF; SIGNOFF PASS, and again on two rebuilds from an empty build folder. final: setup +17.1 ps, hold +10.7 ps; SIGNOFF PASS, and on its rebuilds; +17.4 ps and +10.5 ps in channel_rebuild_04 | channel_eco_05, commit bd0026a; channel_rebuild_01, commit 66a9481; channel_final_eco_01, commit 3820c9c; channel_rebuild_02, flow of commit 63fad6c; channel_rebuild_04 |
 | static IR drop, partition | 0.75% | base: 0.566% VDD (3.96 mV), 0.512% VSS; final: 0.541% VDD, 0.649% VSS (4.54 mV); estimates | channel_eco_05; channel_final_eco_01 |
 | router violations, partition | none | base: 0; final: 0 after its ECO route, where the cell at its DRT-1231 pin loses its wires before the first attempt (1,079 markers in channel_final_eco_01 to channel_rebuild_03, after that error's restart) | channel_eco_05, channel_rebuild_04 |
 | core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | 0.0 ps; +1.5 ps at global route | top_route_02, commit 8358056 |
