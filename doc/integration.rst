@@ -667,12 +667,13 @@ reaches global route (top_route_07). The items below stay open; the own checks' 
      - Run
      - State
    * - top of the current RTL
-     - global route: 0 overflow, setup +0.33 ps at SS, flat window 98.6 ps at SS and 91.7 ps at FF
-       (100 ps), 3,120 hold endpoints before repair
-     - top_route_07
+     - global route: ``base`` 0 overflow, setup +0.33 ps at SS, flat window 98.6 ps at SS and
+       91.7 ps at FF (100 ps); ``final`` 0 overflow, setup -31.5 ps from the reset stages to
+       ``desc_ready``, flat window 94.5 ps at SS
+     - top_route_07, top_final_grt_03
      - detailed route, ECO stage, sign-off run, own checks and hand-off set not run for either
-       revision; the tree stage's branch loop did not settle in its 16 rounds, which left
-       ``u_channel_2`` 15.2 ps late on its shortest branch
+       revision; the partition branches settle only to within half a delay buffer (about 10 ps),
+       and the base top's branch loop did not settle in its 16 rounds
    * - flat timing on the routed netlists
      - hold -3.3 ps at FF in ``func`` at one endpoint (0)
      - top_eco_05

@@ -55,7 +55,9 @@ and its branch loop did not settle in its 16 rounds::
     [INFO FLW-0939] registers 488.8 to 543.2 ps, mean 520.4 ps, 644 tuning buffers
 
 ``u_channel_2`` is 15.2 ps late on its shortest branch, one delay buffer, so the new rule could not
-pull it in. In the first attempt, where the loop settled after 6 rounds, the four partition
+pull it in. The rule also cannot act below half a delay buffer: each BUFx4f of a branch adds about
+20 ps, so a branch 6 to 10 ps off keeps its count. Finer steps on the partition branches are the
+change that the next tree run needs. In the first attempt, where the loop settled after 6 rounds, the four partition
 branches were 0.9 to 4.6 ps from their target. The tree stage then found 10,156 hold endpoints.
 
 At global route:

@@ -49,9 +49,11 @@ On the current RTL:
   with the setup, hold, area and router figures of channel_eco_05 again, and 46.835 mW against
   46.849 mW of power from the bench's activity on the changed top. `final` gives SIGNOFF PASS with
   setup +17.4 ps and hold +10.5 ps, and its ECO route now ends with 0 violations.
-- The top has no layout past global route. The base top of the current RTL reaches global route
-  with no overflow (top_route_07); its detailed route, ECO stage, sign-off run and own checks have
-  not been run, and neither has any layout of the final top on this RTL.
+- The top has no layout past global route. The base top of the current RTL reaches it with no
+  overflow, setup +0.33 ps and a flat window of 98.6 ps at SS (top_route_07). The final top
+  reaches it with no overflow and a flat window of 94.5 ps, but misses setup by 31.5 ps from the
+  reset stages to `desc_ready` (top_final_grt_03). Neither has been through detailed route, the
+  ECO stage, a sign-off run or the own checks.
 
 The last signed-off top, top_eco_05 (base, flow of commit 971abc7), is a layout of the RTL before
 the change. Its whole sign-off run gave SIGNOFF PASS with 29 checks: setup +16.9 ps at SS, hold
