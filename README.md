@@ -11,7 +11,7 @@ level, `pavonite_rce`, and four instances of one hardened stripe channel partiti
 
 <img src="runs/images/top_eco_05.png" alt="pavonite_rce routed, top_eco_05" width="320">
 
-The whole block after detailed routing and its ECO stage (top_eco_05, signed off): the four partitions, the
+The whole block after detailed routing and its ECO stage (top_eco_05, signed off on the RTL before its latest change): the four partitions, the
 spine between them with the descriptor queue, volume table and completion queue SRAMs, and the AXI
 ports on the south edge.
 
