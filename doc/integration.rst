@@ -12,8 +12,9 @@ one outline and one pin map, ``base`` and ``final``. ``final`` adds a CRC-32C of
 each completion. The partition is signed off in both revisions (channel_eco_05 for ``base``,
 channel_final_eco_01 for ``final``, rebuilt in channel_rebuild_03 and channel_rebuild_04). No top
 of the current RTL is signed off. The ``base`` top was signed off on the RTL before its latest
-change (top_eco_05), and the top of the current RTL reaches global route (top_route_07), so the
-figures of the top below are those of top_eco_05 unless a run is named, and are not final.
+change (top_eco_05). The base top of the current RTL is detailed-routed (top_route_08) and the
+final top of the current RTL reaches global route (top_final_grt_05), so the figures of the top
+below are those of top_eco_05 unless a run is named, and are not final.
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates. This holds for all power
 and IR drop figures and for timing paths through an SRAM. Timing of the top from its own sign-off
@@ -654,8 +655,9 @@ Open items
 ----------
 
 No top of the current RTL is signed off. The base top was signed off on the RTL before its latest
-change (top_eco_05, SIGNOFF PASS in its whole sign-off run), and the base top of the current RTL
-reaches global route (top_route_07). The items below stay open; the own checks' misses are kept in
+change (top_eco_05, SIGNOFF PASS in its whole sign-off run). The base top of the current RTL is
+detailed-routed (top_route_08), and the final top of the current RTL reaches global route
+(top_final_grt_05). The items below stay open; the own checks' misses are kept in
 ``signoff/pending`` with their figures and causes.
 
 .. list-table::
@@ -667,13 +669,16 @@ reaches global route (top_route_07). The items below stay open; the own checks' 
      - Run
      - State
    * - top of the current RTL
-     - global route: ``base`` 0 overflow, setup +0.33 ps at SS, flat window 98.6 ps at SS and
-       91.7 ps at FF (100 ps); ``final`` 0 overflow, setup -31.5 ps from the reset stages to
-       ``desc_ready``, flat window 94.5 ps at SS
-     - top_route_07, top_final_grt_03
-     - detailed route, ECO stage, sign-off run, own checks and hand-off set not run for either
-       revision; the partition branches settle only to within half a delay buffer (about 10 ps),
-       and the base top's branch loop did not settle in its 16 rounds
+     - ``base``: global route with 0 overflow, setup +0.33 ps at SS, flat window 98.6 ps at SS and
+       91.7 ps at FF (100 ps); detailed route with 0 violations; in its ECO stage the routed top
+       registers span 127 ps at SS and 119 ps at FF after the clock step. ``final``: global route
+       with 0 overflow, setup -31.5 ps from the reset stages to ``desc_ready`` and
+       ``cpl_valid``, flat window 94.5 ps at SS
+     - top_route_07, top_route_08, top_eco_06, top_final_grt_05
+     - ``base``: the ECO stage had not completed, and its sign-off run, own checks and hand-off
+       set are not run. ``final``: detailed route, ECO stage, sign-off run, own checks and
+       hand-off set are not run. The partition branches settle only to within half a delay
+       buffer (about 10 ps), and the base top's branch loop did not settle in its 16 rounds
    * - flat timing on the routed netlists
      - hold -3.3 ps at FF in ``func`` at one endpoint (0)
      - top_eco_05

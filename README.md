@@ -49,11 +49,16 @@ On the current RTL:
   with the setup, hold, area and router figures of channel_eco_05 again, and 46.835 mW against
   46.849 mW of power from the bench's activity on the changed top. `final` gives SIGNOFF PASS with
   setup +17.4 ps and hold +10.5 ps, and its ECO route now ends with 0 violations.
-- The top has no layout past global route. The base top of the current RTL reaches it with no
-  overflow, setup +0.33 ps and a flat window of 98.6 ps at SS (top_route_07). The final top
-  reaches it with no overflow and a flat window of 94.5 ps, but misses setup by 31.5 ps from the
-  reset stages to `desc_ready` (top_final_grt_03). Neither has been through detailed route, the
-  ECO stage, a sign-off run or the own checks.
+- The base top of the current RTL is detailed-routed: global route with no overflow, setup
+  +0.33 ps and a flat window of 98.6 ps at SS (top_route_07), then 0 router violations after 27
+  passes, 2 h 51 min for the stage (top_route_08). Its ECO stage was still running at the end of
+  this record (top_eco_06), and its sign-off run, own checks and hand-off set are not run.
+- The final top reaches global route with no overflow and a flat window of 94.5 ps, but misses
+  setup by 31.5 ps from the reset stages to `desc_ready` and `cpl_valid` (top_final_grt_03,
+  repeated exactly by top_final_grt_05). A placement step that moved the reset stages came out
+  worse, -65.1 ps, and was not committed (top_final_grt_04). Its detailed route, ECO stage,
+  sign-off run and own checks are not run: the detailed route and the ECO stage each need most of
+  the machine's memory, so they run one level at a time.
 
 The last signed-off top, top_eco_05 (base, flow of commit 971abc7), is a layout of the RTL before
 the change. Its whole sign-off run gave SIGNOFF PASS with 29 checks: setup +16.9 ps at SS, hold
