@@ -101,7 +101,7 @@ its checks.
 | router violations, top | none | 0 after the ECO stage's route (28 passes); 0 opens and 0 shorts in the sign-off's routing check; DRC deck passes on 192 of 960 windows | top_eco_05 |
 | static IR drop, top | 2.25% | 1.62% VDD, 1.56% VSS, estimates (3.24% and 3.06% on the old grid in top_route_01) | top_eco_05, whole sign-off run |
 | static IR drop, top plus partition | 3% per rail | VDD 1.62% + 0.566% = 2.19%, VSS 1.56% + 0.512% = 2.07%, estimates | top_eco_05, channel_eco_05 |
-| detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations; top_route_03: 2 h 45 min at 12 threads on a shared machine, 0 violations after 18 passes, first pass 37 min with 16,190; top_route_04: 2 h 14 min at 12 threads, 0 violations after 7 passes, first pass 26 min with 15,633; top_route_05 (the same route rebuilt from an empty build folder on a loaded machine): the same violations pass by pass, 2 h 28 min; top_final_route_01 (the final top, same flow): 1 h 36 min, 0 violations after 35 passes, first pass 18 min with 16,179; the base ECO stage's route 1 h 32 min from 4,408 violations (top_eco_05) (route time still open: the spine's pin density) | top_route_01, top_route_02, top_route_03, top_route_04, top_route_05, top_final_route_01, top_eco_05 |
+| detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations; top_route_03: 2 h 45 min at 12 threads on a shared machine, 0 violations after 18 passes, first pass 37 min with 16,190; top_route_04: 2 h 14 min at 12 threads, 0 violations after 7 passes, first pass 26 min with 15,633; top_route_05 (the same route rebuilt from an empty build folder on a loaded machine): the same violations pass by pass, 2 h 28 min; top_final_route_01 (the final top, same flow): 1 h 36 min, 0 violations after 35 passes, first pass 18 min with 16,179; the base ECO stage's route 1 h 32 min from 4,408 violations (top_eco_05); top_route_08 (the current RTL's base top): 2 h 48 min at 12 threads on an oversubscribed machine, 0 violations after 27 passes, first pass 34 min with 15,945 (route time still open: the spine's pin density) | top_route_01, top_route_02, top_route_03, top_route_04, top_route_05, top_final_route_01, top_eco_05, top_route_08 |
 | partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 105.408 x 146.880 um, fixed at RTL freeze (commit d508123) | `make metrics-utilization-channel`, channel_route_01 |
 | final partition in the base outline | outline, pins and SRAMs as base; starts near 54% | identical outline, 635 pins and 6 SRAMs (`make compare-layout` on the final databases); 57.5% placed (open, in `signoff/pending`); SIGNOFF PASS | channel_final_eco_01, commit 3820c9c |
 | cells, partition | about 20,000 (plan, corrected to the measured size) | 19,890 at synthesis, Q_LANES = 32 | channel_eco_05 |
@@ -111,7 +111,7 @@ its checks.
 | four-state reset simulation | no control output unknown | passes at both levels and both revisions, RTL and netlist; on the RTL also an unresolved one-edge core reset, a fab reset at the edge of a register write, command or read copy, and a torn count capture across a core reset | `make reset-sim`, `make reset-sim REV=final` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | current RTL, top: base 29 of 30 and 17 of 20, final 29 of 30 and 17 of 20 (commit 211bbee); partition, RTL unchanged: base 29 of 30 and 18 of 20 (commit d4707bf), final 30 of 30 and 20 of 20 with its own bench (commit 5ae0890) | `signoff run --only mutants` |
 | coverage | `signoff` coverage | passes at both levels and both revisions; current RTL, top: base lines 99.2%, branches 98.8%, final lines 99.2%, branches 98.8% (commit 211bbee) | `signoff run --only coverage` |
-| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 22 min (channel_rebuild_03) and 2 h 49 min (channel_rebuild_04), 11.9 GB peak; partition of final 4 h 07 min, 1 h 51 min of it its ECO stage, 10.0 GB (channel_rebuild_04); top of base through global route 47 min, 2.4 GB (top_route_07); its detailed route 2 h 22 min, 26.8 GB (top_route_06); the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05), final stage 4 min; sign-off runs 25 min (partition, beside the top's build) and 25 min (top): about 7 h 40 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_04, top_route_07, top_route_06, top_eco_05 |
+| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 22 min (channel_rebuild_03) and 2 h 49 min (channel_rebuild_04), 11.9 GB peak; partition of final 4 h 07 min, 1 h 51 min of it its ECO stage, 10.0 GB (channel_rebuild_04); top of base through global route 47 min, 2.4 GB (top_route_07); its detailed route 2 h 22 min, 26.8 GB (top_route_06) and 2 h 51 min, 29.1 GB beside other runs (top_route_08); the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05), final stage 4 min; sign-off runs 25 min (partition, beside the top's build) and 25 min (top): about 7 h 40 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_04, top_route_07, top_route_06, top_route_08, top_eco_05 |
 
 Four mutants survive at the top in both revisions, each inside a channel where the top's ports
 cannot reach it: the inverted test pin of `u_channel_0`'s carry clock gate (seen only with another
