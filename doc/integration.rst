@@ -675,8 +675,9 @@ detailed-routed (top_route_08), and the final top of the current RTL reaches glo
        with 0 overflow, setup -31.5 ps from the reset stages to ``desc_ready`` and
        ``cpl_valid``, flat window 94.5 ps at SS
      - top_route_07, top_route_08, top_eco_06, top_final_grt_05
-     - ``base``: the ECO stage had not completed, and its sign-off run, own checks and hand-off
-       set are not run. ``final``: detailed route, ECO stage, sign-off run, own checks and
+     - ``base``: the ECO stage was stopped in its route's second attempt, after DRT-1231 on a new
+       pin; the tree stage is to be mended for the routed clock, and the top built again from
+       there; its sign-off run, own checks and hand-off set are not run. ``final``: detailed route, ECO stage, sign-off run, own checks and
        hand-off set are not run. The partition branches settle only to within half a delay
        buffer (about 10 ps), and the base top's branch loop did not settle in its 16 rounds
    * - flat timing on the routed netlists

@@ -30,9 +30,27 @@ top_eco_05's routed tree had its top registers at 485.9 to 557.5 ps at SS (mean 
 the top registers alone span 127 ps at SS and 119 ps at FF after the clock step, against a flat
 window limit of 100 ps for all registers, partitions included. The tree stage of top_route_07 had
 given 64 register groups a branch of their own from the port, where top_route_06 gave 29, and its
-branch loop had not settled. The late end of the window has not been traced to its groups; the
-names of the extracted file no longer match the database once the stage renames its instances,
-so the probe on ``5_route.odb`` with ``6_1_eco_before.spef`` did not load.
+branch loop had not settled.
+
+A probe read ``5_route.odb`` with the stage's extraction before its changes
+(``6_1_eco_before.spef``, after the stage's renaming of instances, ``flow/common/unique_names.tcl``).
+The latest top register at SS is one of the writer's W skid entries, behind five tuning buffers
+and its entry's clock gate::
+
+    core_clk (in)                                    65.5
+    wire9372, clkbuf_0_core_clk                     193.6   88.6 ps for the second, 12.4 fF
+    clkbuf_1_0_0_core_clk                           229.0   47.6 fF
+    clkbuf_leaf_15_core_clk                         361.4   132.4 ps, wire from clkbuf_1_0_0
+    clktune_251 to clktune_563 (5 x BUFx4f)         460.8
+    gen_buffer[0].u_entry_gate.u_icg/GCLK           492.2
+    clkbuf_0, clkbuf_1_0__f (54.4 fF), clkbuf_leaf_26 (63.6 ps)   616.8
+    u_engine.u_writer.gen_buffer[0].data_q[6]/CLK   626.0
+
+Two of those five tuning buffers (``clktune_562_cell``, ``clktune_563_cell``) are among the 15
+that the clock step took out. The gated tree below the clock gate takes 134 ps on the extracted
+wires. The group had been tuned to its target with the tree stage's estimates. How the extracted
+delays of the upper tree (``clkbuf_leaf_15_core_clk``, 132.4 ps) and of the gated trees compare
+with the estimates of top_route_07 was not measured.
 
 Repairs
 -------
@@ -48,4 +66,20 @@ Detailed route
 
 The pin listed in ``flow/pavonite_rce/eco_access_pins.txt`` lost its cell's 5 nets before the
 first attempt. The first pass met 11,484 violations, where top_eco_05's met 4,408, and took
-41 min at a peak of 30.7 GB.
+41 min at a peak of 30.7 GB. The second left 2,472 violations after 26 min. In the third pass the
+router stopped on a pin that the earlier routes had not met::
+
+    [ERROR DRT-1231] Pin u_engine.u_intake.channel_seq\[7\]$_SDFFE_PN0P_/SE does not have access point
+    [INFO FLW-0937] DRT-1231 on u_engine.u_intake.channel_seq\[7\]$_SDFFE_PN0P_/SE: wires of 5 nets taken out, route attempt 2
+
+The stage's retry took out the wires of that cell's nets and started the route again from its
+first pass, at 14:40 UTC, with a peak of 34.0 GB so far. The second attempt would have ended
+after the session's landing time, so it was stopped in its first pass. The stage wrote no
+database. The pin is now listed in ``flow/pavonite_rce/eco_access_pins.txt`` for the next run of
+this stage on a route where it can be met.
+
+Not run: the end of the ECO route, the final stage, the layout picture, the sign-off run, the own
+checks and the hand-off set. The base top of the current RTL is therefore not signed off. The
+clock figures above also say that its tree stage needs work before this stage runs again: with
+the top registers spread over 127 ps at SS after the clock step, the flat window would miss its
+100 ps limit.

@@ -28,5 +28,7 @@ The route ended with 0 violations after 27 passes. The router took 2 h 48 min an
 28.4 GB, and the stage took 10,285 s (2 h 51 min) with fill and its SDC. top_route_06 took
 8,539 s for the same stage on a machine without other runs.
 
-The routed database goes to the ECO stage as it is (top_eco_06), and that run's record has its
-timing, picture and sign-off run.
+The routed database went to the ECO stage as it is (top_eco_06). That record gives the routed
+clock, which is later and wider than this top's tree stage estimated, and why that stage was
+stopped. No layout picture is committed for this run: the stage after it wrote no database, and
+the picture of the routed top is drawn from the final stage's.

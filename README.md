@@ -51,8 +51,12 @@ On the current RTL:
   setup +17.4 ps and hold +10.5 ps, and its ECO route now ends with 0 violations.
 - The base top of the current RTL is detailed-routed: global route with no overflow, setup
   +0.33 ps and a flat window of 98.6 ps at SS (top_route_07), then 0 router violations after 27
-  passes, 2 h 51 min for the stage (top_route_08). Its ECO stage was still running at the end of
-  this record (top_eco_06), and its sign-off run, own checks and hand-off set are not run.
+  passes, 2 h 51 min for the stage (top_route_08). Its ECO stage (top_eco_06) repaired setup to
+  +30.1 ps on its extraction. Its route met DRT-1231 on a new pin and restarted, and it was
+  stopped unfinished. The routed clock is later and wider than the tree stage's estimates: the top
+  registers span 127 ps at SS after the stage's clock step, against a flat window limit of
+  100 ps. The tree stage has to be mended and the base top built again from there. The final
+  stage, sign-off run, own checks and hand-off set are not run.
 - The final top reaches global route with no overflow and a flat window of 94.5 ps, but misses
   setup by 31.5 ps from the reset stages to `desc_ready` and `cpl_valid` (top_final_grt_03,
   repeated exactly by top_final_grt_05). A placement step that moved the reset stages came out
