@@ -48,9 +48,18 @@ and its entry's clock gate::
 
 Two of those five tuning buffers (``clktune_562_cell``, ``clktune_563_cell``) are among the 15
 that the clock step took out. The gated tree below the clock gate takes 134 ps on the extracted
-wires. The group had been tuned to its target with the tree stage's estimates. How the extracted
-delays of the upper tree (``clkbuf_leaf_15_core_clk``, 132.4 ps) and of the gated trees compare
-with the estimates of top_route_07 was not measured.
+wires. The group had been tuned to its target with the tree stage's estimates.
+
+The same clock path on top_route_07's global route database, with the flow's global route
+estimates (``estimate_parasitics -global_routing``), reaches the register at 604.3 ps at SS:
+``clkbuf_leaf_15_core_clk`` 116.2 ps against 132.4 ps extracted, the gated tree 128.9 ps against
+133.8 ps. The extracted clock is 21.7 ps later on this path than the global route estimate. The
+tree stage tunes its groups on placement estimates, which put every top register at or before
+543.2 ps. The larger part of the lateness was therefore visible at global route, after the tree
+stage had set its tuning buffers. The flat window of ``make metrics-clock-stage`` at global route
+(98.6 ps, top_route_07) is read without the constraints' derates (0.95 early, 1.05 late) and
+from the ``core_clk`` pin. The clock step's figures above are read with them, from the clock's
+source.
 
 Repairs
 -------
@@ -81,5 +90,5 @@ this stage on a route where it can be met.
 Not run: the end of the ECO route, the final stage, the layout picture, the sign-off run, the own
 checks and the hand-off set. The base top of the current RTL is therefore not signed off. The
 clock figures above also say that its tree stage needs work before this stage runs again: with
-the top registers spread over 127 ps at SS after the clock step, the flat window would miss its
-100 ps limit.
+the top registers alone spread over 127 ps at SS after the clock step with the derates (about
+121 ps without them), the flat window would miss its 100 ps limit.
