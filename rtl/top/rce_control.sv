@@ -58,6 +58,8 @@ module rce_control (
   logic           phase_bad_q;
   logic [9:0]     phase_word_q;
   logic           error_second_q;
+  logic           phase_first_q;
+  logic           phase_drop;
   logic           select_identity;
   logic           select_status;
   logic           select_command;
@@ -154,23 +156,28 @@ module rce_control (
   assign registers_ready = settled & !reset_release_q & !write_pending_q & !write_commit_q;
 
   // address phase
-  // While stage 2 is low no data phase completes and ahb_hreadyout is 1, so a held transfer is
-  // dropped. The address phase is still taken, because the manager drives IDLE in reset and its
-  // first transfer after the release comes while stage 2 is low.
+  // A data phase is dropped when stage 2 is low in any cycle but its first, that is when an edge
+  // from its address phase on has sampled fab_rst_n 0 (its first cycle shows the value from the
+  // edge before the address phase). A manager reset by fab_rst_n drives IDLE in reset, so its
+  // first address phase can come at the first edge that samples fab_rst_n 1, while stage 2 is
+  // still low: that phase is held with wait states until the registers are ready.
   always_ff @(posedge fab_clk) begin
     if (ahb_hready) begin
       phase_valid_q <= ahb_hsel & ahb_htrans[1];
       phase_write_q <= ahb_hwrite;
       phase_bad_q <= (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00);
       phase_word_q <= ahb_haddr[11:2];
-    end else if (!fab_rst_stage2_n) begin
+    end else if (phase_drop) begin
       phase_valid_q <= 1'b0;
       phase_write_q <= 1'b0;
       phase_bad_q <= 1'b0;
       phase_word_q <= '0;
     end
+    phase_first_q <= ahb_hready;
     error_second_q <= error_first;
   end
+
+  assign phase_drop = !fab_rst_stage2_n & !phase_first_q;
 
   // register decode
   assign select_identity = phase_word_q == 10'd0;
@@ -188,17 +195,19 @@ module rce_control (
   assign error_first = phase_open & registers_ready & refuse;
   assign phase_done = phase_open & registers_ready & !refuse;
 
-  assign ahb_hreadyout = !phase_open | phase_done | !fab_rst_stage2_n;
+  assign ahb_hreadyout = !phase_open | phase_done | phase_drop;
   assign ahb_hresp = error_first | error_second_q;
 
   // register write
-  // A write is held for two cycles and carried out only if stage 2, which then holds the value
-  // that fab_rst_n had at the edge that ended its data phase, is high. The manager's write data is
-  // not valid once it is in reset, so a write that ends at an edge where fab_rst_n is already low
-  // is dropped whole.
+  // A write is carried out two cycles after the edge that ends its data phase, and only if
+  // fab_rst_n was 1 at that edge and at the edge before it: in the cycle after the data phase
+  // stage 2 holds the value from the edge before, and in the next cycle the value from the edge
+  // that ended it. The earlier edges of the data phase are covered by registers_ready, which
+  // needs stage 2 high in the last cycle of the phase and in the seven cycles before it. The manager's write data is not valid once it is in reset, so a write whose data
+  // phase is in progress at an edge that samples fab_rst_n 0 is dropped whole.
   always_ff @(posedge fab_clk) begin
     write_pending_q <= phase_done & phase_write_q;
-    write_commit_q <= write_pending_q;
+    write_commit_q <= write_pending_q & fab_rst_stage2_n;
   end
 
   always_ff @(posedge fab_clk) begin
