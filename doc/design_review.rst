@@ -5,7 +5,7 @@ The plan was reviewed against the Pavonite-RCE requirements before design work, 
 lock, error, W path and reset rules were reviewed again. Each finding below is a failing case that
 was worked through the plan, with its fix and the test or run that covers it. Rows R1 to R15 are
 from the first review, S1 to S6 from the second, CRC-1 to CRC-7 from a review of the CRC-32C
-path of the ``final`` revision and RST-1 to RST-11 from a review of the reset and crossing rules
+path of the ``final`` revision and RST-1 to RST-12 from a review of the reset and crossing rules
 as they were changed so that each reset is sampled by one flop and resolved by a second, the
 counts are held across a core reset and W beats no longer wait for their AW. Rows marked open
 have no fix yet. Serious findings break function, a target or
@@ -277,13 +277,15 @@ a sign-off check; minor ones cost margin or leave a case unstated.
        release, so that path is bounded to 2.0 ns with its reason. No RTL change.
      - ``signoff run``, timing and exceptions of the top; not yet run on this RTL
    * - RST-5
-     - minor
-     - An address phase at f0, the first ``fab_clk`` edge that samples ``fab_rst_n`` 1: the front
-       end ends it at f1 with no effect, while the interface said that it is held.
-     - The interface gives the edges. A manager reset by ``fab_rst_n`` has its first address phase
-       at f1 at the earliest, phases from f1 on are held, and one at f0 ends with OKAY and no
-       effect. No RTL change.
-     - bench run test=fab_reset (an access in the first cycle after the release)
+     - serious
+     - A fab reset of any length, released so that f0 is the first ``fab_clk`` edge that samples
+       ``fab_rst_n`` 1, and a VOL_DATA2 write or a CPL_COUNT read with its address phase at f0.
+       The front end ended the data phase at f1 with OKAY, because stage 2 was still 0 and
+       cleared the phase. The write was lost, and the read returned 0 after 24 completions.
+     - A data phase is dropped only when stage 2 is 0 in a cycle of the phase after its first,
+       so a phase taken at f0 is held with wait states until the registers are ready and then
+       completes. The interface promises this again.
+     - bench run test=fab_reset (a read and a write at f0, after a one-edge and a longer reset)
    * - RST-6
      - minor
      - A fab reset alone with CPL_COUNT at 5. The reset clears the count synchronizers, so a read
@@ -327,3 +329,12 @@ a sign-off check; minor ones cost margin or leave a case unstated.
        The register table gives no reset values.
      - Both rows are restated in the interface. The reset values are not yet in the table.
      - none
+   * - RST-12
+     - serious
+     - A VOL_DATA4 write at once followed by a VOL_DATA1 write, whose data phase gets two wait
+       states, and a fab reset sampled 0 at one edge only, the edge before the last wait state.
+       Stage 2 was still 1 in the next cycle, so the front end ended the phase and wrote the
+       manager's reset data into VOL_DATA1.
+     - A write is carried out only if stage 2 is 1 in both cycles after its data phase, so a
+       reset sampled at the edge before the last one of the phase drops it.
+     - bench run test=fab_reset (a one-edge reset inside a held write)

@@ -509,7 +509,7 @@ each release are given in the Pavonite-RCE interface specification, Port opening
        ``m_axi_bready``, ``m_axi_arvalid``, ``m_axi_rready``) fall at once, not at the next edge
      - the AHB front end (address phase capture, ``ahb_hreadyout``, ``ahb_hresp``) and the
        registers behind it follow the second of two flops on the reset, and a register write
-       whose data phase ends at an edge that samples the reset 0 is dropped
+       whose data phase is in progress at an edge that samples the reset 0 is dropped
    * - First cycle after the release
      - With edge 0 the first ``core_clk`` edge that samples the reset 1, the handshake outputs stay
        0 until edge 2, and the first transfer on any core port can happen at edge 3. A

@@ -117,15 +117,14 @@ first transfer on any core port can happen at edge 3, and a ``desc_valid`` held 
 cycle after the release is taken at edge 3. This holds for every reset length, down to one edge
 that samples ``core_rst_n`` 0.
 
-The AHB front end is reset by ``fab_rst_n`` alone. A write whose data phase ends at an edge that
-samples ``fab_rst_n`` 0 takes no effect. From the second edge after the first one that samples
-``fab_rst_n`` 0, up to and including the edge after the first one that samples it 1 again,
-``ahb_hreadyout`` is 1 and a data phase that ends there takes no effect. Let f0 be the first
-``fab_clk`` edge that samples ``fab_rst_n`` 1. A manager reset by ``fab_rst_n`` drives IDLE up to
-f0, so its first address phase comes at f1 at the earliest. A transfer whose address phase comes
-at f1 or later is held with wait states until the registers behind the front end are out of reset
-and then completes normally. An address phase at f0 ends at f1 with
-OKAY and no effect.
+The AHB front end is reset by ``fab_rst_n`` alone. Let f0 be the first ``fab_clk`` edge that
+samples ``fab_rst_n`` 1 after a reset. A data phase that is in progress at an edge that samples
+``fab_rst_n`` 0 takes no effect, whatever edge it ends at, and a write in it is dropped. A manager
+reset by ``fab_rst_n`` drives IDLE in reset, and with such a manager ``ahb_hreadyout`` is 1 from the
+second edge after the first one that samples ``fab_rst_n`` 0 up to and including f0. The first
+address phase after the release can come at f0. A transfer whose address phase comes at f0 or
+later is held with wait states until the registers behind the front end are out of reset, and
+then completes normally.
 
 The command processor's ``desc_`` and ``cpl_`` logic must be reset by ``core_rst_n`` too, since
 ``desc_ready`` and ``cpl_valid`` fall at the assertion, at any time in the cycle.

@@ -480,14 +480,16 @@ Inside, both are synchronous resets, because no ASAP7 scan flop has an asynchron
   output is also gated by ``core_rst_n`` and stages 1 and 2, so it falls at the assertion and
   stays 0 until the ports open.
 * Fab reset. ``fab_rst_n`` is registered once (stage 1), and stage 1 once more (stage 2). No
-  other flop samples ``fab_rst_n`` or stage 1, and every fab register follows stage 2. While stage
-  2 is 0 the AHB front end completes no data phase and drives ``ahb_hreadyout`` 1, but still
-  takes an address phase, so the first transfer after the release is not lost. A register write
-  is held for two cycles and carried out only if stage 2, which then holds the value that
-  ``fab_rst_n`` had at the edge that ended the write, is 1. The registers behind the front end
-  then wait until a request dropped by the reset has been seen through the synchronizers. The
-  volume request rises one cycle after its command is stored and only while stage 2 is 1. The
-  held volume entry, index and operation have no reset.
+  other flop samples ``fab_rst_n`` or stage 1, and every fab register follows stage 2. A data
+  phase is dropped, and ``ahb_hreadyout`` is 1, when stage 2 is 0 in any cycle of the phase but
+  its first. In its first cycle stage 2 still shows the edge before the address phase, so an
+  address phase taken at the first edge after the release is held until the registers are
+  ready. A register write is carried out two cycles after its data phase ends, and only if stage 2
+  was 1 in both cycles, that is if ``fab_rst_n`` was 1 at the edge that ended the data phase and
+  at the edge before. The registers behind the front end then wait until a request dropped by
+  the reset has been seen through the synchronizers. The volume request rises one cycle after
+  its command is stored and only while stage 2 is 1. The held volume entry, index and operation
+  have no reset.
 
 Modes and scan
 --------------
