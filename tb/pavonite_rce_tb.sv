@@ -1173,12 +1173,43 @@ module pavonite_rce_tb;
     check_phase("after the core reset");
   endtask
 
+  // a fab reset of some edges, then a transfer with its address phase at f0. The release comes
+  // a little after the last edge, because in Verilator a nonblocking release at the edge itself
+  // can reach the design before that edge samples it.
+  task automatic access_at_release(int unsigned edges, bit write, bit [11:0] address, bit [31:0] data,
+                                   output bit [31:0] read_data);
+    bit error_response;
+    string kind;
+    kind = write ? "write" : "read";
+    @(posedge fab_clk);
+    #1.0;
+    fab_rst_n = 0;
+    repeat (edges) @(posedge fab_clk);
+    #0.2;
+    fab_rst_n = 1;
+    ahb_access(write, address, data, 3'd2, read_data, error_response);
+    if (error_response || u_ahb.wait_states == 0) begin
+      error($sformatf("AHB: %s at 0x%03h with its address phase at f0 after a %0d-edge fab reset ended with response %0d after %0d wait states, expected OKAY after wait states",
+                      kind, address, edges, error_response, u_ahb.wait_states));
+    end
+  endtask
+
   // fab reset alone, during volume table writes, with descriptors running
   task automatic run_fab_reset();
     bit [255:0] old_entry;
     bit [255:0] new_entry;
     bit [255:0] entry;
     bit [31:0] data;
+    bit [31:0] count;
+    bit [31:0] held;
+    bit [31:0] written;
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [31:0] first_read;
+    bit first_completed;
+    bit second_completed;
+    int unsigned wait_before_reset;
+    int unsigned reset_edges [2] = '{1, 4};
     bit error_response;
     int unsigned outcome_old;
     int unsigned outcome_new;
@@ -1230,6 +1261,74 @@ module pavonite_rce_tb;
     end
     $display("fab reset: entry read back whole-old %0d times, whole-new %0d times", outcome_old, outcome_new);
     check_phase("fab reset");
+
+    // address phase at f0
+    count = 32'(u_port.completed & 16'hffff);
+    if (count == 0) begin
+      error("fab reset: no completions counted before the reads at f0");
+    end
+    foreach (reset_edges[index]) begin
+      int unsigned edges;
+      edges = reset_edges[index];
+      access_at_release(edges, 1'b0, REG_CPL_COUNT, 32'h0, data);
+      $display("%0d-edge fab reset: CPL_COUNT read at f0 gives %0d after %0d wait states", edges, data, u_ahb.wait_states);
+      if (data != count) begin
+        error($sformatf("AHB: CPL_COUNT read at f0 after a %0d-edge fab reset gives %0d, expected %0d", edges, data, count));
+      end
+      ahb_read(REG_VOL_DATA + 12'h8, held);
+      written = held ^ (32'(random_data()) | 32'h0000_0100);
+      access_at_release(edges, 1'b1, REG_VOL_DATA + 12'h8, written, data);
+      $display("%0d-edge fab reset: VOL_DATA2 write of %08h at f0 after %0d wait states", edges, written, u_ahb.wait_states);
+      ahb_expect(REG_VOL_DATA + 12'h8, written, $sformatf("VOL_DATA2 written at f0 after a %0d-edge fab reset", edges));
+    end
+
+    // reset in a held write
+    wait_volume_idle();
+    held = 32'(random_data()) | 32'h0000_0001;
+    ahb_write(REG_VOL_DATA + 12'h4, held);
+    first = 32'(random_data());
+    second = held ^ (32'(random_data()) | 32'h0001_0000);
+    wait_before_reset = 0;
+    fork
+      u_ahb.write_pair(REG_VOL_DATA + 12'h10, first, REG_VOL_DATA + 12'h4, second, first_completed, second_completed);
+      begin
+        // edge E
+        for (int cycle = 0; cycle < 300; cycle++) begin
+          @(negedge fab_clk);
+          #0.1;
+          if (ahb_htrans == 2'b10 && ahb_haddr == REG_VOL_DATA + 12'h4 && ahb_hreadyout) begin
+            break;
+          end
+        end
+        @(posedge fab_clk);
+        @(negedge fab_clk);
+        wait_before_reset += !ahb_hreadyout;
+        @(negedge fab_clk);
+        wait_before_reset += !ahb_hreadyout;
+        #0.5;
+        fab_rst_n = 0;
+        @(posedge fab_clk);
+        #0.2;
+        fab_rst_n = 1;
+      end
+    join
+    if (!first_completed || second_completed || wait_before_reset != 2) begin
+      error($sformatf("fab reset in a held write: VOL_DATA4 write completed %0d, VOL_DATA1 write completed %0d after %0d wait states before the reset, expected 1, 0 and 2",
+                      first_completed, second_completed, wait_before_reset));
+    end
+    wait_volume_idle();
+    ahb_read(REG_VOL_DATA + 12'h10, first_read);
+    ahb_read(REG_VOL_DATA + 12'h4, data);
+    $display("fab reset in a held write: VOL_DATA4 reads %08h, written %08h; VOL_DATA1 reads %08h, held %08h, dropped write %08h",
+             first_read, first, data, held, second);
+    if (first_read != first) begin
+      error($sformatf("AHB: VOL_DATA4 reads %08h after a one-edge fab reset in the next write, expected %08h", first_read, first));
+    end
+    if (data != held) begin
+      error($sformatf("AHB: VOL_DATA1 reads %08h after a one-edge fab reset in the wait states of its write, expected %08h",
+                      data, held));
+    end
+    check_counters();
   endtask
 
   // AHB registers

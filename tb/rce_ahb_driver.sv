@@ -89,4 +89,66 @@ module rce_ahb_driver
     error($sformatf("AHB: data phase at 0x%03h never completed", address));
   endtask
 
+  // two writes with no idle cycle between them. A fab reset sampled in the second data phase
+  // resets the manager, which then drives its reset value of 0 on hwdata and leaves the transfer.
+  task automatic write_pair(input bit [11:0] first_address, input bit [31:0] first_data,
+                            input bit [11:0] second_address, input bit [31:0] second_data,
+                            output bit first_completed, output bit second_completed);
+    bit reset_taken;
+    first_completed = 0;
+    second_completed = 0;
+    wait_states = 0;
+    @(negedge fab_clk);
+    hsel = 1;
+    htrans = 2'b10;
+    haddr = first_address;
+    hwrite = 1;
+    hsize = 3'd2;
+    hburst = 0;
+    hprot = 4'b0011;
+
+    // first address phase
+    for (int cycle = 0; cycle < 64 && !hreadyout; cycle++) begin
+      @(negedge fab_clk);
+    end
+    if (!hreadyout) begin
+      error($sformatf("AHB: address phase at 0x%03h never accepted", first_address));
+      return;
+    end
+    @(negedge fab_clk);
+    haddr = second_address;
+    hwdata = first_data;
+
+    // first data phase, second address phase
+    for (int cycle = 0; cycle < 256 && !hreadyout; cycle++) begin
+      @(negedge fab_clk);
+    end
+    if (!hreadyout) begin
+      error($sformatf("AHB: data phase at 0x%03h never completed", first_address));
+      return;
+    end
+    first_completed = !hresp;
+    @(negedge fab_clk);
+    hsel = 0;
+    htrans = 0;
+    hwdata = second_data;
+
+    // second data phase
+    for (int cycle = 0; cycle < 256; cycle++) begin
+      if (hreadyout) begin
+        second_completed = !hresp;
+        return;
+      end
+      wait_states++;
+      @(posedge fab_clk);
+      reset_taken = !fab_rst_n;
+      @(negedge fab_clk);
+      if (reset_taken) begin
+        hwdata = 0;
+        return;
+      end
+    end
+    error($sformatf("AHB: data phase at 0x%03h never completed", second_address));
+  endtask
+
 endmodule
