@@ -655,10 +655,9 @@ Open items
 ----------
 
 No top of the current RTL is signed off. The base top was signed off on the RTL before its latest
-change (top_eco_05, SIGNOFF PASS in its whole sign-off run). The base top of the current RTL is
-detailed-routed (top_route_08), and the final top of the current RTL reaches global route
-(top_final_grt_05). The items below stay open; the own checks' misses are kept in
-``signoff/pending`` with their figures and causes.
+changes (top_eco_05, SIGNOFF PASS in its whole sign-off run). Both tops of the current RTL reach
+global route (top_route_09, top_final_grt_06). The items below stay open; the own checks' misses
+are kept in ``signoff/pending`` with their figures and causes.
 
 .. list-table::
    :header-rows: 1
@@ -669,17 +668,16 @@ detailed-routed (top_route_08), and the final top of the current RTL reaches glo
      - Run
      - State
    * - top of the current RTL
-     - ``base``: global route with 0 overflow, setup +0.33 ps at SS, flat window 98.6 ps at SS and
-       91.7 ps at FF (100 ps); detailed route with 0 violations; in its ECO stage the routed top
-       registers span 127 ps at SS and 119 ps at FF after the clock step. ``final``: global route
-       with 0 overflow, setup -31.5 ps from the reset stages to ``desc_ready`` and
-       ``cpl_valid``, flat window 94.5 ps at SS
-     - top_route_07, top_route_08, top_eco_06, top_final_grt_05
-     - ``base``: the ECO stage was stopped in its route's second attempt, after DRT-1231 on a new
-       pin; the tree stage is to be mended for the routed clock, and the top built again from
-       there; its sign-off run, own checks and hand-off set are not run. ``final``: detailed route, ECO stage, sign-off run, own checks and
-       hand-off set are not run. The partition branches settle only to within half a delay
-       buffer (about 10 ps), and the base top's branch loop did not settle in its 16 rounds
+     - global route with 0 overflow at both revisions; flat window at global route 110.0 ps
+       (``base``) and 125.4 ps (``final``) at SS (100 ps); ``base`` hold -27.0 ps after the
+       stage's repair, ``final`` setup -50.1 ps at the handshake outputs behind the core reset
+       gate
+     - top_route_09, top_final_grt_06
+     - the tree stage now tunes the tree on global route estimates, and allows for the
+       partitions' registers coming about 30 ps after the top's; detailed route, ECO stage,
+       sign-off run, own checks and hand-off set are not run. On the RTL before commit 99dbd27
+       the base top was detailed-routed with 0 violations (top_route_08) and its ECO stage
+       found the routed top registers spanning 127 ps at SS (top_eco_06)
    * - flat timing on the routed netlists
      - hold -3.3 ps at FF in ``func`` at one endpoint (0)
      - top_eco_05

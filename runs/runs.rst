@@ -43,6 +43,8 @@ top_final_grt_04       global route     -65.1      -325.5     not read 0        
 top_final_grt_05       global route     -31.5      -62.3      not read 0          -       not read
 top_route_08           detailed route   +0.33      0          not read 0          0       not read
 top_eco_06             ECO route        +30.1      0          -4.7 ps  0          stopped not read
+top_route_09           global route     +0.08      0          -27.0 ps 0          -       not read
+top_final_grt_06       global route     -50.1      -181.8     +10.0 ps 0          -       not read
 ====================== ================ ========== ========== ======== ========== ======= ================
 
 Slack is setup at SS in ``func``. Up to detailed placement the clocks are ideal and hold is with
@@ -55,7 +57,7 @@ The DRC column counts the router's markers. Records: ``channel_place_01.rst``, `
 ``top_place_03.rst``, ``channel_eco_01.rst``, ``top_cts_02.rst``, ``channel_eco_02.rst``,
 ``channel_eco_03.rst``, ``channel_eco_04.rst``, ``top_route_01.rst``, ``top_ir_01.rst`` (the top's
 grid, no layout run), ``channel_eco_05.rst``, ``top_route_02.rst``, ``channel_rebuild_01.rst``,
-``channel_final_grt_01.rst``, ``top_route_03.rst``, ``top_route_04.rst``, ``channel_final_eco_01.rst``, ``top_final_grt_01.rst``, ``top_eco_01.rst``, ``top_eco_02.rst``, ``top_eco_03.rst``, ``top_eco_04.rst``, ``channel_rebuild_02.rst``, ``top_route_05.rst``, ``top_eco_05.rst``, ``top_final_route_01.rst``, ``channel_rebuild_03.rst``, ``top_route_06.rst``, ``top_final_grt_02.rst``, ``channel_rebuild_04.rst``, ``top_route_07.rst``, ``top_final_grt_03.rst``, ``top_final_grt_04.rst``, ``top_final_grt_05.rst``, ``top_route_08.rst``, ``top_eco_06.rst``. top_eco_01's slack and hold are the sign-off's
+``channel_final_grt_01.rst``, ``top_route_03.rst``, ``top_route_04.rst``, ``channel_final_eco_01.rst``, ``top_final_grt_01.rst``, ``top_eco_01.rst``, ``top_eco_02.rst``, ``top_eco_03.rst``, ``top_eco_04.rst``, ``channel_rebuild_02.rst``, ``top_route_05.rst``, ``top_eco_05.rst``, ``top_final_route_01.rst``, ``channel_rebuild_03.rst``, ``top_route_06.rst``, ``top_final_grt_02.rst``, ``channel_rebuild_04.rst``, ``top_route_07.rst``, ``top_final_grt_03.rst``, ``top_final_grt_04.rst``, ``top_final_grt_05.rst``, ``top_route_08.rst``, ``top_eco_06.rst``, ``top_route_09.rst``, ``top_final_grt_06.rst``. top_eco_01's slack and hold are the sign-off's
 timing checks (hold at FF) on a database with 3,630 unrouted nets. The figures of
 top_route_04 and top_final_grt_01 are the flow's at global route, with top_route_04's DRC column
 its router's last pass. top_eco_02's slack and hold are its stage's extraction before repair, hold at
@@ -82,5 +84,8 @@ final top on the committed flow and repeats top_final_grt_03. top_route_08 is th
 of top_route_07's database: its slack is top_route_07's at global route, and its DRC column its
 router's last pass. top_eco_06's slack and hold are its stage's extraction after its repairs,
 hold against the stage's stricter requirement; the stage was stopped in its route.
+top_route_09 and top_final_grt_06 are the tops of the RTL of commit 99dbd27, with the tree tuned
+on global route estimates; their figures are the flow's at global route after repair, hold with
+its 10 ps margin.
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level (top_eco_05 for the
 base top); it is written by ``signoff run --record`` and compared by the command's ``record`` check.

@@ -13,6 +13,12 @@ export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CHANNEL_CLOCK_LATENCY ?= $(shell awk '$$1 == "register_mean" {print $$2}' $(CHANNEL_VIEWS)/stripe_channel_clock_slow.txt)
+# ps at SS: flat at the top, a partition's registers come later after its pin than its own mean,
+# since the top's branch gives the pin a slower edge. At global route the middle of the partitions'
+# registers came 27 ps (base, top_route_09) and 31 ps (final, top_final_grt_06) after the top's,
+# with the partitions timed by CHANNEL_CLOCK_LATENCY alone. The tuning on
+# global route estimates (clock_grt.tcl) adds this to CHANNEL_CLOCK_LATENCY.
+export CHANNEL_CLOCK_PIN_LAG ?= 30
 export BACKEND_SDC = $(PROJECT_DIR)/constraints/pavonite_rce/flow.sdc
 export HOLD_SLACK_MARGIN = 10
 # The hold requirement that flat timing of both netlists sets, for the repairs after the tree and

@@ -430,3 +430,6 @@ set_timing_derate -early -cell_delay 0.95 $hold_blocks
 eco_port_hold restore
 detailed_placement
 check_placement -verbose
+
+# the tree on global route estimates
+source [file join [file dirname [info script]] clock_grt.tcl]

@@ -52,7 +52,7 @@ TOP_BACKEND := flow/pavonite_rce/backend.mk
 .PHONY: top-cts top-global-route top-route top-final
 top-cts: top-place
 	@$(STAGE) $(TOP)/stamps/cts \
-	  $(TOP)/stamps/place $(TOP_BACKEND) $(addprefix flow/pavonite_rce/,cts_pre.tcl cts_post.tcl eco_port_hold.tcl) \
+	  $(TOP)/stamps/place $(TOP_BACKEND) $(addprefix flow/pavonite_rce/,cts_pre.tcl cts_post.tcl clock_grt.tcl eco_port_hold.tcl) \
 	  flow/common/scan_stitch.tcl constraints/pavonite_rce/flow.sdc constraints/pavonite_rce/func.sdc \
 	  $(TOP_VIEWS)/stripe_channel_clock_slow.txt \
 	  -- $(TOP_RESULTS)/4_cts.odb \

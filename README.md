@@ -25,23 +25,25 @@ west (spine) edge.
 
 The design is **not signed off** as a whole, and release 1.0 is not declared.
 
-The top's RTL has changed since its last layout (commits 5bfb6b7 to 211bbee). W beats no longer
-wait for their AW handshake. The core reset and the fab reset are each sampled by one flop and
-resolved by a second before any other register uses them, so a reset of one edge, asserted at any
-time, resets the top and every partition at the same edges and opens no core port before edge 3.
-A register write, a volume command and a read copy that meet a fab reset are carried out whole or
-dropped whole, and CPL_COUNT and ERR_COUNT read the count from before a core reset or 0. Each
-handshake pin has a kit AND4 of its own for the reset terms. The partition's RTL is unchanged.
-The changed reset and crossing rules were reviewed again (doc/design_review.rst, RST-1 to RST-11,
-two of them open).
+The top's RTL has changed since its last signed-off layout (commits 5bfb6b7 to 211bbee, and
+99dbd27). W beats no longer wait for their AW handshake. The core reset and the fab reset are each
+sampled by one flop and resolved by a second before any other register uses them, so a reset of
+one edge, asserted at any time, resets the top and every partition at the same edges and opens no
+core port before edge 3. A register write, a volume command and a read copy that meet a fab reset
+are carried out whole or dropped whole, and CPL_COUNT and ERR_COUNT read the count from before a
+core reset or 0. An AHB transfer whose address phase comes at the first `fab_clk` edge after a fab
+reset is held with wait states and completes, and a data phase that is in progress at an edge that
+samples `fab_rst_n` 0 takes no effect. Each handshake pin has a kit AND4 of its own for the reset
+terms. The partition's RTL is unchanged. The changed reset and crossing rules were reviewed again
+(doc/design_review.rst, RST-1 to RST-12, two of them open).
 
 On the current RTL:
 
 - `signoff run --only lock,design,bench,mutants,coverage` passes for both revisions of the top:
   mutants 29 of 30 and 17 of 20 in control logic, coverage 99.2% of lines and 98.8% of branches.
-  Each fault that the change mends has a test that failed on the RTL before it (bench runs
-  test=backpressure and test=core_reset, and three forcing cases of the four-state reset
-  simulation, which run on the RTL only).
+  Each fault that the changes mend has a test that failed on the RTL before it (bench runs
+  test=backpressure, test=core_reset and test=fab_reset, and three forcing cases of the
+  four-state reset simulation, which run on the RTL only).
 - The four-state reset simulation passes at both levels and both revisions, on the RTL and the
   netlist.
 - The partition is signed off in both revisions in the fixed base outline (105.408 x 146.880 um).
@@ -49,20 +51,20 @@ On the current RTL:
   with the setup, hold, area and router figures of channel_eco_05 again, and 46.835 mW against
   46.849 mW of power from the bench's activity on the changed top. `final` gives SIGNOFF PASS with
   setup +17.4 ps and hold +10.5 ps, and its ECO route now ends with 0 violations.
-- The base top of the current RTL is detailed-routed: global route with no overflow, setup
-  +0.33 ps and a flat window of 98.6 ps at SS (top_route_07), then 0 router violations after 27
-  passes, 2 h 51 min for the stage (top_route_08). Its ECO stage (top_eco_06) repaired setup to
-  +30.1 ps on its extraction. Its route met DRT-1231 on a new pin and restarted, and it was
-  stopped unfinished. The routed clock is later and wider than the tree stage's estimates: the top
-  registers span 127 ps at SS after the stage's clock step, against a flat window limit of
-  100 ps. The tree stage has to be mended and the base top built again from there. The final
-  stage, sign-off run, own checks and hand-off set are not run.
-- The final top reaches global route with no overflow and a flat window of 94.5 ps, but misses
-  setup by 31.5 ps from the reset stages to `desc_ready` and `cpl_valid` (top_final_grt_03,
-  repeated exactly by top_final_grt_05). A placement step that moved the reset stages came out
-  worse, -65.1 ps, and was not committed (top_final_grt_04). Its detailed route, ECO stage,
-  sign-off run and own checks are not run: the detailed route and the ECO stage each need most of
-  the machine's memory, so they run one level at a time.
+- Both tops of the current RTL reach global route only. On the RTL before commit 99dbd27 the base
+  top was detailed-routed (top_route_08) and its ECO stage found the routed clock later and wider
+  than the tree stage's placement estimates, the top registers alone spanning 127 ps at SS
+  (top_eco_06). The tree stage now ends by tuning the tree on global route estimates
+  (`flow/pavonite_rce/clock_grt.tcl`). On its
+  last recorded try (top_route_09 and top_final_grt_06) both tops route globally with no overflow,
+  but the flat window at global route is 110.0 ps (base) and 125.4 ps (final) at SS against
+  100 ps, with the partitions' registers about 30 ps after the top's. The base top's global route
+  stage leaves hold at -27.0 ps (RSZ-0064), the final top's setup at -50.1 ps at the handshake
+  outputs behind the core reset gate. The tuning now allows for the partitions' lag
+  (CHANNEL_CLOCK_PIN_LAG).
+- Not run on the current RTL's tops: detailed route, the ECO stage, the sign-off run, the own
+  checks on the routed tops and the hand-off set. The detailed route and the ECO stage each need
+  most of the machine's memory, so they run one level at a time.
 
 The last signed-off top, top_eco_05 (base, flow of commit 971abc7), is a layout of the RTL before
 the change. Its whole sign-off run gave SIGNOFF PASS with 29 checks: setup +16.9 ps at SS, hold
@@ -113,8 +115,8 @@ its checks.
 | SRAMs | 27 | 27 (6 per partition, 3 at the top) | RTL |
 | scan shift simulation | every chain | partition: 4 chains of 675 flops; top: all 20 chains, 21,489 scan flops (top chains 3,443, 3,444, 3,444 and 358); both on the final netlists | `make scan-sim`, channel_eco_05, top_eco_05 |
 | four-state reset simulation | no control output unknown | passes at both levels and both revisions, RTL and netlist; on the RTL also an unresolved one-edge core reset, a fab reset at the edge of a register write, command or read copy, and a torn count capture across a core reset | `make reset-sim`, `make reset-sim REV=final` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | current RTL, top: base 29 of 30 and 17 of 20, final 29 of 30 and 17 of 20 (commit 211bbee); partition, RTL unchanged: base 29 of 30 and 18 of 20 (commit d4707bf), final 30 of 30 and 20 of 20 with its own bench (commit 5ae0890) | `signoff run --only mutants` |
-| coverage | `signoff` coverage | passes at both levels and both revisions; current RTL, top: base lines 99.2%, branches 98.8%, final lines 99.2%, branches 98.8% (commit 211bbee) | `signoff run --only coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | current RTL, top: base 29 of 30 and 17 of 20, final 29 of 30 and 17 of 20 (commit 2ec5390); partition, RTL unchanged: base 29 of 30 and 18 of 20 (commit d4707bf), final 30 of 30 and 20 of 20 with its own bench (commit 5ae0890) | `signoff run --only mutants` |
+| coverage | `signoff` coverage | passes at both levels and both revisions; current RTL, top: base lines 99.19%, branches 98.78%, final lines 99.21%, branches 98.82% (commit 2ec5390) | `signoff run --only coverage` |
 | rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 22 min (channel_rebuild_03) and 2 h 49 min (channel_rebuild_04), 11.9 GB peak; partition of final 4 h 07 min, 1 h 51 min of it its ECO stage, 10.0 GB (channel_rebuild_04); top of base through global route 47 min, 2.4 GB (top_route_07); its detailed route 2 h 22 min, 26.8 GB (top_route_06) and 2 h 51 min, 29.1 GB beside other runs (top_route_08); the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05), final stage 4 min; sign-off runs 25 min (partition, beside the top's build) and 25 min (top): about 7 h 40 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_04, top_route_07, top_route_06, top_route_08, top_eco_05 |
 
 Four mutants survive at the top in both revisions, each inside a channel where the top's ports
@@ -123,9 +125,12 @@ slot kind between two DATA slots of one segment), `u_channel_2`'s `cmd_ready` ou
 a stuck `delta_done` in `u_channel_1`, and a lost reset of `coarse_load_p` in `u_channel_1`. The
 partition's own bench kills the first three kinds at its level. The top's uncovered branches are
 a step-done arm of the completion unit, the lock table's `release_two` and `!range_write`
-branches, default case arms, and the control registers' clearing of a captured address phase
-while `ahb_hready` is 0 during a fab reset, which no bench drives because its `ahb_hready`
-follows `ahb_hreadyout`.
+branches, default case arms, and the control registers' clearing of a dropped data phase while
+`ahb_hready` is 0, which no bench drives because its `ahb_hready` follows `ahb_hreadyout`
+(commit 2ec5390, both revisions). The older cases of the bench's fab_reset run release
+`fab_rst_n` at a `fab_clk` edge, which in Verilator can reach the design before that edge samples
+it, so their first access after the release most likely has its address phase at f1, not f0;
+the run's accesses at f0 are the newer cases, which release the reset just after the edge.
 
 Cell counts are the synthesized netlists with their SRAMs, before placement buffers. Figures that
 rest on the SRAMs' typical-only timing views are estimates.
