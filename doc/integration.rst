@@ -668,13 +668,12 @@ are kept in ``signoff/pending`` with their figures and causes.
      - Run
      - State
    * - top of the current RTL
-     - global route with 0 overflow at both revisions; flat window at global route 110.0 ps
-       (``base``) and 125.4 ps (``final``) at SS (100 ps); ``base`` hold -27.0 ps after the
-       stage's repair, ``final`` setup -50.1 ps at the handshake outputs behind the core reset
-       gate
+     - global route with 0 overflow and hold met at both revisions; flat window at global route
+       114.7 ps (``base``) and 96.2 ps (``final``) at SS (100 ps); ``base`` setup +0.78 ps,
+       ``final`` setup -63.0 ps at 6 handshake outputs behind the core reset gate
      - top_route_09, top_final_grt_06
-     - the tree stage now tunes the tree on global route estimates, and allows for the
-       partitions' registers coming about 30 ps after the top's; detailed route, ECO stage,
+     - the tree stage now tunes the tree on global route estimates; the base window is set by
+       the descriptor queue's head fields on their tuned branch; detailed route, ECO stage,
        sign-off run, own checks and hand-off set are not run. On the RTL before commit 99dbd27
        the base top was detailed-routed with 0 violations (top_route_08) and its ECO stage
        found the routed top registers spanning 127 ps at SS (top_eco_06)

@@ -43,8 +43,8 @@ top_final_grt_04       global route     -65.1      -325.5     not read 0        
 top_final_grt_05       global route     -31.5      -62.3      not read 0          -       not read
 top_route_08           detailed route   +0.33      0          not read 0          0       not read
 top_eco_06             ECO route        +30.1      0          -4.7 ps  0          stopped not read
-top_route_09           global route     +0.08      0          -27.0 ps 0          -       not read
-top_final_grt_06       global route     -50.1      -181.8     +10.0 ps 0          -       not read
+top_route_09           global route     +0.78      0          +10.0 ps 0          -       not read
+top_final_grt_06       global route     -63.0      -246.5     +10.0 ps 0          -       not read
 ====================== ================ ========== ========== ======== ========== ======= ================
 
 Slack is setup at SS in ``func``. Up to detailed placement the clocks are ideal and hold is with

@@ -74,8 +74,28 @@ to the partitions' offset in the tuning. The global route stage of this try left
 hold checks within margin), with 208 hold buffers, and no overflow. The tree stage took 1,074 s
 and the global route stage 2,205 s.
 
-The tuning with CHANNEL_CLOCK_PIN_LAG was started again from the tree stage at 20:28 UTC; its
-result is not part of this record.
+Last try, with CHANNEL_CLOCK_PIN_LAG
+------------------------------------
+
+The committed flow (commit b422f34) from the tree stage on: tree stage 868 s, global route stage
+1,042 s, no overflow, setup +0.78 ps and hold met with its 10 ps margin after 1,074 hold buffers.
+The flat window at global route::
+
+    top           10331 sinks, arrival   432.7 to   543.5 ps
+    u_channel_0    2706 sinks, arrival   428.7 to   492.3 ps
+    u_channel_3    2706 sinks, arrival   440.6 to   503.8 ps
+    SRAMs            27 sinks, arrival   428.7 to   479.2 ps
+    corner slow: insertion max 543.5 ps, min 428.7 ps (limit 595), skew 114.7 ps (limit 100)
+    corner fast: insertion max 330.1 ps, min 241.2 ps (limit 595), skew 88.9 ps (limit 100)
+
+The bulk now agrees: most top registers and most partition registers arrive at 460 to 500 ps at
+SS. The window is set by its tails. The latest sinks are the descriptor queue's head fields
+(up to 543.5 ps), the group that the tuning gave a branch from the port, which it had put at
+539.4 to 581.4 ps with the source latency (about 474 to 516 ps from the pin) before the global
+route stage's repairs and route. The earliest are the accumulator SRAMs of ``u_channel_0``
+(428.7 ps), which the partition clocks ahead of its registers. Without the 624 top sinks after
+510 ps the window would be about 81 ps. The next step is that branch: a tuning step after the
+global route stage's repairs, or a branch that its route cannot lengthen.
 
 Not run: detailed route, the ECO stage, the sign-off run, the own checks on the routed top and the
 hand-off set.

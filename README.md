@@ -55,13 +55,14 @@ On the current RTL:
   top was detailed-routed (top_route_08) and its ECO stage found the routed clock later and wider
   than the tree stage's placement estimates, the top registers alone spanning 127 ps at SS
   (top_eco_06). The tree stage now ends by tuning the tree on global route estimates
-  (`flow/pavonite_rce/clock_grt.tcl`). On its
-  last recorded try (top_route_09 and top_final_grt_06) both tops route globally with no overflow,
-  but the flat window at global route is 110.0 ps (base) and 125.4 ps (final) at SS against
-  100 ps, with the partitions' registers about 30 ps after the top's. The base top's global route
-  stage leaves hold at -27.0 ps (RSZ-0064), the final top's setup at -50.1 ps at the handshake
-  outputs behind the core reset gate. The tuning now allows for the partitions' lag
-  (CHANNEL_CLOCK_PIN_LAG).
+  (`flow/pavonite_rce/clock_grt.tcl`). With the
+  committed flow (commit b422f34) the base top routes globally with no overflow, setup +0.78 ps
+  and hold met (top_route_09). Its flat window at global route is 114.7 ps at SS against 100 ps
+  (88.9 ps at FF): the bulk of the top's and the partitions' registers now arrive together, and
+  the window is set by the descriptor queue's head fields on their tuned branch (543.5 ps) and
+  `u_channel_0`'s accumulator SRAMs (428.7 ps). The final top routes globally with no overflow
+  and hold met, and its flat window at global route passes, 96.2 ps at SS and 76.1 ps at FF, but
+  setup misses by 63.0 ps at 6 handshake outputs behind the core reset gate (top_final_grt_06).
 - Not run on the current RTL's tops: detailed route, the ECO stage, the sign-off run, the own
   checks on the routed tops and the hand-off set. The detailed route and the ECO stage each need
   most of the machine's memory, so they run one level at a time.
