@@ -10,8 +10,8 @@
 # at the ports, the setup miss into input_fields (-13.3 ps). Two leaf nets spread across their gated
 # groups gave 65 ps of clock slew at TT. The steps below work on the extracted arrivals:
 #   0. a tree buffer far off the way from its driver to its one load moves onto it;
-#   1. tuning buffers come out of the late groups, nearest the leaf first, except one fed by a
-#      net that drives other loads too (see below);
+#   1. tuning buffers come out of the groups that are late at either corner, nearest the leaf
+#      first, except one fed by a net that drives other loads too (see below);
 #   2. the hold buffers in front of the registers of the groups that steps 0 and 1 bring earlier
 #      come out, since they were sized for the later clock; the hold repair of this stage puts
 #      back what the new clock needs;
@@ -20,10 +20,21 @@
 
 set clock_block [ord::get_db_block]
 
+# the core reset stages first (flow/pavonite_rce/eco_reset_stages.tcl), so that the steps below
+# judge the clock of any that it moves
+source [file join [file dirname [info script]] eco_reset_stages.tcl]
+
 # ps, at the fast corner on the early arrivals: a group may end this much after the top registers'
 # mean. With the partitions' earliest sinks 50 ps before that mean at FF (top_eco_03), 35 ps keeps
 # the flat window under 100 ps with 15 ps to spare.
 set clock_late_limit [expr {[info exists ::env(ECO_CLOCK_LATE)] ? $::env(ECO_CLOCK_LATE) : 35.0}]
+# ps, at the slow corner on the late arrivals: the same bound at SS. At global route of
+# top_route_09 the flat window was 114.7 ps at SS and 88.9 ps at FF: its earliest sinks were
+# u_channel_0's accumulator SRAMs (428.7 ps from the pin), some 50 ps before the top registers,
+# most of which arrived at 460 to 500 ps, and its latest the descriptor queue's head fields on
+# the branch that the tree stage gave them (543.5 ps). A bound at FF alone leaves such a tail at
+# SS. 40 ps after the mean keeps the slow window near 90 ps.
+set clock_late_limit_slow [expr {[info exists ::env(ECO_CLOCK_LATE_SLOW)] ? $::env(ECO_CLOCK_LATE_SLOW) : 40.0}]
 # ps: no group may come earlier than this before the mean, at either corner
 set clock_early_limit [expr {[info exists ::env(ECO_CLOCK_EARLY)] ? $::env(ECO_CLOCK_EARLY) : 35.0}]
 # ps at SS: a leaf net over this is split. The slew of these leaves is the wire's and changes
@@ -173,7 +184,6 @@ eco_clock_summary before
 # wire is part of the delay that the stage set. The cells moved here are legalized with the new
 # cells (::eco_moved_cells).
 set clock_detour [expr {[info exists ::env(ECO_CLOCK_DETOUR)] ? $::env(ECO_CLOCK_DETOUR) : 40.0}]
-set ::eco_moved_cells {}
 proc eco_clock_group_late {} {
   set late {}
   foreach {leaf sinks} [eco_clock_groups] {
@@ -186,6 +196,7 @@ proc eco_clock_group_late {} {
   return $late
 }
 set detour_before [eco_clock_group_late]
+set detour_start [llength $::eco_moved_cells]
 foreach net [$clock_block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
     continue
@@ -228,12 +239,13 @@ foreach net [$clock_block getNets] {
     [$driver getName] [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [expr {$mx / double($dbu)}] \
     [expr {$my / double($dbu)}] [expr {$way - $direct}] [$upstream getName] [$load getName]]
 }
-utl::info FLW 953 "[llength $::eco_moved_cells] tree buffers moved off detours"
+set detour_moves [expr {[llength $::eco_moved_cells] - $detour_start}]
+utl::info FLW 953 "$detour_moves tree buffers moved off detours"
 # The groups that the moves bring earlier lose the hold buffers in front of their registers in
 # step 2, as the groups that lose tuning buffers do: those were sized for the later clock, and the
 # paths from the ports into them would miss setup by as much as the clock moved.
 set detour_groups {}
-if {[llength $::eco_moved_cells] > 0} {
+if {$detour_moves > 0} {
   eco_clock_refresh
   eco_clock_summary moved
   dict for {leaf late} [eco_clock_group_late] {
@@ -246,6 +258,19 @@ if {[llength $::eco_moved_cells] > 0} {
 lassign [eco_clock_summary "before tuning"] clock_mean_slow clock_mean_fast
 
 # 1. tuning buffers out of the late groups
+# The tree stage's tuning cells: its delay chains (clktune_*), the buffers that its global route
+# step adds (clkgrt_*, BUFx4f), and the delay buffers at the foot of each branch that it builds
+# from the port (clkbranch_*, the BUFx4f ones; the BUFx12f drivers along the branch stay).
+proc eco_clock_is_tune {name} {
+  if {[regexp {^(clktune|clkgrt)_} $name]} {
+    return 1
+  }
+  if {[string match clkbranch_* $name]} {
+    set inst [[ord::get_db_block] findInst $name]
+    return [expr {$inst ne "NULL" && [[$inst getMaster] getName] eq "BUFx4f_ASAP7_75t_L"}]
+  }
+  return 0
+}
 set clock_groups [eco_clock_groups]
 set group_late {}
 set group_early {}
@@ -256,17 +281,19 @@ dict for {leaf sinks} $clock_groups {
   set lo_s 1e9
   set lo_f 1e9
   set hi_f -1e9
+  set hi_s -1e9
   foreach sink $sinks {
     lassign [eco_arrivals [lindex $sink 1]] s f
     set lo_s [expr {min($lo_s, $s)}]
     set lo_f [expr {min($lo_f, $f)}]
     set hi_f [expr {max($hi_f, $f)}]
+    set hi_s [expr {max($hi_s, $s)}]
   }
-  dict set group_late $leaf $hi_f
+  dict set group_late $leaf [list $hi_s $hi_f]
   dict set group_early $leaf [list $lo_s $lo_f]
   set tunes {}
   foreach name [eco_clock_chain $leaf] {
-    if {[string match clktune_* $name]} {
+    if {[eco_clock_is_tune $name]} {
       lappend tunes $name
       dict lappend tune_below $name $leaf
       if {![dict exists $tune_delay $name]} {
@@ -279,22 +306,31 @@ dict for {leaf sinks} $clock_groups {
   dict set group_tunes $leaf $tunes
 }
 set late_bound [expr {$clock_mean_fast + 0.95 * $clock_late_limit}]
+set late_bound_slow [expr {$clock_mean_slow + 0.95 * $clock_late_limit_slow}]
+# how far a group ends past the nearer of its two bounds' reach, in ps; above 0 it is late
+proc eco_clock_excess {late bound_slow bound_fast} {
+  lassign $late hi_s hi_f
+  return [expr {max($hi_s - $bound_slow, $hi_f - $bound_fast)}]
+}
 set early_bound_fast [expr {$clock_mean_fast - 0.95 * $clock_early_limit}]
 set early_bound_slow [expr {$clock_mean_slow - 1.05 * $clock_early_limit}]
 set removed_tunes {}
 set kept_shared {}
 set moved_groups $detour_groups
-set late_order [lsort -real -decreasing -index 1 [lmap leaf [dict keys $group_late] {list $leaf [dict get $group_late $leaf]}]]
+set late_order [lsort -real -decreasing -index 1 [lmap leaf [dict keys $group_late] {list $leaf [eco_clock_excess [dict get $group_late $leaf] $late_bound_slow $late_bound]}]]
 foreach leaf [lmap pair $late_order {lindex $pair 0}] {
   foreach tune [dict get $group_tunes $leaf] {
-    if {[dict get $group_late $leaf] <= $late_bound} {
+    if {[eco_clock_excess [dict get $group_late $leaf] $late_bound_slow $late_bound] <= 0} {
       break
     }
     if {$tune in $removed_tunes || $tune in $kept_shared} {
       continue
     }
+    # A branch's delay buffer hangs on the branch root's net, which every branch shares, beside
+    # the port: taken out, it leaves that net the input of the branch's first driver instead.
     set tune_input [[[$clock_block findInst $tune] findITerm A] getNet]
-    if {[llength [$tune_input getITerms]] + [llength [$tune_input getBTerms]] > 2} {
+    if {![string match clkbranch_* $tune]
+        && [llength [$tune_input getITerms]] + [llength [$tune_input getBTerms]] > 2} {
       lappend kept_shared $tune
       continue
     }
@@ -314,15 +350,17 @@ foreach leaf [lmap pair $late_order {lindex $pair 0}] {
     foreach below [dict get $tune_below $tune] {
       lassign [dict get $group_early $below] lo_s lo_f
       dict set group_early $below [list [expr {$lo_s - $d_s}] [expr {$lo_f - $d_f}]]
-      dict set group_late $below [expr {[dict get $group_late $below] - $d_f}]
+      lassign [dict get $group_late $below] hi_s hi_f
+      dict set group_late $below [list [expr {$hi_s - $d_s}] [expr {$hi_f - $d_f}]]
       if {$below ni $moved_groups} {
         lappend moved_groups $below
       }
     }
   }
-  if {[dict get $group_late $leaf] > $late_bound} {
-    utl::warn FLW 941 [format "clock group %s stays %.1f ps after the mean at FF" $leaf \
-      [expr {[dict get $group_late $leaf] - $clock_mean_fast}]]
+  if {[eco_clock_excess [dict get $group_late $leaf] $late_bound_slow $late_bound] > 0} {
+    lassign [dict get $group_late $leaf] hi_s hi_f
+    utl::warn FLW 941 [format "clock group %s stays %.1f ps after the mean at SS and %.1f ps at FF" $leaf \
+      [expr {$hi_s - $clock_mean_slow}] [expr {$hi_f - $clock_mean_fast}]]
   }
 }
 foreach tune $removed_tunes {

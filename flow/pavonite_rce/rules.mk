@@ -85,7 +85,8 @@ top-route: top-global-route
 .PHONY: top-eco
 top-eco: top-route
 	@$(STAGE) $(TOP)/stamps/eco \
-	  $(TOP)/stamps/route flow/common/eco.tcl flow/pavonite_rce/eco_clock.tcl flow/pavonite_rce/eco_access_pins.txt \
+	  $(TOP)/stamps/route flow/common/eco.tcl flow/pavonite_rce/eco_clock.tcl flow/pavonite_rce/eco_reset_stages.tcl \
+	  flow/pavonite_rce/eco_access_pins.txt \
 	  flow/pavonite_rce/eco_port_hold.tcl constraints/pavonite_rce/flow.sdc constraints/pavonite_rce/func.sdc \
 	  -- $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc \
 	  -- $(top_orfs_backend) NUM_CORES=$(TOP_ROUTE_CORES) ECO_REPAIR_FIRST=1 ECO_CLOCK_TCL=$(CURDIR)/flow/pavonite_rce/eco_clock.tcl \
