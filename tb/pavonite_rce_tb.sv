@@ -1194,6 +1194,107 @@ module pavonite_rce_tb;
     end
   endtask
 
+  // a fab reset of some edges asserted in a wait state of a VOL_DATA1 write held behind a
+  // VOL_DATA4 write. The manager leaves the transfer at the first edge that samples the reset and
+  // drives 0 on hwdata from the next falling edge.
+  task automatic reset_in_held_write(int unsigned wait_state, int unsigned edges);
+    bit [31:0] words_before [8];
+    bit [31:0] words_after [8];
+    bit [31:0] command_before;
+    bit [31:0] command_after;
+    bit [31:0] held;
+    bit [31:0] first;
+    bit [31:0] second;
+    bit first_completed;
+    bit second_completed;
+    int unsigned waits_seen;
+    int unsigned ready_low;
+    string what;
+    what = $sformatf("a %0d-edge fab reset from wait state %0d of a held write", edges, wait_state);
+
+    // held values
+    wait_volume_idle();
+    held = 32'(random_data()) | 32'h0000_0001;
+    ahb_write(REG_VOL_DATA + 12'h4, held);
+    for (int word = 0; word < 8; word++) begin
+      ahb_read(REG_VOL_DATA + 12'(4 * word), words_before[word]);
+    end
+    ahb_read(REG_VOL_CMD, command_before);
+    first = words_before[4] ^ (32'(random_data()) | 32'h0000_0010);
+    second = held ^ (32'(random_data()) | 32'h0001_0000);
+
+    // write pair and reset
+    waits_seen = 0;
+    ready_low = 0;
+    fork
+      u_ahb.write_pair(REG_VOL_DATA + 12'h10, first, REG_VOL_DATA + 12'h4, second, first_completed, second_completed);
+      begin
+        for (int cycle = 0; cycle < 300; cycle++) begin
+          @(negedge fab_clk);
+          #0.1;
+          if (ahb_htrans == 2'b10 && ahb_haddr == REG_VOL_DATA + 12'h4 && ahb_hreadyout) begin
+            break;
+          end
+        end
+        @(posedge fab_clk);
+        repeat (wait_state) begin
+          @(negedge fab_clk);
+          waits_seen += !ahb_hreadyout;
+        end
+        #0.5;
+        fab_rst_n = 0;
+
+        // ahb_hreadyout is sampled 0.25 ns before each edge from the second after the first one
+        // that samples fab_rst_n 0 up to and including f0.
+        for (int edge_count = 1; edge_count <= edges + 1; edge_count++) begin
+          if (edge_count >= 3) begin
+            @(negedge fab_clk);
+            #1.0;
+            ready_low += !ahb_hreadyout;
+          end
+          @(posedge fab_clk);
+          if (edge_count == edges) begin
+            #0.2;
+            fab_rst_n = 1;
+          end
+        end
+      end
+    join
+    if (!first_completed || second_completed || waits_seen != wait_state) begin
+      error($sformatf("AHB: in %s, VOL_DATA4 write completed %0d, VOL_DATA1 write completed %0d after %0d wait states before the reset, expected 1, 0 and %0d",
+                      what, first_completed, second_completed, waits_seen, wait_state));
+    end
+    if (ready_low != 0) begin
+      error($sformatf("AHB: in %s, ahb_hreadyout 0 at %0d edges from the second after the first that samples fab_rst_n 0 up to f0, expected 1",
+                      what, ready_low));
+    end
+
+    // registers after the reset
+    wait_volume_idle();
+    ahb_expect(REG_ID, ID_VALUE, $sformatf("ID after %s", what));
+    ahb_read(REG_VOL_CMD, command_after);
+    if (command_after[8:0] != command_before[8:0]) begin
+      error($sformatf("AHB: VOL_CMD reads %08h after %s, expected index and operation of %08h", command_after, what, command_before));
+    end
+    for (int word = 0; word < 8; word++) begin
+      ahb_read(REG_VOL_DATA + 12'(4 * word), words_after[word]);
+    end
+    $display("after %s: VOL_DATA4 reads %08h, written %08h; VOL_DATA1 reads %08h, held %08h, dropped write %08h",
+             what, words_after[4], first, words_after[1], held, second);
+    for (int word = 0; word < 8; word++) begin
+      bit [31:0] expected;
+      expected = word == 4 ? first : words_before[word];
+      if (words_after[word] != expected) begin
+        error($sformatf("AHB: VOL_DATA%0d reads %08h after %s, expected %08h", word, words_after[word], what, expected));
+      end
+    end
+    check_counters();
+
+    // later write
+    ahb_write(REG_VOL_DATA + 12'h4, second);
+    ahb_expect(REG_VOL_DATA + 12'h4, second, $sformatf("VOL_DATA1 written after %s", what));
+  endtask
+
   // fab reset alone, during volume table writes, with descriptors running
   task automatic run_fab_reset();
     bit [255:0] old_entry;
@@ -1210,6 +1311,7 @@ module pavonite_rce_tb;
     bit second_completed;
     int unsigned wait_before_reset;
     int unsigned reset_edges [2] = '{1, 4};
+    int unsigned held_resets [4][2] = '{'{1, 2}, '{1, 4}, '{2, 2}, '{2, 4}};
     bit error_response;
     int unsigned outcome_old;
     int unsigned outcome_new;
@@ -1261,6 +1363,58 @@ module pavonite_rce_tb;
     end
     $display("fab reset: entry read back whole-old %0d times, whole-new %0d times", outcome_old, outcome_new);
     check_phase("fab reset");
+
+    // command in flight, release after the edge
+    // The loop above releases fab_rst_n at an edge, and Verilator lets that edge sample the
+    // release, so that loop's resets are one edge shorter than written and its first access comes
+    // at f1. Here the release comes 0.2 ns after the last edge that samples 0, which puts the ID
+    // read's address phase at f0.
+    start_phase();
+    for (int count = 0; count < 5; count++) begin
+      post(random_copy(20, 20000, count % 2));
+    end
+    outcome_old = 0;
+    outcome_new = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      int unsigned edges;
+      edges = 1 + trial % 3;
+      for (int word = 0; word < 8; word++) begin
+        new_entry[32 * word +: 32] = old_entry[32 * word +: 32] ^ (32'(random_data()) | 32'h0000_1000);
+      end
+      for (int word = 0; word < 8; word++) begin
+        ahb_write(REG_VOL_DATA + 12'(4 * word), new_entry[32 * word +: 32]);
+      end
+      ahb_write(REG_VOL_CMD, 32'd40);
+      @(posedge fab_clk);
+      repeat (trial % 5) @(posedge fab_clk);
+      #(2.5 * (0.2 + 0.15 * (trial % 4)));
+      fab_rst_n = 0;
+      repeat (edges) @(posedge fab_clk);
+      #0.2;
+      fab_rst_n = 1;
+
+      // first access, address phase at f0
+      ahb_access(1'b0, REG_ID, 32'h0, 3'd2, data, error_response);
+      if (data != ID_VALUE || error_response || u_ahb.address_waits != 0 || u_ahb.wait_states == 0) begin
+        error($sformatf("AHB: ID read at f0 after a %0d-edge fab reset in a volume command gave %08h with response %0d after %0d wait states and %0d address cycles waited, expected %08h and OKAY after wait states, with no address cycle waited",
+                        edges, data, error_response, u_ahb.wait_states, u_ahb.address_waits, ID_VALUE));
+      end
+      $display("fab reset %0d, %0d edges: first access at f0 completed with %0d wait states", trial, edges, u_ahb.wait_states);
+      wait_volume_idle();
+      read_entry(40, entry);
+      if (entry == old_entry) begin
+        outcome_old++;
+      end else if (entry == new_entry) begin
+        outcome_new++;
+      end else begin
+        error($sformatf("volume entry after a %0d-edge fab reset with the first access at f0 is %064h, neither old %064h nor new %064h",
+                        edges, entry, old_entry, new_entry));
+      end
+      old_entry = entry;
+      volumes[40] = decode_volume(entry);
+    end
+    $display("fab reset, first access at f0: entry read back whole-old %0d times, whole-new %0d times", outcome_old, outcome_new);
+    check_phase("fab reset, first access at f0");
 
     // address phase at f0
     count = 32'(u_port.completed & 16'hffff);
@@ -1329,6 +1483,11 @@ module pavonite_rce_tb;
                       data, held));
     end
     check_counters();
+
+    // longer resets in a held write
+    foreach (held_resets[index]) begin
+      reset_in_held_write(held_resets[index][0], held_resets[index][1]);
+    end
   endtask
 
   // AHB registers

@@ -21,6 +21,9 @@ module rce_ahb_driver
   // wait states of the last transfer's data phase
   int unsigned wait_states;
 
+  // cycles the last address phase waited
+  int unsigned address_waits;
+
   initial begin
     hsel = 0;
     haddr = 0;
@@ -31,6 +34,7 @@ module rce_ahb_driver
     hprot = 0;
     hwdata = 0;
     wait_states = 0;
+    address_waits = 0;
   end
 
   // one single transfer. The address phase is driven from the next falling edge, so it is
@@ -43,6 +47,7 @@ module rce_ahb_driver
     error_response = 0;
     completed = 0;
     wait_states = 0;
+    address_waits = 0;
     @(negedge fab_clk);
     hsel = select;
     htrans = kind;
@@ -56,6 +61,7 @@ module rce_ahb_driver
     accepted = 0;
     for (int cycle = 0; cycle < 64 && !accepted; cycle++) begin
       accepted = hreadyout && fab_rst_n;
+      address_waits += !accepted;
       @(negedge fab_clk);
     end
     hsel = 0;
