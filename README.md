@@ -128,10 +128,14 @@ partition's own bench kills the first three kinds at its level. The top's uncove
 a step-done arm of the completion unit, the lock table's `release_two` and `!range_write`
 branches, default case arms, and the control registers' clearing of a dropped data phase while
 `ahb_hready` is 0, which no bench drives because its `ahb_hready` follows `ahb_hreadyout`
-(commit 2ec5390, both revisions). The older cases of the bench's fab_reset run release
-`fab_rst_n` at a `fab_clk` edge, which in Verilator can reach the design before that edge samples
-it, so their first access after the release most likely has its address phase at f1, not f0;
-the run's accesses at f0 are the newer cases, which release the reset just after the edge.
+(commit 2ec5390, both revisions). That arm needs `ahb_hready` 0 while `phase_drop` is 1, and
+`phase_drop` forces `ahb_hreadyout` to 1, so only a second subordinate on the bus that is not
+reset by `fab_rst_n` and holds wait states across a fab reset could reach it. The older loop of
+the bench's fab_reset run (a reset during a volume command) releases `fab_rst_n` at a `fab_clk`
+edge, which Verilator lets that edge sample as 1: its first access after the release has its
+address phase at f1, not f0, and its resets last 1 to 3 edges, not the 2 to 4 that it names. The
+loop stays as it is. A second loop repeats it with the release just after the edge, and checks
+that the first access is taken at f0 and held with wait states (commit cfc5fb1).
 
 Cell counts are the synthesized netlists with their SRAMs, before placement buffers. Figures that
 rest on the SRAMs' typical-only timing views are estimates.
