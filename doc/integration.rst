@@ -655,9 +655,10 @@ Open items
 ----------
 
 No top of the current RTL is signed off. The base top was signed off on the RTL before its latest
-changes (top_eco_05, SIGNOFF PASS in its whole sign-off run). Both tops of the current RTL reach
-global route (top_route_09, top_final_grt_06). The items below stay open; the own checks' misses
-are kept in ``signoff/pending`` with their figures and causes.
+changes (top_eco_05, SIGNOFF PASS in its whole sign-off run). The base top of the current RTL is
+detailed-routed (top_route_10) and its ECO stage had not ended (top_eco_07); the final top reaches
+global route (top_final_grt_06). The items below stay open; the own checks' misses are kept in
+``signoff/pending`` with their figures and causes.
 
 .. list-table::
    :header-rows: 1
@@ -668,22 +669,23 @@ are kept in ``signoff/pending`` with their figures and causes.
      - Run
      - State
    * - top of the current RTL
-     - global route with 0 overflow and hold met at both revisions; flat window at global route
-       114.7 ps (``base``) and 96.2 ps (``final``) at SS (100 ps); ``base`` setup +0.78 ps,
-       ``final`` setup -63.0 ps at 6 handshake outputs behind the core reset gate
-     - top_route_09, top_final_grt_06
-     - the tree stage now tunes the tree on global route estimates; the base window is set by
-       the descriptor queue's head fields on their tuned branch; detailed route, ECO stage,
-       sign-off run, own checks and hand-off set are not run. On the RTL before commit 99dbd27
-       the base top was detailed-routed with 0 violations (top_route_08) and its ECO stage
-       found the routed top registers spanning 127 ps at SS (top_eco_06)
+     - ``base``: detailed route with 0 violations, extracted setup -4.3 ps and hold -28.2 ps
+       before the ECO stage's repairs, flat window at global route 114.7 ps at SS (100 ps).
+       ``final``: global route with 0 overflow and hold met, flat window at global route 96.2 ps
+       at SS, setup -63.0 ps at 6 handshake outputs behind the core reset gate
+     - top_route_10, top_eco_07, top_route_09, top_final_grt_06
+     - the base ECO stage's clock step now bounds lateness at SS too and took out 18 of the tree
+       stage's tuning cells; its route stopped twice on DRT-1231 and had not ended. The ECO stage
+       now moves the core reset stages beside their gates when a path from them misses setup,
+       which is meant for the final top and has not run on its routed database. The sign-off
+       run, own checks and hand-off set are not run for either top
    * - flat timing on the routed netlists
      - hold -3.3 ps at FF in ``func`` at one endpoint (0)
      - top_eco_05
      - a layout of the RTL before the change; not yet run on the current RTL
    * - rebuild time, ``base``
      - from an empty build folder, beside other runs: partition 2 h 22 to 2 h 49 min, top through
-       global route 47 min, detailed route 2 h 22 min, ECO stage 1 h 41 min, sign-off runs 25 and
+       global route 47 min, detailed route 2 h 22 min (2 h 39 min in top_route_10), ECO stage 1 h 41 min, sign-off runs 25 and
        25 min; about 7 h 40 min one after the other (6 h per revision). ``final``'s partition took
        4 h 07 min
      - channel_rebuild_04, top_route_07, top_route_06, top_eco_05

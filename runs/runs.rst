@@ -45,6 +45,8 @@ top_route_08           detailed route   +0.33      0          not read 0        
 top_eco_06             ECO route        +30.1      0          -4.7 ps  0          stopped not read
 top_route_09           global route     +0.78      0          +10.0 ps 0          -       not read
 top_final_grt_06       global route     -63.0      -246.5     +10.0 ps 0          -       not read
+top_route_10           detailed route   -4.3       -4.3       -28.2 ps 0          0       not read
+top_eco_07             ECO repairs      +30.4      not read   +9.7 ps  not read   running not read
 ====================== ================ ========== ========== ======== ========== ======= ================
 
 Slack is setup at SS in ``func``. Up to detailed placement the clocks are ideal and hold is with
@@ -57,7 +59,8 @@ The DRC column counts the router's markers. Records: ``channel_place_01.rst``, `
 ``top_place_03.rst``, ``channel_eco_01.rst``, ``top_cts_02.rst``, ``channel_eco_02.rst``,
 ``channel_eco_03.rst``, ``channel_eco_04.rst``, ``top_route_01.rst``, ``top_ir_01.rst`` (the top's
 grid, no layout run), ``channel_eco_05.rst``, ``top_route_02.rst``, ``channel_rebuild_01.rst``,
-``channel_final_grt_01.rst``, ``top_route_03.rst``, ``top_route_04.rst``, ``channel_final_eco_01.rst``, ``top_final_grt_01.rst``, ``top_eco_01.rst``, ``top_eco_02.rst``, ``top_eco_03.rst``, ``top_eco_04.rst``, ``channel_rebuild_02.rst``, ``top_route_05.rst``, ``top_eco_05.rst``, ``top_final_route_01.rst``, ``channel_rebuild_03.rst``, ``top_route_06.rst``, ``top_final_grt_02.rst``, ``channel_rebuild_04.rst``, ``top_route_07.rst``, ``top_final_grt_03.rst``, ``top_final_grt_04.rst``, ``top_final_grt_05.rst``, ``top_route_08.rst``, ``top_eco_06.rst``, ``top_route_09.rst``, ``top_final_grt_06.rst``. top_eco_01's slack and hold are the sign-off's
+``channel_final_grt_01.rst``, ``top_route_03.rst``, ``top_route_04.rst``, ``channel_final_eco_01.rst``, ``top_final_grt_01.rst``, ``top_eco_01.rst``, ``top_eco_02.rst``, ``top_eco_03.rst``, ``top_eco_04.rst``, ``channel_rebuild_02.rst``, ``top_route_05.rst``, ``top_eco_05.rst``, ``top_final_route_01.rst``, ``channel_rebuild_03.rst``, ``top_route_06.rst``, ``top_final_grt_02.rst``, ``channel_rebuild_04.rst``, ``top_route_07.rst``, ``top_final_grt_03.rst``, ``top_final_grt_04.rst``, ``top_final_grt_05.rst``, ``top_route_08.rst``, ``top_eco_06.rst``, ``top_route_09.rst``, ``top_final_grt_06.rst``,
+``top_route_10.rst``, ``top_eco_07.rst``. top_eco_01's slack and hold are the sign-off's
 timing checks (hold at FF) on a database with 3,630 unrouted nets. The figures of
 top_route_04 and top_final_grt_01 are the flow's at global route, with top_route_04's DRC column
 its router's last pass. top_eco_02's slack and hold are its stage's extraction before repair, hold at
@@ -87,5 +90,10 @@ hold against the stage's stricter requirement; the stage was stopped in its rout
 top_route_09 and top_final_grt_06 are the tops of the RTL of commit 99dbd27, with the tree tuned
 on global route estimates; their figures are the flow's at global route after repair, hold with
 its 10 ps margin.
+top_route_10 is the detailed route of top_route_09's database; its slack and hold are the ECO
+stage's extraction of the routed database before its changes (hold the worst of both corners),
+and its DRC column its router's last pass. top_eco_07's slack and hold are its stage's figures
+after its repairs, on placement estimates of the changed nets, hold against the stage's stricter
+requirement; its route was in its third attempt when the record was written.
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level (top_eco_05 for the
 base top); it is written by ``signoff run --record`` and compared by the command's ``record`` check.

@@ -51,21 +51,26 @@ On the current RTL:
   with the setup, hold, area and router figures of channel_eco_05 again, and 46.835 mW against
   46.849 mW of power from the bench's activity on the changed top. `final` gives SIGNOFF PASS with
   setup +17.4 ps and hold +10.5 ps, and its ECO route now ends with 0 violations.
-- Both tops of the current RTL reach global route only. On the RTL before commit 99dbd27 the base
-  top was detailed-routed (top_route_08) and its ECO stage found the routed clock later and wider
-  than the tree stage's placement estimates, the top registers alone spanning 127 ps at SS
-  (top_eco_06). The tree stage now ends by tuning the tree on global route estimates
-  (`flow/pavonite_rce/clock_grt.tcl`). With the
-  committed flow (commit b422f34) the base top routes globally with no overflow, setup +0.78 ps
-  and hold met (top_route_09). Its flat window at global route is 114.7 ps at SS against 100 ps
-  (88.9 ps at FF): the bulk of the top's and the partitions' registers now arrive together, and
-  the window is set by the descriptor queue's head fields on their tuned branch (543.5 ps) and
-  `u_channel_0`'s accumulator SRAMs (428.7 ps). The final top routes globally with no overflow
-  and hold met, and its flat window at global route passes, 96.2 ps at SS and 76.1 ps at FF, but
-  setup misses by 63.0 ps at 6 handshake outputs behind the core reset gate (top_final_grt_06).
-- Not run on the current RTL's tops: detailed route, the ECO stage, the sign-off run, the own
-  checks on the routed tops and the hand-off set. The detailed route and the ECO stage each need
-  most of the machine's memory, so they run one level at a time.
+- The base top of the current RTL is detailed-routed with 0 violations (top_route_10, 2 h 39 min
+  at 12 threads), from a global route with no overflow, setup +0.78 ps and hold met
+  (top_route_09, whose flat window at global route was 114.7 ps at SS against 100 ps). Its ECO
+  stage (top_eco_07) read setup -4.3 ps and hold -28.2 ps on the extracted routed database. Its
+  clock step now also bounds lateness at SS and takes out the tree stage's newer tuning cells
+  (commit 64fe303), 18 of them here, which brought the top registers' latest arrival from 589.3
+  to 581.1 ps at SS. The repairs reached setup +30.4 ps and hold +9.7 ps on estimates. Its route
+  stopped twice on DRT-1231 and was in its third attempt at this commit, so this top has no
+  final stage, sign-off run or own check yet.
+- The final top routes globally with no overflow and hold met, and its flat window at global
+  route passes, 96.2 ps at SS and 76.1 ps at FF, but setup misses by 63.0 ps at 6 handshake
+  outputs behind the core reset gate (top_final_grt_06). The core reset's two stages stand at the
+  north edge of the spine, and the net of stage 1 runs round the west partitions to the south
+  gates. The ECO stage now moves both stages beside their gates when a path from them misses
+  setup (`flow/pavonite_rce/eco_reset_stages.tcl`). Tried on this database on placement
+  estimates, with the repairs that follow it, the worst handshake output went from -107.1 to
+  +23.8 ps. The final top has not been detailed-routed.
+- Not run on the current RTL's tops: the sign-off run, the own checks on the routed tops and the
+  hand-off set. The detailed route and the ECO stage each need most of the machine's memory, so
+  they run one level at a time.
 
 The last signed-off top, top_eco_05 (base, flow of commit 971abc7), is a layout of the RTL before
 the change. Its whole sign-off run gave SIGNOFF PASS with 29 checks: setup +16.9 ps at SS, hold
@@ -108,7 +113,7 @@ its checks.
 | router violations, top | none | 0 after the ECO stage's route (28 passes); 0 opens and 0 shorts in the sign-off's routing check; DRC deck passes on 192 of 960 windows | top_eco_05 |
 | static IR drop, top | 2.25% | 1.62% VDD, 1.56% VSS, estimates (3.24% and 3.06% on the old grid in top_route_01) | top_eco_05, whole sign-off run |
 | static IR drop, top plus partition | 3% per rail | VDD 1.62% + 0.566% = 2.19%, VSS 1.56% + 0.512% = 2.07%, estimates | top_eco_05, channel_eco_05 |
-| detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations; top_route_03: 2 h 45 min at 12 threads on a shared machine, 0 violations after 18 passes, first pass 37 min with 16,190; top_route_04: 2 h 14 min at 12 threads, 0 violations after 7 passes, first pass 26 min with 15,633; top_route_05 (the same route rebuilt from an empty build folder on a loaded machine): the same violations pass by pass, 2 h 28 min; top_final_route_01 (the final top, same flow): 1 h 36 min, 0 violations after 35 passes, first pass 18 min with 16,179; the base ECO stage's route 1 h 32 min from 4,408 violations (top_eco_05); top_route_08 (the current RTL's base top): 2 h 48 min at 12 threads on an oversubscribed machine, 0 violations after 27 passes, first pass 34 min with 15,945 (route time still open: the spine's pin density) | top_route_01, top_route_02, top_route_03, top_route_04, top_route_05, top_final_route_01, top_eco_05, top_route_08 |
+| detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations; top_route_03: 2 h 45 min at 12 threads on a shared machine, 0 violations after 18 passes, first pass 37 min with 16,190; top_route_04: 2 h 14 min at 12 threads, 0 violations after 7 passes, first pass 26 min with 15,633; top_route_05 (the same route rebuilt from an empty build folder on a loaded machine): the same violations pass by pass, 2 h 28 min; top_final_route_01 (the final top, same flow): 1 h 36 min, 0 violations after 35 passes, first pass 18 min with 16,179; the base ECO stage's route 1 h 32 min from 4,408 violations (top_eco_05); top_route_08 (the current RTL's base top): 2 h 48 min at 12 threads on an oversubscribed machine, 0 violations after 27 passes, first pass 34 min with 15,945; top_route_10 (the current RTL's base top): 2 h 39 min at 12 threads, 0 violations after 7 passes, first pass 28 min with 16,359 (route time still open: the spine's pin density) | top_route_01, top_route_02, top_route_03, top_route_04, top_route_05, top_final_route_01, top_eco_05, top_route_08, top_route_10 |
 | partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 105.408 x 146.880 um, fixed at RTL freeze (commit d508123) | `make metrics-utilization-channel`, channel_route_01 |
 | final partition in the base outline | outline, pins and SRAMs as base; starts near 54% | identical outline, 635 pins and 6 SRAMs (`make compare-layout` on the final databases); 57.5% placed (open, in `signoff/pending`); SIGNOFF PASS | channel_final_eco_01, commit 3820c9c |
 | cells, partition | about 20,000 (plan, corrected to the measured size) | 19,890 at synthesis, Q_LANES = 32 | channel_eco_05 |
@@ -116,8 +121,8 @@ its checks.
 | SRAMs | 27 | 27 (6 per partition, 3 at the top) | RTL |
 | scan shift simulation | every chain | partition: 4 chains of 675 flops; top: all 20 chains, 21,489 scan flops (top chains 3,443, 3,444, 3,444 and 358); both on the final netlists | `make scan-sim`, channel_eco_05, top_eco_05 |
 | four-state reset simulation | no control output unknown | passes at both levels and both revisions, RTL and netlist; on the RTL also an unresolved one-edge core reset, a fab reset at the edge of a register write, command or read copy, and a torn count capture across a core reset | `make reset-sim`, `make reset-sim REV=final` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | current RTL, top: base 29 of 30 and 17 of 20, final 29 of 30 and 17 of 20 (commit 2ec5390); partition, RTL unchanged: base 29 of 30 and 18 of 20 (commit d4707bf), final 30 of 30 and 20 of 20 with its own bench (commit 5ae0890) | `signoff run --only mutants` |
-| coverage | `signoff` coverage | passes at both levels and both revisions; current RTL, top: base lines 99.19%, branches 98.78%, final lines 99.21%, branches 98.82% (commit 2ec5390) | `signoff run --only coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | current RTL, top: base 29 of 30 and 17 of 20, final 29 of 30 and 17 of 20 (commit 2ec5390, and again with the bench of commit cfc5fb1); partition, RTL unchanged: base 29 of 30 and 18 of 20 (commit d4707bf), final 30 of 30 and 20 of 20 with its own bench (commit 5ae0890) | `signoff run --only mutants` |
+| coverage | `signoff` coverage | passes at both levels and both revisions; current RTL, top: base lines 99.19%, branches 98.78%, final lines 99.21%, branches 98.82% (commit 2ec5390, and again with the bench of commit cfc5fb1) | `signoff run --only coverage` |
 | rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 22 min (channel_rebuild_03) and 2 h 49 min (channel_rebuild_04), 11.9 GB peak; partition of final 4 h 07 min, 1 h 51 min of it its ECO stage, 10.0 GB (channel_rebuild_04); top of base through global route 47 min, 2.4 GB (top_route_07); its detailed route 2 h 22 min, 26.8 GB (top_route_06) and 2 h 51 min, 29.1 GB beside other runs (top_route_08); the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05), final stage 4 min; sign-off runs 25 min (partition, beside the top's build) and 25 min (top): about 7 h 40 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_04, top_route_07, top_route_06, top_route_08, top_eco_05 |
 
 Four mutants survive at the top in both revisions, each inside a channel where the top's ports
