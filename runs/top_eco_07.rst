@@ -66,9 +66,10 @@ repairs had not touched, and the stage took out the wires of that cell's nets an
     attempt 3   running
 
 top_eco_05 routed its ECO from 4,408 violations after pass 0; this stage's 2,195 new cells, most
-of them hold buffers, gave 7,222. Both pins are now known for ``ECO_ACCESS_PINS_FILE``. They were
-not added while the stage ran, since the file is an input of the stage and the change would
-start it again from its repairs.
+of them hold buffers, gave 7,222. Both pins are added to ``ECO_ACCESS_PINS_FILE``
+(``flow/pavonite_rce/eco_access_pins.txt``) for the stage's next run; the running stage had read
+the file at its start. The file is an input of the stage, so the next ``make top-eco`` runs the
+stage again from its repairs.
 
 Not run: the end of the route, the stage's extraction after it, ``make top-final``, the sign-off
 run, the own checks and the hand-off set of this top.
