@@ -9,9 +9,9 @@ STAGE := flow/common/stage.sh
 # The platform sets its own list, so this one goes on the command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# revision: base, or final with the CRC-32C under RCE_FINAL
+# revision, base or final (the CRC-32C under RCE_FINAL)
 # Both revisions share the flow scripts and settings. The final one has its own results (the
-# flow's variant) and stamps, and base keeps the command lines it was built with.
+# flow's variant) and stamps, and the base one adds nothing to the command lines.
 REV ?= base
 ifeq ($(filter $(REV),base final),)
 $(error REV is base or final, not $(REV))
@@ -113,11 +113,10 @@ channel-route: channel-global-route
 	  -- $(call orfs_backend,stripe_channel) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # repair on the routed database, written where the flow's fill step would write
-# The final partition's ECO route came down to 1,079 markers by its twelfth pass and kept them to
-# its 64th (channel_final_eco_01, again in channel_rebuild_02), about 1 h 40 min of passes that
-# changed nothing, so it stops after 24. It met DRT-1231 at one pin in each of those runs, which
-# cost the passes before it (about 35 min), so that pin's cell loses its wires up front, as the
-# top's ECO stage does. The base partition's command line stays as it was.
+# The final partition's ECO route stops after 24 passes, because its markers stop falling after
+# about a dozen and the later passes change nothing. The cells at the pins where this route meets
+# DRT-1231 lose their wires before the first attempt, as on the top, since a retry costs the
+# passes before the error. The base partition's command line has neither setting.
 CHANNEL_ECO_ARGS := $(if $(filter final,$(REV)),DETAILED_ROUTE_END_ITERATION=24 \
   ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/stripe_channel/eco_access_pins_final.txt)
 channel-eco: channel-route
@@ -208,8 +207,8 @@ handoff-top: top-final channel-views
 $(VIEWS): handoff
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks
-# make signoff builds both revisions, one after the other, and then compares their layouts;
-# make signoff REV=base or REV=final builds that one alone.
+# make signoff builds both revisions, one after the other, and then compares their layouts. make
+# signoff REV=base or REV=final builds that one alone.
 SIGNOFF_CORES ?= 6
 SIGNOFF_REVISIONS := $(if $(filter command line,$(origin REV)),$(REV),base final)
 .PHONY: signoff-revision

@@ -126,8 +126,8 @@ proc clock_sinks {} {
   return $sinks
 }
 
-# Arrivals are found before any is read, because reading one first crashed sta at an open
-# clock pin.
+# Arrivals are found before any is read, because reading one first crashes sta at an open clock
+# pin.
 sta::find_timing_cmd 1
 
 # arrival of a rising clock edge at a pin, empty where no clock or no rising edge arrives

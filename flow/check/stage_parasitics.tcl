@@ -11,14 +11,13 @@ foreach library $::env(MACRO_LIBS) {
   read_liberty $library
 }
 
-# Branch and delay buffers of the trees still carry their nets' names before the final stage, and
-# the timer then annotated none of those nets (the completion queue SRAM 135 ps early); they get
-# the names that the final stage gives them.
+# Branch and delay buffers of the trees carry their nets' names until the final stage, and the
+# timer then annotates none of those nets, so they get the names that the final stage gives them.
 source [file dirname [info script]]/../common/unique_names.tcl
 
 # The wires are estimated from placement with the clock on M5, as the tree stage estimates them,
-# at global route too. On the global route of top_route_01 either estimate put the partitions'
-# sinks about 90 ps ahead of their routed arrival, so the figures rank trials and no more.
+# at global route too. Either estimate puts the partitions' sinks well ahead of their routed
+# arrival, so the figures rank trials and no more.
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement -spef_file $::env(SPEF)

@@ -14,10 +14,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Timing is read from extracted wires at both corners, as sign-off reads it. A net that the repair
-# changes falls back to the placement estimate until the next extraction.
-# Extraction rewrites every net's wire in place, and the router then met some 500,000 violations
-# on the rewritten wires. Each wire is detached while a copy of it is extracted, and put back.
+# extracted timing at both corners
+# Extraction rewrites every net's wire in place, and the router then finds violations all over the
+# rewritten wires. Each wire is detached while a copy of it is extracted, and put back afterwards.
+# A net that the repairs change falls back to its placement estimate until the next extraction.
 define_process_corner -ext_model_index 0 X
 proc report_extracted {label} {
   set kept {}
@@ -46,12 +46,10 @@ proc report_extracted {label} {
   report_check_types -max_slew -max_capacitance -violators -digits 1
   puts "eco $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
-# The top's tree names each SRAM and partition branch buffer after the net that it drives. With
-# 1,860 instances named as nets, the extracted wires read back in this session left 1,794 drivers
-# partly without parasitics (top_route_04): the three SRAM branches timed 104 to 146 ps early at SS
-# against the flat timing of the same wires, the SRAM clock step below delayed them by as much,
-# and the completion queue SRAM's inputs missed hold by up to 105 ps at sign-off (top_eco_01). On
-# the top (ECO_REPAIR_FIRST) such instances get here the names that the final stage gives them.
+# The top's tree names each SRAM and partition branch buffer after the net that it drives, and
+# extracted wires read back in the same session leave such drivers partly without parasitics. The
+# SRAM branches then time early and the SRAM clock step below delays them too far, so on the top
+# (ECO_REPAIR_FIRST) these instances get here the names that the final stage gives them.
 if {[info exists ::env(ECO_REPAIR_FIRST)] && $::env(ECO_REPAIR_FIRST)} {
   source [file dirname [info script]]/unique_names.tcl
 }
@@ -60,10 +58,10 @@ report_extracted before
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 
 remove_fillers
-# ECO_REPAIR_FIRST=1 (the top): the repairs run before the incremental global route starts, and
-# the nets that they change are marked for it afterwards. With the global routes loaded,
-# repair_timing on the routed top stopped on GRT-0703 (no routing segment reaches a pin position,
-# top_route_03); on Steiner trees it does not consult them.
+# On the top (ECO_REPAIR_FIRST) the repairs run on Steiner trees before the incremental global
+# route starts, and the nets that they change are marked for it afterwards. With the global routes
+# loaded, repair_timing on the routed top stops on GRT-0703 (no routing segment reaches a pin
+# position).
 set repair_first [expr {[info exists ::env(ECO_REPAIR_FIRST)] && $::env(ECO_REPAIR_FIRST)}]
 if {!$repair_first} {
   source $::env(FASTROUTE_TCL)
@@ -89,7 +87,7 @@ foreach net [$block getNets] {
 }
 
 # A scan_out port driven straight by its chain's last flop gets a buffer of its own beside the
-# port. The chains are stitched after the flow buffered the ports.
+# port, because the chains are stitched after the flow buffers the ports.
 set registers {}
 foreach register [all_registers -cells] {
   dict set registers [[sta::sta_to_db_inst $register] getName] 1
@@ -128,10 +126,10 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 930 "$port was driven by [$driver getName]: buffered by [$buffer getName]"
 }
 
-# Estimates renewed and the extracted wires read again. read_spef leaves a net that its file does
-# not name without any parasitics, the estimate made before it included; the nets that the top's
-# clock step renames (*_eco) so that their old record no longer matches get their placement
-# estimate after it (top_eco_05's first attempt read 80 of them with pin loads only).
+# estimates renewed and extracted wires read again
+# read_spef leaves a net that its file does not name without any parasitics, even the estimate
+# made before it. The nets that the top's clock step renames (*_eco) so that their old record does
+# not match them get their placement estimate afterwards.
 proc eco_read_extracted {} {
   estimate_parasitics -placement
   read_spef -corner slow $::env(RESULTS_DIR)/6_1_eco_before.spef
@@ -166,11 +164,10 @@ if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
 }
 
 # SRAM clocks
-# The SRAM branches were timed on placement estimates, 35 ps ahead of the registers. Routed, the
-# registers came 17 ps later and the SRAMs up to 13 ps earlier (channel_eco_04: SRAMs 173 to
-# 198 ps, registers 238 to 273 ps at SS), so the stripe cache led by 79 ps and the partition alone
-# filled the top's 100 ps clock window. Delay buffers ahead of each SRAM's last driver bring it
-# back to SRAM_CLOCK_LEAD ahead of the registers' mean on the extracted wires.
+# The SRAM branches are timed 35 ps ahead of the registers on placement estimates. Routed, the
+# registers come later and the SRAMs earlier, so the partition alone can fill the top's 100 ps
+# clock window. Delay buffers ahead of each SRAM's last driver bring it back to SRAM_CLOCK_LEAD
+# ahead of the registers' mean on the extracted wires.
 set sram_lead [expr {[info exists ::env(SRAM_CLOCK_LEAD)] ? $::env(SRAM_CLOCK_LEAD) : 30.0}]
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 proc register_clock_mean {} {
@@ -212,18 +209,16 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"] {
   utl::info FLW 934 "$name clock [format %.1f $before] to [format %.1f [get_property $clock_pin arrival_max_rise]] ps through $added delay buffers, registers' mean [format %.1f $register_mean] ps"
 }
 
-# Slew repair keeps a margin because the extracted slew of a rerouted net came out up to 12%
-# above the estimate it was repaired against.
+# Slew repair keeps a margin because the extracted slew of a rerouted net can be up to 12% above
+# the estimate that it was repaired against.
 repair_design -slew_margin 15 -cap_margin 10 -verbose
 # The launching register of a path within 10 ps of failing gets the strongest scan flop of its
-# kind. repair_timing resizes no register, and after channel_eco_02 the one path left
-# (u_realigner.fine_beat[1] to u_delta_q.q_term[102], -1.7 ps) started with 121 ps of clock to
-# output in an SDFHx1 that drives a fanout of 57 through one buffer.
+# kind, because repair_timing resizes no register and a small scan flop that drives a wide fanout
+# has a long clock to output.
 set strong_flop [[ord::get_db] findMaster SDFHx4_ASAP7_75t_R]
 set upsized {}
-# Every path within the margin counts, not only the worst one of each endpoint: with those alone
-# (channel_eco_03) the register of the path above was not among them, since another beat index
-# bit led to the same endpoints, and the path came out at -6.8 ps.
+# Every path within the margin counts, not only the worst one to each endpoint, because several
+# registers (the bits of a beat index, for example) can lead to the same endpoints.
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 50 \
                 -unique_paths_to_endpoint -slack_max 10] {
   set start [get_cells -quiet -of_objects [get_property $path startpoint]]
@@ -242,21 +237,20 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
 }
 utl::info FLW 933 "[llength $upsized] launching registers upsized: $upsized"
 
-# The repaired nets are judged on placement estimates until the next extraction. With a 10 ps
-# margin the session read +10.3 ps and the extracted layout -8.5 ps, so the margin is 30 ps.
+# The repaired nets are judged on placement estimates until the next extraction, which can read a
+# path nearly 20 ps worse, so the setup margin is 30 ps.
 repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 # Hold inside a block reads a few picoseconds worse in flat timing than in the block alone, and
-# the extracted hold of channel_eco_02 was +3.4 ps after a 10 ps repair margin, so the ECO repairs
-# hold to 15 ps.
+# the extracted hold can come out several picoseconds short of a 10 ps repair margin, so the ECO
+# repairs hold to 15 ps.
 # On the top the partitions are Liberty views, whose one arc from the clock to each output holds
-# the partition's late path: at hold the top then reads an output up to 12 ps later than flat
-# timing of both netlists does (top_eco_03: +3.8 ps at the top's sign-off, -8.2 ps flat at FF on
-# u_channel_0's wr_data[2] to u_engine.u_writer.merge_data[2]). With the constraints' early derate of
-# 0.95 against the late 1.05 that the arc holds, ECO_HOLD_BLOCK_DERATE of 0.90 on the partition
-# instances gives the early arrival that flat timing reads, for this repair only.
+# the partition's late path, so at hold the top reads an output up to 12 ps later than flat timing
+# of both netlists does. With the constraints' early derate of 0.95 against the late 1.05 that the
+# arc holds, ECO_HOLD_BLOCK_DERATE of 0.90 on the partition instances gives the early arrival that
+# flat timing reads, for this repair only.
 set block_derate [expr {[info exists ::env(ECO_HOLD_BLOCK_DERATE)] ? $::env(ECO_HOLD_BLOCK_DERATE) : ""}]
-# The SRAMs are macros too; they keep the constraints' early derate of 0.90, which the set-back to
-# 0.95 after the repair would replace.
+# The SRAMs are macros too, and they keep the constraints' early derate of 0.90, which the return
+# to 0.95 after the repair would replace.
 set block_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
@@ -327,11 +321,11 @@ foreach net [$block getNets] {
   }
 }
 
-# With the repairs first, the incremental global route starts now, and each changed net is
-# marked for it by taking one of its pins off and putting it back. A net made by the repairs has
-# no guides and is unknown to the global router, and marking gave it none (3,630 nets left
-# unrouted in top_eco_01), so it is made again under its own name once the router listens. Some
-# port nets are made anew under their old names, so the guides decide and not the name.
+# With the repairs first, the incremental global route starts here, and each changed net is
+# marked for it by taking one of its pins off and putting it back. A net made by the repairs is
+# unknown to the global router and marking gives it no guides, so it is made again under its own
+# name once the router listens. Some port nets are made anew under their old names, so the guides
+# decide and not the name.
 proc remake_net {net} {
   set name [$net getName]
   $net rename ${name}_eco_old
@@ -423,9 +417,8 @@ proc eco_detailed_route {} {
 }
 
 # The router can stop on DRT-1231 (a pin without an access point) on a net that the repairs did not
-# touch, next to the cells that they placed (the final partition's u_delta_q.delta_data[171] SI
-# pin, channel_final_eco_01). The wires of every net on that pin's cell are taken out and the
-# route runs again, up to five times; any other error stops the stage.
+# touch, next to the cells that they placed. The wires of every net on that pin's cell are taken
+# out and the route runs again, up to five times, and any other error stops the stage.
 proc clear_access_cells {pins {missing error}} {
   set block [ord::get_db_block]
   set cleared 0
@@ -453,10 +446,10 @@ proc clear_access_cells {pins {missing error}} {
   }
   return $cleared
 }
-# A retry costs the passes before the error (about an hour on the top), so the pins listed in the
-# file ECO_ACCESS_PINS_FILE, where earlier runs of this stage on the same route met DRT-1231, have
-# the wires of their cells' nets taken out before the first attempt. A pin whose cell is not in
-# the database (the other revision's netlist, say) is named in a warning.
+# A retry costs the passes before the error (about an hour on the top), so the pins listed in
+# ECO_ACCESS_PINS_FILE, where this stage meets DRT-1231 on the same route, have the wires of their
+# cells' nets taken out before the first attempt. A pin whose cell is not in the database (the
+# other revision's netlist, say) is named in a warning.
 if {[info exists ::env(ECO_ACCESS_PINS_FILE)] && $::env(ECO_ACCESS_PINS_FILE) ne ""} {
   set stream [open $::env(ECO_ACCESS_PINS_FILE)]
   set access_pins {}

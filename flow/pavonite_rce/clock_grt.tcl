@@ -1,16 +1,14 @@
 # clock tuning on global route estimates
-# The tree stage tunes each register group and macro branch on placement estimates. On the global
-# route of top_route_07 the top registers reached 645.6 ps at SS against 543.2 ps on those
-# estimates, unevenly: the branches into the west channel between the left partitions came
-# 170 ps later than tuned, and the writer's entry groups, each behind five tuning buffers, 90 ps
-# later. So the tree stage ends by routing the design globally and bringing the middle of each
-# unit's range to one target on global route estimates. A unit is made later by BUFx4f buffers
-# at the start of its own delay chain, or in front of its root where it has none, and earlier by
-# taking out delay buffers that feed its root alone. A late unit with no such buffer (the
-# descriptor queue's head gate in top_route_09) gets a branch from the port. The leaves below a
-# clock gate are brought together first. The global route stage routes the result
-# again from scratch: run in its own hook, this step left the timer's parasitics in a state that
-# stopped the stage's repair_design (EST-0104).
+# The tree stage tunes each register group and macro branch on placement estimates, and on the
+# global route the registers come out later and unevenly, most of all on the branches into the
+# west channel and behind long tuning chains. The tree stage therefore ends by routing the design
+# globally and bringing the middle of each unit's range to one target on global route estimates,
+# after the leaves below each clock gate are brought together. A unit is made later by BUFx4f
+# buffers at the start of its own delay chain, or in front of its root where it has none, and
+# earlier by taking out delay buffers that feed its root alone. A late unit with no such buffer
+# gets a branch from the port.
+# The global route stage routes the result again from scratch. In a hook of its own this step
+# leaves the timer's parasitics in a state that stops that stage's repair_design (EST-0104).
 
 set clock_step 15.0
 set clock_settle 8.0
@@ -39,11 +37,10 @@ proc clock_tune_loads {net} {
   return $count
 }
 
-# Each unit is a root pin and the offset that turns its arrival into the registers' time: the
-# top registers below one clock gate or one leaf buffer (root the gate's CLK or the leaf's A,
-# arrival their mean), a partition's clock pin (its registers come CHANNEL_CLOCK_LATENCY and
-# CHANNEL_CLOCK_PIN_LAG later)
-# and an SRAM's clock pin (clocked 35 ps ahead of the registers).
+# Each unit is a root pin and the offset that turns its arrival into the registers' time. A unit
+# is the top registers below one clock gate or one leaf buffer (root the gate's CLK or the leaf's
+# A, arrival their mean), a partition's clock pin (its registers come CHANNEL_CLOCK_LATENCY and
+# CHANNEL_CLOCK_PIN_LAG later) or an SRAM's clock pin (clocked 35 ps ahead of the registers).
 proc clock_tune_units {} {
   set units {}
   foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
@@ -72,10 +69,11 @@ proc clock_tune_units {} {
   return $units
 }
 
-# The leaves below each clock gate: for each gate's CLK, the registers' arrivals by the A pin of
-# the buffer that clocks them. A buffer that also drives other buffers is no leaf: the writer's
-# head gate has one that clocks one register and 13 leaves, and delaying it delayed them all.
-# The builder's dummy loads (clkload*) drive nothing and leave a leaf a leaf.
+# leaves below each clock gate, as the registers' arrivals by the A pin of the buffer that clocks
+# them for each gate's CLK
+# A buffer that also drives other buffers is no leaf, because delaying it delays every leaf below
+# it (the writer's head gate has one that clocks one register and 13 leaves). The builder's dummy
+# loads (clkload*) drive nothing and leave a leaf a leaf.
 proc clock_tune_leaves {} {
   set ::clock_tune_inner {}
   foreach net [[ord::get_db_block] getNets] {
@@ -230,13 +228,12 @@ set units [clock_tune_units]
 clock_tune_report $units before
 
 # leaves below a clock gate
-# The builder balances the leaves below a clock gate coarsely: below the descriptor queue's head
-# gate they spread over 94 ps on global route estimates, from the leaves beside the gate to those
-# 40 um west of it in the channel between the left partitions. Each leaf is brought towards its
-# gate's latest leaf as first measured, by buffers in front of it or by taking out those added
-# here. The reference stays fixed and counts round towards zero: with the latest leaf measured
-# again in each round and counts rounded, a BUFx4f in front of a large leaf overshot, became the
-# latest, and the next round delayed every other leaf after it (a run to 739 ps in two rounds).
+# The builder balances the leaves below a clock gate only coarsely, and those beside the gate and
+# those out in the west channel can differ by nearly 100 ps on global route estimates. Each leaf
+# is brought towards its gate's latest leaf as first measured, by buffers in front of it or by
+# taking out those added here. The reference stays fixed and counts round towards zero, because a
+# BUFx4f in front of a large leaf can overshoot and become the latest, and a reference measured
+# again in each round would then delay every other leaf after it.
 set reference {}
 dict for {gate leaves} [clock_tune_leaves] {
   set latest -1e9

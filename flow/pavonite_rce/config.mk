@@ -46,9 +46,9 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# At the platform's 0.60 the south half of the spine came out at 70 to 90% after the tree and
-# hold repair, with 15 to 18 pins a square micron, and detailed routing met 17,478 violations in
-# its first pass, most on M2. The spine has room for the cells at half that density.
+# At the platform's 0.60 the south half of the spine packs to 70 to 90% after the tree and hold
+# repair, and detailed routing starts with thousands of violations, most on M2. The spine has room
+# for the cells at half that density.
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/report_place.tcl

@@ -73,10 +73,10 @@ proc spread {groups} {
 }
 
 # long leaf wires
-# The builder clusters the registers below a clock gate into one leaf even when a few of them
-# lie far from the rest: two launcher data registers 130 um from their leaf came 40 ps after
-# it (top_route_01), with 176 ps of clock slew. A register farther than LEAF_REACH from its
-# leaf buffer gets a copy of that buffer beside it, fed from the same net, so its level is kept.
+# The builder clusters the registers below a clock gate into one leaf even when a few of them lie
+# far from the rest, and those few then come late and with a slow edge. A register farther than
+# 40 um from its leaf buffer gets a copy of that buffer beside it, fed from the same net, so its
+# level is kept.
 set leaf_reach [expr {40.0 * $dbu}]
 set split 0
 foreach inst [$block getInsts] {
@@ -120,12 +120,12 @@ foreach inst [$block getInsts] {
 utl::info FLW 945 "$split leaf buffers copied beside registers more than 40 um away"
 
 # branches
-# Each partition and each SRAM clock pin gets a branch of its own: BUFx12f drivers no more than
-# 80 um apart on the line from the core_clk port, behind BUFx4f delay buffers that start at the
-# port end. One BUFx24 at the port feeds them all, so that they load the port and one another the
-# same whatever their length. The delay buffers stand 3 um apart along the branch: stacked within
-# 2% of its length, some 650 of them crowded the port, and each rebuild's legalization moved a
-# branch's arrival by up to 35 ps, so that the branches never settled (top_route_04).
+# Each partition and each SRAM clock pin gets a branch of its own, with BUFx12f drivers no more
+# than 80 um apart on the line from the core_clk port behind BUFx4f delay buffers that start at
+# the port end. One BUFx24 at the port feeds them all, so that they load the port and one another
+# the same whatever their length. The delay buffers stand 3 um apart along the branch, because
+# stacked close to the port they crowd it, and legalization then moves a rebuilt branch's arrival
+# so far that the branches never settle.
 set ::branch_driver [$db findMaster BUFx12f_ASAP7_75t_L]
 set ::branch_delay [$db findMaster BUFx4f_ASAP7_75t_L]
 set port_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
@@ -175,7 +175,7 @@ proc build_branch {name load x y delays} {
   $load connect $net
 }
 
-# the spot for a branch's last buffer: just outside the macro's edge that holds the pin
+# the spot for a branch's last buffer, just outside the macro's edge that holds the pin
 proc pin_spot {pin} {
   lassign [$pin getAvgXY] found x y
   set outline [[$pin getInst] getBBox]
@@ -213,15 +213,15 @@ dict for {name branch} $branches {
 }
 
 # tree tuning
-# The builder balances the clock gates and the free leaves coarsely: at SS their roots arrive
-# 150 ps apart, though the registers below each root stay within 20 ps. Each group is brought
-# to one target, the 80th percentile of all arrivals or the earliest mean that the branches
-# allow, whichever is later. An early group gets BUFx4f delay buffers ahead of its root. A late
-# one, mostly leaves that the builder reached over 100 um of wire, which hardly speeds up at FF,
-# gets a branch of its own from the port like a partition. Feeding those from nets higher up the
-# builder's tree loaded the upper nets and slowed every group below them. A group that would undo
-# its last change while within 22 ps of the target keeps it, since one delay buffer more or less
-# swung 35 groups to and fro in every round.
+# The builder balances the clock gates and the free leaves only coarsely, though the registers
+# below each root stay close together. Each group is brought to one target, the 80th percentile
+# of all arrivals or the earliest mean that the branches allow, whichever is later. An early group
+# gets BUFx4f delay buffers ahead of its root. A late one, mostly a leaf that the builder reached
+# over 100 um of wire, which hardly speeds up at FF, gets a branch of its own from the port like a
+# partition, because feeding it from a net higher up the builder's tree loads the upper nets and
+# slows every group below them. A group that would undo its last change while within 22 ps of the
+# target keeps it, since one delay buffer more or less can swing many groups to and fro in every
+# round.
 set ::tune_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set branch_roots {}
 set ::tune_count 0
@@ -323,9 +323,9 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 # each branch to its target, each with the delay per buffer that its last change showed
-# A group's branch is judged by its registers: a leaf fed from a strong branch instead of a long
-# net of the builder's loses most of its own delay, and its registers came 100 ps early when the
-# branch was timed by the leaf's input.
+# A group's branch is judged by its registers, because a leaf fed from a strong branch instead of
+# a long net of the builder's loses most of its own delay, and timed by the leaf's input its
+# registers would come about 100 ps early.
 proc branch_arrival {branch groups} {
   if {[dict exists $branch group] && [dict exists $groups [dict get $branch group]]} {
     set values [dict get $groups [dict get $branch group]]
@@ -349,11 +349,10 @@ for {set round 0} {$round < 16} {incr round} {
     set error [expr {[branch_target $branch $mean] - $arrival}]
     set delays [expr {max(1, [dict get $branch delays] + int(round($error / $slope)))}]
     # A branch within 10 ps of its target stays, and one that would undo its last change stays
-    # unless it is more than 20 ps off: legalizing a rebuilt branch moves its arrival by up to
-    # 15 ps either way, and without these rules branches swung between two counts to the end.
-    # A partition's branch sets the late end of the flat window for all of its registers, so it
-    # stays only within 6 ps, or 12 ps against its last change (top_final_grt_02 kept three
-    # partition branches 7.7 to 11.8 ps late, and its window missed by 0.2 ps).
+    # unless it is more than 20 ps off, because legalizing a rebuilt branch moves its arrival by up
+    # to 15 ps either way and branches would otherwise swing between two counts to the end. A
+    # partition's branch sets the late end of the flat window for all of its registers, so it
+    # stays only within 6 ps, or 12 ps against its last change.
     set settle 10.0
     set reverse 20.0
     if {[string match u_channel_* $name]} {
@@ -401,16 +400,14 @@ utl::info FLW 939 "registers [format %.1f $low] to [format %.1f $high] ps, mean 
 write_db $::env(RESULTS_DIR)/4_0_tree.odb
 
 # setup and hold repair
-# The HB delay cells are freed for hold repair alone: the platform bars every *xp* cell, and
-# BUFx2 buffers took three to four a path for the 10 to 25 ps that most hold paths lack at FF.
+# The HB delay cells are freed for hold repair alone, because the platform bars every *xp* cell
+# and BUFx2 buffers take three to four a path for the 10 to 25 ps that most hold paths lack at FF.
 unset_dont_use [get_lib_cells */HB*]
-# Hold is repaired here to the requirement that the ECO stage repairs to on the routed database:
-# the partitions' early cell delays derated to ECO_HOLD_BLOCK_DERATE, and every input read
-# ECO_HOLD_PORT_MARGIN earlier (ECO_HOLD_PORTS_TCL). While this repair read the constraints alone,
-# the ECO stage found 1,567 endpoints short of that requirement in top_eco_05 and 2,070 in the
-# final top's first ECO attempt, and placed 2,244 and 3,084 hold buffers among the routed wires,
-# which its router met as 4,408 and 8,027 violations in its first pass. Buffers placed here are
-# wired by the full route. The constraints' own values come back before the stage writes its SDC.
+# Hold is repaired here to the requirement that the ECO stage repairs to on the routed database,
+# with the partitions' early cell delays derated to ECO_HOLD_BLOCK_DERATE and every input read
+# ECO_HOLD_PORT_MARGIN earlier (ECO_HOLD_PORTS_TCL). Buffers placed here are wired by the full
+# route, while hold buffers that the ECO stage places among the routed wires can cost its router
+# thousands of violations. The constraints' own values come back before the stage writes its SDC.
 # The SRAMs keep the constraints' own early derate of 0.90, which a restore to 0.95 would replace.
 set hold_blocks {}
 foreach inst [$block getInsts] {

@@ -6,8 +6,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # scan_out port buffers
-# A chain that ends on a port the flow had left tied now comes straight from its last flop, so
-# the port gets its buffer here.
+# The RTL ties each scan_out port low, so the flow leaves it unbuffered, and once stitched a chain
+# comes straight from its last flop. The port gets its buffer here.
 set port_buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} {

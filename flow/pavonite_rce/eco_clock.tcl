@@ -1,22 +1,8 @@
-# The top's clock ECO on the routed database, sourced by flow/common/eco.tcl on the top after the
-# extracted wires are read back and before the SRAM clock step and the repairs.
-#
-# The tree stage tunes each register group on placement estimates. Routed and extracted
-# (top_eco_03), the groups below the long-wire repeaters of the north-west and north-east quarters
-# came last: the desc_queue input_fields leaf at 533.8 ps at SS and 357.4 ps at FF against a
-# registers' mean near 500 and 300 ps, each behind two tuning buffers that the tree stage had added
-# while those groups still read early. That leaf set the flat clock window at FF (110.7 ps), the
-# port skew at TT and FF (50.5 and 53.5 ps), and, through the hold buffers that its lateness took
-# at the ports, the setup miss into input_fields (-13.3 ps). Two leaf nets spread across their gated
-# groups gave 65 ps of clock slew at TT. The steps below work on the extracted arrivals:
-#   0. a tree buffer far off the way from its driver to its one load moves onto it;
-#   1. tuning buffers come out of the groups that are late at either corner, nearest the leaf
-#      first, except one fed by a net that drives other loads too (see below);
-#   2. the hold buffers in front of the registers of the groups that steps 0 and 1 bring earlier
-#      come out, since they were sized for the later clock; the hold repair of this stage puts
-#      back what the new clock needs;
-#   3. a leaf net whose clock slew is over the limit at SS gets a copy of its driver beside the far
-#      half of its sinks.
+# The tree stage tunes each register group on placement estimates, and on the extracted wires the
+# groups below the long-wire repeaters can come last, behind tuning buffers that only the
+# estimates call for. Such a group sets the flat clock window and the port skew, and the hold
+# buffers that its lateness takes at the ports cost setup. The steps below work on the extracted
+# arrivals.
 
 set clock_block [ord::get_db_block]
 
@@ -24,45 +10,33 @@ set clock_block [ord::get_db_block]
 # judge the clock of any that it moves
 source [file join [file dirname [info script]] eco_reset_stages.tcl]
 
-# ps, at the fast corner on the early arrivals: a group may end this much after the top registers'
-# mean. With the partitions' earliest sinks 50 ps before that mean at FF (top_eco_03), 35 ps keeps
-# the flat window under 100 ps with 15 ps to spare.
+# how far a group may end after the top registers' mean, in ps at FF on the early arrivals
+# The partitions' earliest sinks are about 50 ps before that mean at FF, so 35 ps keeps the flat
+# window under 100 ps with 15 ps to spare.
 set clock_late_limit [expr {[info exists ::env(ECO_CLOCK_LATE)] ? $::env(ECO_CLOCK_LATE) : 35.0}]
-# ps, at the slow corner on the late arrivals: the same bound at SS. At global route of
-# top_route_09 the flat window was 114.7 ps at SS and 88.9 ps at FF: its earliest sinks were
-# u_channel_0's accumulator SRAMs (428.7 ps from the pin), some 50 ps before the top registers,
-# most of which arrived at 460 to 500 ps, and its latest the descriptor queue's head fields on
-# the branch that the tree stage gave them (543.5 ps). A bound at FF alone leaves such a tail at
-# SS. 40 ps after the mean keeps the slow window near 90 ps.
+# the same bound in ps at SS on the late arrivals
+# A bound at FF alone leaves a late tail at SS, where the earliest sinks (the accumulator SRAMs of
+# the partitions) are also some 50 ps before the top registers. 40 ps after the mean keeps the
+# slow window near 90 ps.
 set clock_late_limit_slow [expr {[info exists ::env(ECO_CLOCK_LATE_SLOW)] ? $::env(ECO_CLOCK_LATE_SLOW) : 40.0}]
-# ps: no group may come earlier than this before the mean, at either corner
+# how far a group may come before the mean, in ps at either corner
 set clock_early_limit [expr {[info exists ::env(ECO_CLOCK_EARLY)] ? $::env(ECO_CLOCK_EARLY) : 35.0}]
-# ps at SS: a leaf net over this is split. The slew of these leaves is the wire's and changes
-# little with the corner (65.0 ps at TT and 67.9 ps at SS on the worst pin of top_eco_03), and the
-# limit at TT is 60 ps.
+# clock slew in ps at SS above which a leaf net is split
+# The slew of these leaves is the wire's and changes little with the corner, and the limit at TT
+# is 60 ps.
 set clock_split_slew [expr {[info exists ::env(ECO_CLOCK_SPLIT_SLEW)] ? $::env(ECO_CLOCK_SPLIT_SLEW) : 55.0}]
 
-# A net whose pins change here keeps its old record in the extracted wires, and read back that
-# record leaves the new pins without wire: in top_eco_04 the leaves that lost their tuning buffers
-# hung on the long-wire repeater's net with no wire at all, this step read them 28 ps earlier at FF
-# than the routed layout gave, and the hold buffers that it took out left the input_fields
-# registers 42 ps short of hold at FF. Such a net is renamed, so that the record no longer
-# matches it, and eco_clock_refresh gives it its placement estimate until the next extraction.
-# Port nets keep their names.
+# A net whose pins change here keeps its old record in the extracted wires, and that record read
+# back leaves the new pins without wire, so the step would read them early and take out hold
+# buffers that the registers still need. Such a net is renamed so that the record does not match
+# it, and eco_clock_refresh gives it its placement estimate until the next extraction. Port nets
+# keep their names.
 proc eco_clock_unannotate {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [string match *_eco [$net getName]]} {
     return
   }
   $net rename [$net getName]_eco
 }
-
-# A tuning buffer fed by a net with other loads stays: it keeps the leaf's larger input and its
-# own wire off that shared net. In top_eco_04 the input_fields leaf lost its two tuning buffers
-# (clktune_983 and clktune_984, 26 ps at FF) and came 9.5 ps later, not earlier, flat at FF: the
-# first of them hung on the long-wire repeater's net, wire10554 to seven loads over 100 um, whose
-# wire delay rose with the leaf buffers' inputs and whose slew slowed the leaves. The step had
-# read that net without its wire; on the placement estimate its wire takes 46 ps at FF against
-# 25 ps extracted, so neither reading judges such a removal well.
 
 # the extracted wires read again, the nets renamed here on their placement estimate
 # (eco_read_extracted in flow/common/eco.tcl)
@@ -98,7 +72,7 @@ proc eco_arrivals {pin} {
   return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 
-# takes a buffer out: its loads join its input net
+# buffer removal, its loads joining its input net
 proc eco_remove_buffer {inst} {
   set block [ord::get_db_block]
   set input [[$inst findITerm A] getNet]
@@ -175,12 +149,10 @@ proc eco_clock_summary {label} {
 
 eco_clock_summary before
 
-# 0. detours: a tree buffer whose one load is another buffer, placed well off the way from its own
-# driver to that load, moves to the middle of that way. clkbuf_4_2_0_core_clk_regs, at 161.1 98.3,
-# took the clock from 153.4 122.3 south and then 105 um north-west to its one load, the long-wire
-# repeater wire10554 at 106.4 149.0 ahead of the north-west groups; the 63 um of detour held
-# 31.8 ps of wire at FF (top_eco_04), and those groups, input_fields among them, were the top's
-# latest. The delay chains of the tree stage (delaybuf_*, clktune_*) stay where they are: their
+# 0. tree buffers off detours
+# A tree buffer whose one load is another buffer, placed well off the way from its own driver to
+# that load, moves to the middle of that way, because the detour's wire delays every group below
+# it. The delay chains of the tree stage (delaybuf_*, clktune_*) stay where they are, since their
 # wire is part of the delay that the stage set. The cells moved here are legalized with the new
 # cells (::eco_moved_cells).
 set clock_detour [expr {[info exists ::env(ECO_CLOCK_DETOUR)] ? $::env(ECO_CLOCK_DETOUR) : 40.0}]
@@ -242,8 +214,8 @@ foreach net [$clock_block getNets] {
 set detour_moves [expr {[llength $::eco_moved_cells] - $detour_start}]
 utl::info FLW 953 "$detour_moves tree buffers moved off detours"
 # The groups that the moves bring earlier lose the hold buffers in front of their registers in
-# step 2, as the groups that lose tuning buffers do: those were sized for the later clock, and the
-# paths from the ports into them would miss setup by as much as the clock moved.
+# step 2, as the groups that lose tuning buffers do. Those buffers were sized for the later clock,
+# and the paths from the ports into them would miss setup by as much as the clock moved.
 set detour_groups {}
 if {$detour_moves > 0} {
   eco_clock_refresh
@@ -258,9 +230,11 @@ if {$detour_moves > 0} {
 lassign [eco_clock_summary "before tuning"] clock_mean_slow clock_mean_fast
 
 # 1. tuning buffers out of the late groups
-# The tree stage's tuning cells: its delay chains (clktune_*), the buffers that its global route
-# step adds (clkgrt_*, BUFx4f), and the delay buffers at the foot of each branch that it builds
-# from the port (clkbranch_*, the BUFx4f ones; the BUFx12f drivers along the branch stay).
+# Nearest the leaf first, the tuning buffers of a group that is late at either corner come out
+# while the groups below them stay within the early bound. The tree stage's tuning cells are its
+# delay chains (clktune_*), the buffers that its global route step adds (clkgrt_*, BUFx4f) and the
+# BUFx4f delay buffers at the foot of each branch that it builds from the port (clkbranch_*). The
+# BUFx12f drivers along a branch stay.
 proc eco_clock_is_tune {name} {
   if {[regexp {^(clktune|clkgrt)_} $name]} {
     return 1
@@ -326,8 +300,12 @@ foreach leaf [lmap pair $late_order {lindex $pair 0}] {
     if {$tune in $removed_tunes || $tune in $kept_shared} {
       continue
     }
-    # A branch's delay buffer hangs on the branch root's net, which every branch shares, beside
-    # the port: taken out, it leaves that net the input of the branch's first driver instead.
+    # A tuning buffer fed by a net with other loads stays, because taken out it puts the leaf's
+    # larger input and its own wire on that shared net, whose delay and slew then grow, so the
+    # leaf can come later, not earlier. The placement estimate of such a net is far from its
+    # extracted delay, so neither reading judges the removal well. A branch's delay buffer is the
+    # exception. It hangs on the branch root's net beside the port, which every branch shares, and
+    # taken out it leaves that net the input of the branch's first driver instead.
     set tune_input [[[$clock_block findInst $tune] findITerm A] getNet]
     if {![string match clkbranch_* $tune]
         && [llength [$tune_input getITerms]] + [llength [$tune_input getBTerms]] > 2} {
@@ -369,8 +347,10 @@ foreach tune $removed_tunes {
 utl::info FLW 942 "[llength $removed_tunes] tuning buffers taken out above [llength $moved_groups] late groups: $removed_tunes"
 utl::info FLW 947 "[llength $kept_shared] tuning buffers of late groups kept, each fed by a net with other loads: $kept_shared"
 
-# 2. hold buffers in front of the registers of the groups that moved: walked back from each D pin
-# through single-load buffers, those that the repairs named hold* come out
+# 2. hold buffers out of the moved groups
+# Walked back from each D pin through single-load buffers, those that the repairs named hold* come
+# out, since they were sized for the later clock. The hold repair of this stage puts back what the
+# new clock needs.
 set removed_holds 0
 foreach leaf $moved_groups {
   foreach sink [dict get $clock_groups $leaf] {
@@ -399,7 +379,8 @@ foreach leaf $moved_groups {
 }
 utl::info FLW 943 "$removed_holds hold buffers taken out in front of the registers of the [llength $moved_groups] moved groups"
 
-# 3. leaf nets over the slew limit at SS: a copy of the driver takes the far half of the sinks
+# 3. leaf nets split
+# A leaf net over the slew limit at SS gets a copy of its driver beside the far half of its sinks.
 eco_clock_refresh
 set split 0
 foreach {leaf sinks} [eco_clock_groups] {

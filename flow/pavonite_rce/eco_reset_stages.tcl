@@ -1,25 +1,12 @@
-# The core reset stages in the top's ECO, sourced by flow/pavonite_rce/eco_clock.tcl before its
-# clock steps, on the extracted wires.
-#
-# Stages 1 and 2 of the core reset feed the seven handshake gates: u_desc_ready_gate and
-# u_cpl_valid_gate beside the west pins, and the five AXI gates beside the south pins. Placement
-# leaves the two flops where their other loads and the scan chain pull them. In top_final_grt_06
-# both stood at the north edge of the spine (120, 301), and the net of stage 1 ran west along the
-# north channel, down the west pin channel and back east through the middle channel before it
-# turned south to the AXI gates, about 530 um of wire: m_axi_rready and five more handshake
-# outputs missed setup by up to 66.2 ps at SS. The base top of the same RTL had stage 1 near the
-# middle channel (119, 178) and met setup.
-#
-# When a path from either stage misses setup, this step
-#   - moves both flops, and the inverters between them and their loads, to the placed cell
-#     location whose farthest handshake gate is nearest;
-#   - takes out the buffers between them and their loads, so that the ECO's repair_design and
-#     repair_timing buffer those nets again from the new place;
-#   - clocks both flops from a new leaf buffer beside them, a copy of stage 1's leaf on the same
-#     input net, so that the clock steps that follow judge their arrival; a leaf left without
-#     loads goes.
-# The moved cells are legalized with the ECO's new cells (::eco_moved_cells). When both stages
-# meet setup the step changes nothing.
+# Stages 1 and 2 of the core reset feed the seven handshake gates, u_desc_ready_gate and
+# u_cpl_valid_gate beside the west pins and the five AXI gates beside the south pins. Placement
+# leaves the two flops where their other loads and the scan chain pull them, which can be far from
+# the gates, and the stage 1 net then runs some hundreds of micrometres through the channels, so
+# the handshake outputs miss setup.
+# When a path from either stage misses setup, both flops and the inverters behind them move beside
+# the gates, and the buffers behind them come out so that the repairs of the ECO buffer those nets
+# again from the new place. The moved cells are legalized with the ECO's new cells
+# (::eco_moved_cells).
 
 set reset_block [ord::get_db_block]
 set reset_dbu [$reset_block getDbUnitsPerMicron]
@@ -46,7 +33,8 @@ proc eco_reset_unannotate {net} {
   $net rename [$net getName]_eco
 }
 
-# the two stage flops, found by name; anything else is an error, since the step cannot judge them
+# the two stage flops, found by name
+# Any other count is an error, since the step cannot judge them.
 set reset_stages {}
 foreach stage {1 2} {
   set found {}
@@ -82,7 +70,7 @@ if {$reset_worst == 1e9} {
 if {$reset_worst >= 0} {
   utl::info FLW 973 [format "core reset stages meet setup (%.1f ps): not moved" $reset_worst]
 } else {
-  # the target: of the placed standard cells' locations, the one with the nearest farthest gate
+  # target, the placed cell location whose farthest handshake gate is nearest
   set gate_points {}
   foreach gate $reset_gates {
     lappend gate_points [$gate getLocation]
@@ -107,7 +95,7 @@ if {$reset_worst >= 0} {
   }
   lassign $best tx ty
 
-  # the trees behind both flops: buffers come out, inverters move
+  # trees behind both flops, buffers out and inverters moved
   set moved $reset_stages
   set removed 0
   set front {}
@@ -167,6 +155,8 @@ if {$reset_worst >= 0} {
   }
 
   # one leaf beside them, on stage 1's leaf input net
+  # A copy of stage 1's leaf clocks both flops, so that the clock steps that follow judge their
+  # arrival.
   set first_clock [[lindex $reset_stages 0] findITerm CLK]
   set old_leaf [eco_reset_driver [$first_clock getNet]]
   if {$old_leaf eq {} || [$old_leaf findITerm A] eq "NULL"} {

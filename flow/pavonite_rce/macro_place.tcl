@@ -43,9 +43,9 @@ place_macro -macro_name [$inst getName] -location [list $spine_x0 $y] -orientati
 
 # completion queue
 # North end of the spine against the left partitions, mirrored so that its pins face the spine,
-# beside the north channel that takes the cpl_ port west. In the middle of the spine, beside the
-# descriptor queue, it left a 20 um gap for the vertical buses between the partition pairs, and
-# global route of top_cts_02 kept about 80 vertical overflow there after 25 rounds.
+# beside the north channel that takes the cpl_ port west. Beside the descriptor queue in the
+# middle of the spine it would leave only a 20 um gap for the vertical buses between the partition
+# pairs, which global route cannot clear of overflow.
 set inst [find_macro *u_completion_queue*u_macro]
 lassign [macro_size $inst] width height
 set y [snap_down [expr {$upper_y + $partition_height - $height}] $grid_y]

@@ -21,11 +21,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# Each partition draws about 67 mA a rail through these straps into its M6 pins. With one strap a
-# rail on each of M7 (10.8 um pitch), M8 and M9 the drop reached 3.24% at the lower partitions
-# (top_route_01). M7 now has twice the straps, which feed the partition's M6 pins twice as often,
-# and M8 and M9 two straps a rail 5.2 um apart, since neither layer allows a wire over 2 um wide.
-# The estimate of top_ir_01 gives 1.47% for VDD and 1.56% for VSS.
+# Each partition draws about 67 mA a rail through these straps into its M6 pins, and one strap a
+# rail on each of M7 (10.8 um pitch), M8 and M9 lets the drop at the lower partitions pass 3%. M7
+# therefore has twice the straps, which feed the partition's M6 pins twice as often, and M8 and M9
+# have two straps a rail 5.2 um apart, since neither layer allows a wire over 2 um wide.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 foreach offset {1.6 6.8} {
   add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset $offset
@@ -37,8 +36,8 @@ foreach offset {-3.9 1.3} {
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# V6 cuts at the default pitch stand 34 nm apart, against the 45 nm of the via spacing rules;
-# a pitch of 0.34 um across the M7 strap and 0.08 um along it keeps every cut clear of them
+# V6 cuts at the default pitch stand 34 nm apart, against the 45 nm of the via spacing rules. A
+# pitch of 0.34 um across the M7 strap and 0.08 um along it keeps every cut clear of them.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # V8 cuts at the default pitch break the layout's wire check

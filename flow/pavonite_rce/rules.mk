@@ -1,5 +1,5 @@
 # top level
-# The netlist needs only the partition's ports; from the database on, the partition enters as its
+# The netlist needs only the partition's ports. From the database on, the partition enters as its
 # abstract (LEF, slow and fast Liberty) from TOP_VIEWS.
 TOP := build/pavonite_rce$(REV_DIR)
 TOP_RESULTS := $(call results,pavonite_rce)
@@ -75,13 +75,13 @@ top-route: top-global-route
 	  -- $(top_orfs_backend) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # repair on the routed database, as for the partition, written where the flow's fill step would
-# write, so that a small fix reroutes only the nets it touches. The repairs run before the
-# incremental global route starts (ECO_REPAIR_FIRST): with its routes loaded, the setup repair of
-# top_route_03 stopped on GRT-0703. The router's first passes walk the whole die however few nets
-# changed, so a DRT-1231 retry costs them again; ECO_ACCESS_PINS_FILE lists the pins where it met
-# that error before, and their cells' nets lose their wires up front. The hold requirement of its
-# repair (ECO_HOLD_BLOCK_DERATE, ECO_HOLD_PORTS_TCL) is set in backend.mk, since the tree stage's
-# repair reads it too.
+# write, so that a small fix reroutes only the nets it touches
+# The repairs run before the incremental global route starts (ECO_REPAIR_FIRST), because with its
+# routes loaded the setup repair stops on GRT-0703. The router's first passes walk the whole die
+# however few nets changed, so a DRT-1231 retry costs them again, and the cells at the pins of
+# ECO_ACCESS_PINS_FILE lose their nets' wires before the first attempt. The hold requirement of
+# the repair (ECO_HOLD_BLOCK_DERATE, ECO_HOLD_PORTS_TCL) is set in backend.mk, since the tree
+# stage's repair reads it too.
 .PHONY: top-eco
 top-eco: top-route
 	@$(STAGE) $(TOP)/stamps/eco \

@@ -34,11 +34,11 @@ set tap_distance 25.0
 set inset 0.54
 
 # outline
-# Fixed at the base freeze, where it gave 50% utilization or just below at 1:1.4. The width is
-# 61 steps of 1.728 um and the height 17 of 8.64 um, where the site, the row and every routing
-# pitch up to M7 repeat, so that a mirrored copy stays on the tracks of the top. Both revisions
-# keep it, so the final one starts fuller. Taps stand at both ends of each row between the SRAM
-# columns and every 25 um along it.
+# Fixed at the base freeze to 50% utilization or just below at 1:1.4. The width is 61 steps of
+# 1.728 um and the height 17 of 8.64 um, where the site, the row and every routing pitch up to M7
+# repeat, so that a mirrored copy stays on the tracks of the top. Both revisions keep it, so the
+# final one starts fuller. Taps stand at both ends of each row between the SRAM columns and every
+# 25 um along it.
 set width 105.408
 set height 146.880
 if { $height < $column_height + 2 * $inset } {
