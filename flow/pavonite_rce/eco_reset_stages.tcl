@@ -4,9 +4,9 @@
 # the gates, and the stage 1 net then runs some hundreds of micrometres through the channels, so
 # the handshake outputs miss setup.
 # When a path from either stage misses setup, both flops and the inverters behind them move beside
-# the gates, and the buffers behind them come out so that the repairs of the ECO buffer those nets
-# again from the new place. The moved cells are legalized with the ECO's new cells
-# (::eco_moved_cells).
+# the gates, and the buffers behind them come out so that the repairs that follow buffer those nets
+# again from the new place. The step runs at the end of global route (global_route_post.tcl) and
+# again in the ECO stage, and the caller legalizes the moved cells (::eco_moved_cells).
 
 set reset_block [ord::get_db_block]
 set reset_dbu [$reset_block getDbUnitsPerMicron]
@@ -95,6 +95,67 @@ if {$reset_worst >= 0} {
   }
   lassign $best tx ty
 
+  # register leaf for the new place
+  # The flops join the ungated core_clk leaf nearest the new place whose arrival at SS is within
+  # ECO_RESET_LEAF_WINDOW of theirs before the move. A copy of their own leaf would hang on its
+  # input net, which stays at the old place, and the wire back would make them late.
+  set leaf_window [expr {[info exists ::env(ECO_RESET_LEAF_WINDOW)] ? $::env(ECO_RESET_LEAF_WINDOW) : 20.0}]
+  set stage_arrival [get_property [get_pins [[lindex $reset_stages 0] getName]/CLK] arrival_max_rise]
+  set leaf_net {}
+  set leaf_distance 1e18
+  foreach net [$reset_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [eco_reset_driver $net]
+    if {$driver eq {} || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $tx) + abs($dy - $ty)}]
+    if {$distance >= $leaf_distance} {
+      continue
+    }
+    set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    if {$arrival eq "" || abs($arrival - $stage_arrival) > $leaf_window} {
+      continue
+    }
+    # ungated, with buffers alone back to the core_clk port
+    set up $net
+    set ungated 0
+    for {set level 0} {$level < 64} {incr level} {
+      if {[llength [$up getBTerms]] > 0} {
+        set ungated [expr {[lsearch -exact [lmap bterm [$up getBTerms] {$bterm getName}] core_clk] >= 0}]
+        break
+      }
+      set up_driver [eco_reset_driver $up]
+      if {$up_driver eq {} || ![regexp {^(BUF|HB)} [[$up_driver getMaster] getName]] || [$up_driver findITerm A] eq "NULL"} {
+        break
+      }
+      set up [[$up_driver findITerm A] getNet]
+      if {$up eq "NULL"} {
+        break
+      }
+    }
+    if {$ungated} {
+      set leaf_net $net
+      set leaf_distance $distance
+    }
+  }
+  if {$leaf_net eq {}} {
+    utl::error FLW 974 [format "no ungated core_clk leaf within %.1f ps of the core reset stages' clock (%.1f ps)" $leaf_window $stage_arrival]
+  }
+
   # trees behind both flops, buffers out and inverters moved
   set moved $reset_stages
   set removed 0
@@ -154,23 +215,6 @@ if {$reset_worst >= 0} {
     lappend ::eco_moved_cells [$inst getName]
   }
 
-  # one leaf beside them, on stage 1's leaf input net
-  # A copy of stage 1's leaf clocks both flops, so that the clock steps that follow judge their
-  # arrival.
-  set first_clock [[lindex $reset_stages 0] findITerm CLK]
-  set old_leaf [eco_reset_driver [$first_clock getNet]]
-  if {$old_leaf eq {} || [$old_leaf findITerm A] eq "NULL"} {
-    utl::error FLW 974 "stage 1's clock is not driven by a buffer"
-  }
-  set leaf_input [[$old_leaf findITerm A] getNet]
-  set leaf [odb::dbInst_create $reset_block [$old_leaf getMaster] core_rst_stage_leaf]
-  set leaf_net [odb::dbNet_create $reset_block core_rst_stage_leaf_net]
-  $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect $leaf_input
-  [$leaf findITerm Y] connect $leaf_net
-  eco_reset_unannotate $leaf_input
-  $leaf setLocation $tx $ty
-  $leaf setPlacementStatus PLACED
   foreach flop $reset_stages {
     set clock [$flop findITerm CLK]
     set old_net [$clock getNet]
@@ -186,8 +230,10 @@ if {$reset_worst >= 0} {
       eco_reset_unannotate $input
     }
   }
-  utl::info FLW 975 [format "core reset stages at %.1f ps: %d cells moved to %.1f %.1f (farthest gate %.1f um), %d buffers taken out, leaf %s on %s" \
+  set leaf_name [$leaf_net getName]
+  eco_reset_unannotate $leaf_net
+  utl::info FLW 975 [format "core reset stages at %.1f ps: %d cells moved to %.1f %.1f (farthest gate %.1f um), %d buffers taken out, clocked from %s (%.1f um away)" \
     $reset_worst [llength $moved] [expr {$tx / double($reset_dbu)}] [expr {$ty / double($reset_dbu)}] \
-    [expr {$best_reach / double($reset_dbu)}] $removed [$leaf getName] [$leaf_input getName]]
+    [expr {$best_reach / double($reset_dbu)}] $removed $leaf_name [expr {$leaf_distance / double($reset_dbu)}]]
   eco_read_extracted
 }

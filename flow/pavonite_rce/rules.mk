@@ -60,9 +60,10 @@ top-cts: top-place
 
 top-global-route: top-cts
 	@$(STAGE) $(TOP)/stamps/global_route \
-	  $(TOP)/stamps/cts $(TOP_BACKEND) flow/pavonite_rce/global_route_pre.tcl \
+	  $(TOP)/stamps/cts $(TOP_BACKEND) $(addprefix flow/pavonite_rce/,global_route_pre.tcl global_route_post.tcl eco_reset_stages.tcl) \
 	  -- $(TOP_RESULTS)/5_1_grt.odb \
-	  -- $(top_orfs_backend) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pavonite_rce/global_route_pre.tcl do-5_1_grt
+	  -- $(top_orfs_backend) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pavonite_rce/global_route_pre.tcl \
+	     POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pavonite_rce/global_route_post.tcl do-5_1_grt
 
 # Detailed routing is most of the top's run time, and it runs at a thread count of its own so
 # that it repeats exactly. It runs after the partition, so it has the machine to itself. It peaks
