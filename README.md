@@ -95,25 +95,25 @@ its checks.
 |---|---|---|---|
 | core_clk, placed setup WNS at SS, partition | no worse than -50 ps | +25.0 ps, TNS 0 | channel_cts_01 (placement), commit 3f41f42 |
 | core_clk, setup WNS at global route, partition | met | +2.4 ps, no overflow | channel_cts_01, commit 3f41f42 |
-| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | base: setup +21.8 ps, hold +8.8 ps at FF; SIGNOFF PASS, and again on two rebuilds from an empty build folder. final: setup +17.1 ps, hold +10.7 ps; SIGNOFF PASS, and on its rebuilds; +17.4 ps and +10.5 ps in channel_rebuild_04 | channel_eco_05, commit bd0026a; channel_rebuild_01, commit 66a9481; channel_final_eco_01, commit 3820c9c; channel_rebuild_02, flow of commit 63fad6c; channel_rebuild_04 |
+| setup and hold at sign-off, partition (extracted, both modes, SS and FF) | not negative | base: setup +21.8 ps, hold +8.8 ps at FF, SIGNOFF PASS. final: setup +17.4 ps, hold +10.5 ps, SIGNOFF PASS | channel_rebuild_04 |
 | static IR drop, partition | 0.75% | base: 0.566% VDD (3.96 mV), 0.512% VSS; final: 0.541% VDD, 0.649% VSS (4.54 mV); estimates | channel_eco_05; channel_final_eco_01 |
-| router violations, partition | none | base: 0; final: 0 after its ECO route, where the cell at its DRT-1231 pin loses its wires before the first attempt (1,079 markers in channel_final_eco_01 to channel_rebuild_03, after that error's restart) | channel_eco_05, channel_rebuild_04 |
+| router violations, partition | none | 0 in both revisions, after the ECO route | channel_rebuild_04 |
 | core_clk and fab_clk, placed setup WNS at SS, top | no worse than -50 ps | 0.0 ps; +1.5 ps at global route | top_route_02, commit 8358056 |
 | W rate on 8+2 RAID 6 full stripes (`write_rate_vs_plan`) | at least 1.0 | 1.000 (7,680 W beats in 7,680 cycles) with a 32-byte aligned source, read latency up to 109 cycles and R beats in every cycle of a strip's data; outside them 0.994 with an unaligned source, 0.995 at 110 cycles of latency, 0.817 at 150, 0.565 at 250, 0.916 with R beats in 90% of cycles | bench test=workload; `make throughput-figures` |
 | beat to accumulator write | at most 9 cycles on the fixed path | 6 (fixed path), 8 to the W port, checked per beat; a beat taken ahead of its slot waits up to 256 cycles in the R skid, and a descriptor's first beats take 65 cycles from R handshake to W handshake at a 6-cycle read latency | bench, every run; `make throughput-figures` |
 | core_clk insertion delay | at most 595 ps, flat, every corner | 529.2 ps max at SS, 341.0 ps at FF (flat, routed) | `make metrics-clock`, top_eco_05 (flow of commit 971abc7) |
-| core_clk skew | at most 100 ps, flat | routed: 93.9 ps at SS, 94.4 ps at FF, from the partitions' accumulator SRAMs to the writer's `m_axi_wdata` registers (top_eco_05); 98.6 and 110.7 ps in top_eco_03, 207.5 and 160.7 ps in top_route_01; partition alone 32.4 ps at SS in its sign-off run | `make metrics-clock`, top_eco_05, top_eco_03; channel_eco_05 |
+| core_clk skew | at most 100 ps, flat | routed: 93.9 ps at SS, 94.4 ps at FF, from the partitions' accumulator SRAMs to the writer's `m_axi_wdata` registers; partition alone 32.4 ps at SS in its sign-off run | `make metrics-clock`, top_eco_05; channel_eco_05 |
 | SRAM clock ahead of the registers, partition | inside the flat window | 18 to 24 ps ahead of the mean at SS, extracted, in the ECO stage | channel_eco_05 |
-| hold buffers | counted | partition 1,140 after the tree, 219 at global route, 1,030 cells in the ECO; top 1,115 after the tree (7,149 hold cells placed, +1.0% area, 9,339 endpoints before repair, most of them scan inputs) and 451 at global route; top_route_02 had 221 and 526 | channel_cts_01, channel_eco_05, top_route_02, top_route_03 |
+| hold buffers | counted | partition 1,140 after the tree, 219 at global route, 1,030 cells in the ECO; top 1,115 after the tree (7,149 hold cells placed, +1.0% area, 9,339 endpoints before repair, most of them scan inputs) and 451 at global route | channel_cts_01, channel_eco_05, top_route_03 |
 | SLVT share, each level | at most 28% | 0% in the routed partition, 0% of 52,871 cells in the routed top | `make metrics-slvt`, channel_eco_05, top_eco_05 |
 | top outline and utilization | near square, channels at most 12 um | 292.464 x 311.040 um, 27.1% of the core less macros | top_route_01 |
-| setup and hold at sign-off, top | not negative | setup +16.9 ps at SS, hold +3.5 ps at FF, both modes; SIGNOFF PASS. Flat on both netlists: setup +18.3 ps at SS; hold +10.4 ps at SS, +2.8 ps at FF in `shift`, -3.3 ps at FF in `func` at one endpoint (open); top_eco_03: setup -13.3 ps | top_eco_05, whole sign-off run; `make metrics-flat-timing` |
-| clock slew, top | at most 60 ps at TT | 51.4 ps at TT (0 of 10,689 clock pins over); 65.0 ps in top_eco_03, 176.4 ps in top_route_01 | top_eco_05, whole sign-off run |
-| core_clk port skew, top | at most 50 ps | 34.3 ps at SS, 35.1 ps at TT, 44.1 ps at FF; 53.5 ps at FF in top_eco_03, 51.9 ps in top_route_01 | top_eco_05, whole sign-off run |
+| setup and hold at sign-off, top | not negative | setup +16.9 ps at SS, hold +3.5 ps at FF, both modes; SIGNOFF PASS. Flat on both netlists: setup +18.3 ps at SS; hold +10.4 ps at SS, +2.8 ps at FF in `shift`, -3.3 ps at FF in `func` at one endpoint (open) | top_eco_05, whole sign-off run; `make metrics-flat-timing` |
+| clock slew, top | at most 60 ps at TT | 51.4 ps at TT (0 of 10,689 clock pins over) | top_eco_05, whole sign-off run |
+| core_clk port skew, top | at most 50 ps | 34.3 ps at SS, 35.1 ps at TT, 44.1 ps at FF | top_eco_05, whole sign-off run |
 | router violations, top | none | 0 after the ECO stage's route (28 passes); 0 opens and 0 shorts in the sign-off's routing check; DRC deck passes on 192 of 960 windows | top_eco_05 |
-| static IR drop, top | 2.25% | 1.62% VDD, 1.56% VSS, estimates (3.24% and 3.06% on the old grid in top_route_01) | top_eco_05, whole sign-off run |
+| static IR drop, top | 2.25% | 1.62% VDD, 1.56% VSS, estimates | top_eco_05, whole sign-off run |
 | static IR drop, top plus partition | 3% per rail | VDD 1.62% + 0.566% = 2.19%, VSS 1.56% + 0.512% = 2.07%, estimates | top_eco_05, channel_eco_05 |
-| detailed route time, top | (issue: a few times less than top_route_01) | top_route_01: 3 h 45 min at 8 threads, first pass 54 min, 17,478 violations; top_route_02: first pass 72 min, 15,871 violations; top_route_03: 2 h 45 min at 12 threads on a shared machine, 0 violations after 18 passes, first pass 37 min with 16,190; top_route_04: 2 h 14 min at 12 threads, 0 violations after 7 passes, first pass 26 min with 15,633; top_route_05 (the same route rebuilt from an empty build folder on a loaded machine): the same violations pass by pass, 2 h 28 min; top_final_route_01 (the final top, same flow): 1 h 36 min, 0 violations after 35 passes, first pass 18 min with 16,179; the base ECO stage's route 1 h 32 min from 4,408 violations (top_eco_05); top_route_08 (the current RTL's base top): 2 h 48 min at 12 threads on an oversubscribed machine, 0 violations after 27 passes, first pass 34 min with 15,945; top_route_10 (the current RTL's base top): 2 h 39 min at 12 threads, 0 violations after 7 passes, first pass 28 min with 16,359 (route time still open: the spine's pin density) | top_route_01, top_route_02, top_route_03, top_route_04, top_route_05, top_final_route_01, top_eco_05, top_route_08, top_route_10 |
+| detailed route time, top | a few times less than top_route_01's 3 h 45 min at 8 threads | base top of the current RTL: 2 h 39 min at 12 threads, 0 violations after 7 passes, first pass 28 min with 16,359; final top (RTL before the change): 1 h 36 min, 0 violations after 35 passes; the base ECO stage's route 1 h 32 min (open: the spine's pin density) | top_route_10, top_final_route_01, top_eco_05 |
 | partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 105.408 x 146.880 um, fixed at RTL freeze (commit d508123) | `make metrics-utilization-channel`, channel_route_01 |
 | final partition in the base outline | outline, pins and SRAMs as base; starts near 54% | identical outline, 635 pins and 6 SRAMs (`make compare-layout` on the final databases); 57.5% placed (open, in `signoff/pending`); SIGNOFF PASS | channel_final_eco_01, commit 3820c9c |
 | cells, partition | about 20,000 (plan, corrected to the measured size) | 19,890 at synthesis, Q_LANES = 32 | channel_eco_05 |
@@ -121,8 +121,8 @@ its checks.
 | SRAMs | 27 | 27 (6 per partition, 3 at the top) | RTL |
 | scan shift simulation | every chain | partition: 4 chains of 675 flops; top: all 20 chains, 21,489 scan flops (top chains 3,443, 3,444, 3,444 and 358); both on the final netlists | `make scan-sim`, channel_eco_05, top_eco_05 |
 | four-state reset simulation | no control output unknown | passes at both levels and both revisions, RTL and netlist; on the RTL also an unresolved one-edge core reset, a fab reset at the edge of a register write, command or read copy, and a torn count capture across a core reset | `make reset-sim`, `make reset-sim REV=final` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | current RTL, top: base 29 of 30 and 17 of 20, final 29 of 30 and 17 of 20 (commit 2ec5390, and again with the bench of commit cfc5fb1); partition, RTL unchanged: base 29 of 30 and 18 of 20 (commit d4707bf), final 30 of 30 and 20 of 20 with its own bench (commit 5ae0890) | `signoff run --only mutants` |
-| coverage | `signoff` coverage | passes at both levels and both revisions; current RTL, top: base lines 99.19%, branches 98.78%, final lines 99.21%, branches 98.82% (commit 2ec5390, and again with the bench of commit cfc5fb1) | `signoff run --only coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | current RTL, top: base 29 of 30 and 17 of 20, final 29 of 30 and 17 of 20 (bench of commit cfc5fb1); partition, RTL unchanged: base 29 of 30 and 18 of 20 (commit d4707bf), final 30 of 30 and 20 of 20 with its own bench (commit 5ae0890) | `signoff run --only mutants` |
+| coverage | `signoff` coverage | passes at both levels and both revisions; current RTL, top: base lines 99.19%, branches 98.78%, final lines 99.21%, branches 98.82% (bench of commit cfc5fb1) | `signoff run --only coverage` |
 | rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 22 min (channel_rebuild_03) and 2 h 49 min (channel_rebuild_04), 11.9 GB peak; partition of final 4 h 07 min, 1 h 51 min of it its ECO stage, 10.0 GB (channel_rebuild_04); top of base through global route 47 min, 2.4 GB (top_route_07); its detailed route 2 h 22 min, 26.8 GB (top_route_06) and 2 h 51 min, 29.1 GB beside other runs (top_route_08); the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05), final stage 4 min; sign-off runs 25 min (partition, beside the top's build) and 25 min (top): about 7 h 40 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_04, top_route_07, top_route_06, top_route_08, top_eco_05 |
 
 Four mutants survive at the top in both revisions, each inside a channel where the top's ports
@@ -181,8 +181,7 @@ checkout with an old `build/` reruns only what changed. The thread count is part
 line, so keep `NUM_CORES` (6) and the top's detailed-route count `TOP_ROUTE_CORES` (12) fixed. The
 top normally reads the partition's views from its routed
 database; `make top-final TOP_VIEWS=DIR TOP_VIEW_TARGET=` starts it from views written elsewhere
-(top_route_01 used the views of channel_eco_02 so; its GDS and its sign-off run take the routed
-partition from the partition's own results).
+(its GDS and its sign-off run still take the routed partition from the partition's own results).
 `signoff` itself is run as `signoff run signoff/LEVEL.toml`. Where `signoff` checks something,
 the project has no check of its own; the own checks above cover only what it does not measure.
 
