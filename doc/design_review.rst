@@ -305,8 +305,10 @@ a sign-off check; minor ones cost margin or leave a case unstated.
      - minor
      - Reset stage 1 placed at the ``core_rst_n`` pin gates ``cpl_valid`` about 459 um away, with
        about 350 ps left after its clock-to-output delay.
-     - The reset stages are placed by timing, and the output budgets of the seven handshake
-       outputs are checked at the top.
+     - The reset stages are placed by timing. Where a path from them still misses setup at the
+       end of global route or in the ECO stage, both stages move beside the handshake gates and
+       join a register leaf there. The output budgets of the seven handshake outputs are checked
+       at the top.
      - top placement and ``signoff run``, timing; not yet run on this RTL
    * - RST-9
      - minor

@@ -9,12 +9,11 @@ NoC router. The block ``pavonite_rce`` is one hard macro for ASAP7 at 1.0 GHz (S
 It contains four instances of the hardened partition ``stripe_channel`` around a spine of top
 logic, and 27 SRAMs, three in the spine and six in each partition. It comes in two revisions with
 one outline and one pin map, ``base`` and ``final``. ``final`` adds a CRC-32C of the source bytes to
-each completion. The partition is signed off in both revisions (channel_eco_05 for ``base``,
-channel_final_eco_01 for ``final``, rebuilt in channel_rebuild_03 and channel_rebuild_04). No top
-of the current RTL is signed off. The ``base`` top was signed off on the RTL before its latest
-change (top_eco_05). The base top of the current RTL is detailed-routed (top_route_08) and the
-final top of the current RTL reaches global route (top_final_grt_05), so the figures of the top
-below are those of top_eco_05 unless a run is named, and are not final.
+each completion. The partition is signed off in both revisions (channel_rebuild_04). The last
+signed-off top is the ``base`` top of top_eco_05, a layout of the RTL of commit 47fec8e built with
+the flow of commit 971abc7. That RTL has five of the faults that the current RTL mends (Open
+items), and no ``final`` top has been signed off. The figures of the top below are those of
+top_eco_05 unless a run is named, and are not final.
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates. This holds for all power
 and IR drop figures and for timing paths through an SRAM. Timing of the top from its own sign-off
@@ -654,11 +653,58 @@ signed-off base top have been built; the final top has none (Open items).
 Open items
 ----------
 
-No top of the current RTL is signed off. The base top was signed off on the RTL before its latest
-changes (top_eco_05, SIGNOFF PASS in its whole sign-off run). The base top of the current RTL is
-detailed-routed (top_route_10) and its ECO stage had not ended (top_eco_07); the final top reaches
-global route (top_final_grt_06). The items below stay open; the own checks' misses are kept in
-``signoff/pending`` with their figures and causes.
+No top of the current RTL (commit 99dbd27, unchanged since) is signed off. The ``base`` top
+reaches global route on a replaced machine (top_route_11) and was in its detailed route at the
+last commit. The ``final`` top was in its global route stage (top_final_grt_07).
+
+The RTL of top_eco_05 has five faults that the current RTL mends. Each mend has a test that
+failed on the RTL before it, in the testbench (``test=``) or in the four-state reset simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 12 18
+
+   * - Fault
+     - Rule
+     - Mended in
+     - In top_eco_05
+   * - The first W beat of a burst waits for its AW handshake, so a subordinate that waits for
+       ``m_axi_wvalid`` before ``m_axi_awready`` hangs the engine
+     - AMBA AXI4, write transaction dependencies
+     - commit 5bfb6b7
+     - yes
+   * - After a core reset that one edge samples 0, ``desc_ready``, ``m_axi_wvalid``,
+       ``m_axi_bready`` and ``m_axi_rready`` are 1 at edge 0
+     - Pavonite-RCE interface specification, Port opening after reset
+     - commits b45b32b, 211bbee
+     - yes
+   * - Stage 1 of the core reset feeds ten flops in the top and the partitions, which can resolve
+       a reset asserted near an edge differently
+     - Pavonite-RCE design review, reset rows
+     - commit b45b32b
+     - yes
+   * - The raw ``fab_rst_n`` reaches the enables of VOL_CMD and VOL_DATA and the step that starts a
+       volume command, so a fab reset at the edge of a VOL_CMD write can start a torn command
+     - Pavonite-RCE interface specification, Where requests meet (Fab reset alone)
+     - commits 403d64b, fe7c18e, 99dbd27
+     - yes
+   * - A core reset clears several bits of the Gray-coded CPL_COUNT and ERR_COUNT at one edge, so a
+       read across it can return a count that never occurred
+     - Pavonite-RCE interface specification, Where requests meet (Core reset alone)
+     - commit 2d34cc8
+     - yes
+   * - The first AHB transfer after a fab reset, its address phase at f0, ends at f1 with no effect
+     - Pavonite-RCE interface specification, Port opening after reset
+     - commit 99dbd27
+     - no, brought by commits 403d64b and fe7c18e
+   * - A fab reset sampled at one edge carries an abandoned VOL_DATA1 write out at f0 with the reset
+       manager's data
+     - Pavonite-RCE interface specification, Where requests meet (Fab reset alone)
+     - commit 99dbd27
+     - no, brought by commits 403d64b and fe7c18e
+
+The other items below stay open. The own checks' misses are kept in ``signoff/pending`` with their
+figures and causes.
 
 .. list-table::
    :header-rows: 1
@@ -669,26 +715,24 @@ global route (top_final_grt_06). The items below stay open; the own checks' miss
      - Run
      - State
    * - top of the current RTL
-     - ``base``: detailed route with 0 violations, extracted setup -4.3 ps and hold -28.2 ps
-       before the ECO stage's repairs, flat window at global route 114.7 ps at SS (100 ps).
-       ``final``: global route with 0 overflow and hold met, flat window at global route 96.2 ps
-       at SS, setup -63.0 ps at 6 handshake outputs behind the core reset gate
-     - top_route_10, top_eco_07, top_route_09, top_final_grt_06
-     - the base ECO stage's clock step now bounds lateness at SS too and took out 18 of the tree
-       stage's tuning cells; its route stopped twice on DRT-1231 and had not ended. The ECO stage
-       now moves the core reset stages beside their gates when a path from them misses setup,
-       which is meant for the final top and has not run on its routed database. The sign-off
-       run, own checks and hand-off set are not run for either top
+     - ``base``: global route with no overflow, setup +0.78 ps, hold met, flat window 114.7 ps at
+       SS (100 ps); the same global route routed to 0 violations, and its ECO stage's repairs
+       reached setup +30.4 ps and hold +9.7 ps on estimates. ``final``: setup -63.0 ps at 6 handshake
+       outputs behind the core reset stages after the global route stage's repairs, before the
+       stage's new step that moves the stages beside their gates
+     - top_route_11, top_route_10, top_eco_07, top_final_grt_07
+     - the base top's detailed route was running at the last commit; the ECO stage, sign-off run,
+       own checks and hand-off set are not run for either top
    * - flat timing on the routed netlists
      - hold -3.3 ps at FF in ``func`` at one endpoint (0)
      - top_eco_05
-     - a layout of the RTL before the change; not yet run on the current RTL
+     - a layout of the RTL of commit 47fec8e; not yet run on the current RTL
    * - rebuild time, ``base``
-     - from an empty build folder, beside other runs: partition 2 h 22 to 2 h 49 min, top through
-       global route 47 min, detailed route 2 h 22 min (2 h 39 min in top_route_10), ECO stage 1 h 41 min, sign-off runs 25 and
-       25 min; about 7 h 40 min one after the other (6 h per revision). ``final``'s partition took
-       4 h 07 min
-     - channel_rebuild_04, top_route_07, top_route_06, top_eco_05
+     - from an empty build folder, beside other runs: partition 3 h 01 min, top through global
+       route 46 min, detailed route 2 h 22 to 2 h 39 min, ECO stage 1 h 41 min, sign-off runs 25
+       and 25 min; about 7 h 40 min one after the other (6 h per revision). ``final``'s partition
+       took 4 h 27 min
+     - channel_rebuild_05, top_route_11, top_route_06, top_route_10, top_eco_05
      - a clean ``make signoff`` has not been timed end to end; every router stage, the ECO stages
        too, walks the whole die in its first passes
    * - ``final`` partition utilization

@@ -472,13 +472,13 @@ Each domain has its own active-low reset. ``core_rst_n`` is the AXI ARESETn and 
 AHB HRESETn, so each can be asserted at any time and is released synchronously to its clock.
 Inside, both are synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
 
-* Core reset. ``core_rst_n`` is registered once near its pin (stage 1), and stage 1 is registered
-  once more (stage 2). No other flop samples ``core_rst_n`` or stage 1, so every later flop takes
-  a resolved value. Stage 2 feeds the partitions, which register it once more, and a third top
-  stage resets the top's units, so every core register sees equal depth. The ``port_open`` flops,
-  registered from stage 2 as well, open the ports as the units leave reset. Every handshake
-  output is also gated by ``core_rst_n`` and stages 1 and 2, so it falls at the assertion and
-  stays 0 until the ports open.
+* Core reset. ``core_rst_n`` is registered once (stage 1), and stage 1 is registered once more
+  (stage 2). Both stages are placed by timing (Pavonite-RCE design review, RST-8). No other flop
+  samples ``core_rst_n`` or stage 1, so every later flop takes a resolved value. Stage 2 feeds the
+  partitions, which register it once more, and a third top stage resets the top's units, so every
+  core register sees equal depth. The ``port_open`` flops, registered from stage 2 as well, open the
+  ports as the units leave reset. Every handshake output is also gated by ``core_rst_n`` and stages
+  1 and 2, so it falls at the assertion and stays 0 until the ports open.
 * Fab reset. ``fab_rst_n`` is registered once (stage 1), and stage 1 once more (stage 2). No
   other flop samples ``fab_rst_n`` or stage 1, and every fab register follows stage 2. A data
   phase is dropped, and ``ahb_hreadyout`` is 1, when stage 2 is 0 in any cycle of the phase but
