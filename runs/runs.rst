@@ -48,6 +48,8 @@ top_final_grt_06       global route     -63.0      -246.5     +10.0 ps 0        
 top_route_10           detailed route   -4.3       -4.3       -28.2 ps 0          0       not read
 top_eco_07             ECO repairs      +30.4      not read   +9.7 ps  not read   running not read
 channel_rebuild_05     GDS, sign-off    +21.8      0          +8.8 ps  0          0       3,074.3 um2
+top_route_11           global route     +0.78      0          +10.0 ps 0          running not read
+top_final_grt_07       global route     -63.0      -246.5     not read 0          -       not read
 ====================== ================ ========== ========== ======== ========== ======= ================
 
 Slack is setup at SS in ``func``. Up to detailed placement the clocks are ideal and hold is with
@@ -61,7 +63,8 @@ The DRC column counts the router's markers. Records: ``channel_place_01.rst``, `
 ``channel_eco_03.rst``, ``channel_eco_04.rst``, ``top_route_01.rst``, ``top_ir_01.rst`` (the top's
 grid, no layout run), ``channel_eco_05.rst``, ``top_route_02.rst``, ``channel_rebuild_01.rst``,
 ``channel_final_grt_01.rst``, ``top_route_03.rst``, ``top_route_04.rst``, ``channel_final_eco_01.rst``, ``top_final_grt_01.rst``, ``top_eco_01.rst``, ``top_eco_02.rst``, ``top_eco_03.rst``, ``top_eco_04.rst``, ``channel_rebuild_02.rst``, ``top_route_05.rst``, ``top_eco_05.rst``, ``top_final_route_01.rst``, ``channel_rebuild_03.rst``, ``top_route_06.rst``, ``top_final_grt_02.rst``, ``channel_rebuild_04.rst``, ``top_route_07.rst``, ``top_final_grt_03.rst``, ``top_final_grt_04.rst``, ``top_final_grt_05.rst``, ``top_route_08.rst``, ``top_eco_06.rst``, ``top_route_09.rst``, ``top_final_grt_06.rst``,
-``top_route_10.rst``, ``top_eco_07.rst``, ``channel_rebuild_05.rst``. top_eco_01's slack and hold are the sign-off's
+``top_route_10.rst``, ``top_eco_07.rst``, ``channel_rebuild_05.rst``, ``top_route_11.rst``,
+``top_final_grt_07.rst``. top_eco_01's slack and hold are the sign-off's
 timing checks (hold at FF) on a database with 3,630 unrouted nets. The figures of
 top_route_04 and top_final_grt_01 are the flow's at global route, with top_route_04's DRC column
 its router's last pass. top_eco_02's slack and hold are its stage's extraction before repair, hold at
@@ -98,6 +101,10 @@ after its repairs, on placement estimates of the changed nets, hold against the 
 requirement; its route was in its third attempt when the record was written.
 channel_rebuild_05's row is the base partition's whole sign-off run on a replaced machine, whose
 record check found every figure equal to ``runs/signoff.csv``; its final partition repeats
-channel_rebuild_04's ECO figures.
+channel_rebuild_04's ECO figures. top_route_11 rebuilt top_route_09's global route on the
+replaced machine; its figures are the flow's at global route after repair, hold with its 10 ps
+margin, and its detailed route was running when the record was written. top_final_grt_07's slack
+and TNS are the global route stage's setup repair, before its hold repair and before the core
+reset stage step that now ends the stage, which had not run when the record was written.
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level (top_eco_05 for the
 base top); it is written by ``signoff run --record`` and compared by the command's ``record`` check.
