@@ -25,55 +25,58 @@ west (spine) edge.
 
 The design is **not signed off** as a whole, and release 1.0 is not declared.
 
-The top's RTL has changed since its last signed-off layout (commits 5bfb6b7 to 211bbee, and
-99dbd27). W beats no longer wait for their AW handshake. The core reset and the fab reset are each
-sampled by one flop and resolved by a second before any other register uses them, so a reset of
-one edge, asserted at any time, resets the top and every partition at the same edges and opens no
-core port before edge 3. A register write, a volume command and a read copy that meet a fab reset
-are carried out whole or dropped whole, and CPL_COUNT and ERR_COUNT read the count from before a
-core reset or 0. An AHB transfer whose address phase comes at the first `fab_clk` edge after a fab
-reset is held with wait states and completes, and a data phase that is in progress at an edge that
-samples `fab_rst_n` 0 takes no effect. Each handshake pin has a kit AND4 of its own for the reset
-terms. The partition's RTL is unchanged. The changed reset and crossing rules were reviewed again
-(doc/design_review.rst, RST-1 to RST-12, two of them open).
+| Level and revision | Last signed-off layout | Its RTL and flow | Current RTL |
+|---|---|---|---|
+| `stripe_channel` base | channel_rebuild_05, with the figures of channel_eco_05 | RTL of commit 47fec8e, flow of commit 461aa07 | signed off (the same RTL) |
+| `stripe_channel` final | channel_rebuild_04 | RTL of commit 47fec8e, flow of commit 6c92289 | signed off (the same RTL); channel_rebuild_05 repeats its ECO figures |
+| `pavonite_rce` base | top_eco_05 | RTL of commit 47fec8e, flow of commit 971abc7 | not signed off, see below |
+| `pavonite_rce` final | none | | not signed off, see below |
+
+The current RTL of the top is that of commit 99dbd27, unchanged since. It mends five faults that
+the RTL of top_eco_05 has:
+
+1. The first W beat of a burst waits for its AW handshake, which hangs the engine against a
+   subordinate that waits for `m_axi_wvalid` before it raises `m_axi_awready` (commit 5bfb6b7).
+2. After a core reset that one edge samples 0, `desc_ready`, `m_axi_wvalid`, `m_axi_bready` and
+   `m_axi_rready` are 1 at edge 0 (commits b45b32b and 211bbee).
+3. Stage 1 of the core reset feeds ten flops, which can resolve a reset asserted near an edge
+   differently (commit b45b32b).
+4. The raw `fab_rst_n` reaches the enables of VOL_CMD and VOL_DATA and the step that starts a volume
+   command (commits 403d64b, fe7c18e and 99dbd27).
+5. A core reset clears several bits of the Gray-coded CPL_COUNT and ERR_COUNT at one edge, so a read
+   across it can return a count that never occurred (commit 2d34cc8).
+
+Each mend has a test that failed on the RTL before it. The integration notes list them with their
+rules ([doc/integration.rst](doc/integration.rst), Open items), with two faults that commits
+403d64b and fe7c18e brought and commit 99dbd27 mended, which no signed-off layout has.
 
 On the current RTL:
 
 - `signoff run --only lock,design,bench,mutants,coverage` passes for both revisions of the top:
   mutants 29 of 30 and 17 of 20 in control logic, coverage 99.2% of lines and 98.8% of branches.
-  Each fault that the changes mend has a test that failed on the RTL before it (bench runs
-  test=backpressure, test=core_reset and test=fab_reset, and three forcing cases of the
-  four-state reset simulation, which run on the RTL only).
 - The four-state reset simulation passes at both levels and both revisions, on the RTL and the
   netlist.
-- The partition is signed off in both revisions in the fixed base outline (105.408 x 146.880 um).
-  It was rebuilt from synthesis on this machine (channel_rebuild_04): `base` gives SIGNOFF PASS
-  with the setup, hold, area and router figures of channel_eco_05 again, and 46.835 mW against
-  46.849 mW of power from the bench's activity on the changed top. `final` gives SIGNOFF PASS with
-  setup +17.4 ps and hold +10.5 ps, and its ECO route now ends with 0 violations.
-- The base top of the current RTL is detailed-routed with 0 violations (top_route_10, 2 h 39 min
-  at 12 threads), from a global route with no overflow, setup +0.78 ps and hold met
-  (top_route_09, whose flat window at global route was 114.7 ps at SS against 100 ps). Its ECO
-  stage (top_eco_07) read setup -4.3 ps and hold -28.2 ps on the extracted routed database. Its
-  clock step now also bounds lateness at SS and takes out the tree stage's newer tuning cells
-  (commit 64fe303), 18 of them here, which brought the top registers' latest arrival from 589.3
-  to 581.1 ps at SS. The repairs reached setup +30.4 ps and hold +9.7 ps on estimates. Its route
-  stopped twice on DRT-1231 and was in its third attempt at this commit, so this top has no
-  final stage, sign-off run or own check yet.
-- The final top routes globally with no overflow and hold met, and its flat window at global
-  route passes, 96.2 ps at SS and 76.1 ps at FF, but setup misses by 63.0 ps at 6 handshake
-  outputs behind the core reset gate (top_final_grt_06). The core reset's two stages stand at the
-  north edge of the spine, and the net of stage 1 runs round the west partitions to the south
-  gates. The ECO stage now moves both stages beside their gates when a path from them misses
-  setup (`flow/pavonite_rce/eco_reset_stages.tcl`). Tried on this database on placement
-  estimates, with the repairs that follow it, the worst handshake output went from -107.1 to
-  +23.8 ps. The final top has not been detailed-routed.
-- Not run on the current RTL's tops: the sign-off run, the own checks on the routed tops and the
-  hand-off set. The detailed route and the ECO stage each need most of the machine's memory, so
-  they run one level at a time.
+- The partition's RTL is unchanged, and both revisions were rebuilt on a replaced machine
+  (channel_rebuild_05). The base partition's whole sign-off run gives SIGNOFF PASS with every
+  recorded figure equal, and the final partition's ECO stage repeats its repairs and figures.
+- The base top was rebuilt on the replaced machine to global route with the figures of
+  top_route_09 again (top_route_11): no overflow, setup +0.78 ps, hold met, and a flat window of
+  114.7 ps at SS against 100 ps, which the ECO stage's clock step is to bring down. Its detailed
+  route was running at the last commit. top_route_10 routed the same global route to 0 violations,
+  and the ECO stage on it (top_eco_07) reached setup +30.4 ps and hold +9.7 ps on estimates and
+  stopped in its route. The ECO stage of the current flow has not run to its end on this top.
+- The final top was rebuilt to its global route stage on the flow of commit 5a815d9, whose global
+  route stage now ends with the core reset stage step (top_final_grt_07). The stage's own repairs
+  again left setup at -63.0 ps at the handshake outputs behind the core reset stages, as in
+  top_final_grt_06, and the step had not run when the last commit was made. On a probe of this top
+  the step took the paths from the stages from -93.5 ps to +34.0 ps. The final top has not been
+  detailed-routed.
+- Not run on the current RTL's tops: the ECO stage to its end, the final stage, the sign-off run,
+  the own checks on the routed tops and the hand-off set. The detailed route and the ECO stage each
+  need most of the machine's memory, so they run one level at a time.
 
-The last signed-off top, top_eco_05 (base, flow of commit 971abc7), is a layout of the RTL before
-the change. Its whole sign-off run gave SIGNOFF PASS with 29 checks: setup +16.9 ps at SS, hold
+The last signed-off top, top_eco_05 (base), is a layout of the RTL of commit 47fec8e with the
+flow of commit 971abc7. Its whole sign-off run gave SIGNOFF PASS with 29 checks: setup +16.9 ps at SS, hold
 +3.5 ps at FF, clock slew 51.4 ps at TT, port skew 44.1 ps at FF, IR drop 1.62% VDD and 1.56% VSS
 (estimates), 0 opens and shorts, the DRC deck on 192 of the die's 960 windows, LVS, power (228 mW,
 estimate), gate simulation, bench, mutants and coverage. Its flat `core_clk` window was 93.9 ps at
@@ -123,7 +126,7 @@ its checks.
 | four-state reset simulation | no control output unknown | passes at both levels and both revisions, RTL and netlist; on the RTL also an unresolved one-edge core reset, a fab reset at the edge of a register write, command or read copy, and a torn count capture across a core reset | `make reset-sim`, `make reset-sim REV=final` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | current RTL, top: base 29 of 30 and 17 of 20, final 29 of 30 and 17 of 20 (bench of commit cfc5fb1); partition, RTL unchanged: base 29 of 30 and 18 of 20 (commit d4707bf), final 30 of 30 and 20 of 20 with its own bench (commit 5ae0890) | `signoff run --only mutants` |
 | coverage | `signoff` coverage | passes at both levels and both revisions; current RTL, top: base lines 99.19%, branches 98.78%, final lines 99.21%, branches 98.82% (bench of commit cfc5fb1) | `signoff run --only coverage` |
-| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 2 h 22 min (channel_rebuild_03) and 2 h 49 min (channel_rebuild_04), 11.9 GB peak; partition of final 4 h 07 min, 1 h 51 min of it its ECO stage, 10.0 GB (channel_rebuild_04); top of base through global route 47 min, 2.4 GB (top_route_07); its detailed route 2 h 22 min, 26.8 GB (top_route_06) and 2 h 51 min, 29.1 GB beside other runs (top_route_08); the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05), final stage 4 min; sign-off runs 25 min (partition, beside the top's build) and 25 min (top): about 7 h 40 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_04, top_route_07, top_route_06, top_route_08, top_eco_05 |
+| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 3 h 01 min, 11.9 GB peak (channel_rebuild_05; 2 h 22 to 2 h 49 min in earlier rebuilds); partition of final 4 h 27 min, 9.9 GB (channel_rebuild_05); top of base through global route 46 min, 2.4 GB (top_route_11); its detailed route 2 h 22 to 2 h 39 min at 12 threads, 26.8 GB (top_route_06, top_route_10); the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05), final stage 4 min; sign-off runs 25 min (partition, beside the top's build) and 25 min (top): about 7 h 40 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_05, top_route_11, top_route_06, top_route_10, top_eco_05 |
 
 Four mutants survive at the top in both revisions, each inside a channel where the top's ports
 cannot reach it: the inverted test pin of `u_channel_0`'s carry clock gate (seen only with another
