@@ -655,7 +655,8 @@ Open items
 
 No top of the current RTL (commit 99dbd27, unchanged since) is signed off. The ``base`` top
 reaches global route on a replaced machine (top_route_11) and was in its detailed route at the
-last commit. The ``final`` top was in its global route stage (top_final_grt_07).
+last commit. The ``final`` top reaches global route with setup 45.1 ps short at ``cpl_valid``
+(top_final_grt_07).
 
 The RTL of top_eco_05 has five faults that the current RTL mends. Each mend has a test that
 failed on the RTL before it, in the testbench (``test=``) or in the four-state reset simulation.
@@ -717,9 +718,9 @@ figures and causes.
    * - top of the current RTL
      - ``base``: global route with no overflow, setup +0.78 ps, hold met, flat window 114.7 ps at
        SS (100 ps); the same global route routed to 0 violations, and its ECO stage's repairs
-       reached setup +30.4 ps and hold +9.7 ps on estimates. ``final``: setup -63.0 ps at 6 handshake
-       outputs behind the core reset stages after the global route stage's repairs, before the
-       stage's new step that moves the stages beside their gates
+       reached setup +30.4 ps and hold +9.7 ps on estimates. ``final``: global route with no overflow and hold
+       met, setup -45.1 ps at ``cpl_valid`` after the step that moves the core reset stages
+       beside their gates (-63.0 ps at 6 outputs before it)
      - top_route_11, top_route_10, top_eco_07, top_final_grt_07
      - the base top's detailed route was running at the last commit; the ECO stage, sign-off run,
        own checks and hand-off set are not run for either top

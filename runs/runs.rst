@@ -49,7 +49,7 @@ top_route_10           detailed route   -4.3       -4.3       -28.2 ps 0        
 top_eco_07             ECO repairs      +30.4      not read   +9.7 ps  not read   running not read
 channel_rebuild_05     GDS, sign-off    +21.8      0          +8.8 ps  0          0       3,074.3 um2
 top_route_11           global route     +0.78      0          +10.0 ps 0          running not read
-top_final_grt_07       global route     -63.0      -246.5     not read 0          -       not read
+top_final_grt_07       global route     -45.1      -45.1      +10.0 ps 0          -       not read
 ====================== ================ ========== ========== ======== ========== ======= ================
 
 Slack is setup at SS in ``func``. Up to detailed placement the clocks are ideal and hold is with
@@ -103,8 +103,8 @@ channel_rebuild_05's row is the base partition's whole sign-off run on a replace
 record check found every figure equal to ``runs/signoff.csv``; its final partition repeats
 channel_rebuild_04's ECO figures. top_route_11 rebuilt top_route_09's global route on the
 replaced machine; its figures are the flow's at global route after repair, hold with its 10 ps
-margin, and its detailed route was running when the record was written. top_final_grt_07's slack
-and TNS are the global route stage's setup repair, before its hold repair and before the core
-reset stage step that now ends the stage, which had not run when the record was written.
+margin, and its detailed route was running when the record was written. top_final_grt_07's figures
+are the core reset stage step's report at the end of the global route stage, hold with its 10 ps
+margin.
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level (top_eco_05 for the
 base top); it is written by ``signoff run --record`` and compared by the command's ``record`` check.

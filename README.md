@@ -67,9 +67,9 @@ On the current RTL:
   stopped in its route. The ECO stage of the current flow has not run to its end on this top.
 - The final top was rebuilt to its global route stage on the flow of commit 5a815d9, whose global
   route stage now ends with the core reset stage step (top_final_grt_07). The stage's own repairs
-  again left setup at -63.0 ps at the handshake outputs behind the core reset stages, as in
-  top_final_grt_06, and the step had not run when the last commit was made. On a probe of this top
-  the step took the paths from the stages from -93.5 ps to +34.0 ps. The final top has not been
+  again left setup at -63.0 ps at 6 handshake outputs behind the core reset stages, as in
+  top_final_grt_06. The step moved the stages beside the gates, which left -45.1 ps at one output,
+  `cpl_valid`, some 200 um of wire from the new place. The final top has not been
   detailed-routed.
 - Not run on the current RTL's tops: the ECO stage to its end, the final stage, the sign-off run,
   the own checks on the routed tops and the hand-off set. The detailed route and the ECO stage each
