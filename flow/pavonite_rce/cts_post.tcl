@@ -74,13 +74,22 @@ proc spread {groups} {
 
 # long leaf wires
 # The builder clusters the registers below a clock gate into one leaf even when a few of them lie
-# far from the rest, and those few then come late and with a slow edge. A register farther than
-# 40 um from its leaf buffer gets a copy of that buffer beside it, fed from the same net, so its
-# level is kept.
+# far from the rest, and those few then come late and with a slow edge. It can also leave a whole
+# leaf of a gated clock far from its registers: the leaves of the descriptor queue's head gate
+# stand in the channel west of the queue's SRAM and clock registers along its east edge, some
+# 90 um of wire away. A register farther than 40 um from the buffer that clocks it gets a copy of
+# that buffer beside it, fed from the same net, so its level is kept. Every buffer of the tree
+# that clocks registers counts, whatever its name: the builder names a leaf of a gated clock after
+# its level (clkbuf_4_15__f_...), not clkbuf_leaf_*.
 set leaf_reach [expr {40.0 * $dbu}]
 set split 0
+set moved_leaves 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} {
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst findITerm Y] eq "NULL"} {
+    continue
+  }
+  set leaf_net [[$inst findITerm Y] getNet]
+  if {$leaf_net eq "NULL" || [$leaf_net getSigType] ne "CLOCK"} {
     continue
   }
   lassign [$inst getLocation] leaf_x leaf_y
@@ -105,6 +114,26 @@ foreach inst [$block getInsts] {
     incr x $sink_x
     incr y $sink_y
   }
+  set x [expr {$x / [llength $far]}]
+  set y [expr {$y / [llength $far]}]
+  # A buffer all of whose loads are far, the builder's dummy loads aside, moves beside them with
+  # its dummies, since a copy would leave it driving nothing.
+  set near_loads 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ni $far && ![string match clkload* [[$iterm getInst] getName]]} {
+      incr near_loads
+    }
+  }
+  if {$near_loads == 0} {
+    foreach iterm [$leaf_net getITerms] {
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        [$iterm getInst] setLocation $x $y
+      }
+    }
+    $inst setLocation $x $y
+    incr moved_leaves
+    continue
+  }
   set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_near_$split]
   [$copy findITerm A] connect [[$inst findITerm A] getNet]
   set net [clock_net [$inst getName]_near_$split]
@@ -113,11 +142,11 @@ foreach inst [$block getInsts] {
     $iterm disconnect
     $iterm connect $net
   }
-  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $copy setLocation $x $y
   $copy setPlacementStatus PLACED
   incr split
 }
-utl::info FLW 945 "$split leaf buffers copied beside registers more than 40 um away"
+utl::info FLW 945 "$split leaf buffers copied beside registers more than 40 um away, $moved_leaves moved beside them"
 
 # branches
 # Each partition and each SRAM clock pin gets a branch of its own, with BUFx12f drivers no more
