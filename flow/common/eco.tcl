@@ -267,13 +267,25 @@ if {[info exists ::env(ECO_HOLD_PORTS_TCL)]} {
   source $::env(ECO_HOLD_PORTS_TCL)
   eco_port_hold apply
 }
-repair_timing -hold -hold_margin 15 -verbose
+# Hold buffers take setup slack from the paths that they delay, most of all from the inputs, whose
+# hold requirement ECO_HOLD_PORTS_TCL raises, and the nets that they join are judged on placement
+# estimates, as above. Left at its default of 0, the setup margin of this repair lets it take such
+# a path to a setup slack of 0 on the estimates, which the extraction after the route can read a
+# few picoseconds short. A level whose inputs take such buffers (the top) sets ECO_HOLD_SETUP_MARGIN,
+# the setup slack in ps that the hold repair leaves every path; its default of 0 is the repair's own.
+set hold_setup_margin [expr {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : 0}]
+repair_timing -hold -hold_margin 15 -setup_margin $hold_setup_margin -verbose
 if {$block_derate ne "" && [llength $block_cells] > 0} {
   set_timing_derate -early -cell_delay 0.95 $block_cells
 }
 if {[info exists ::env(ECO_HOLD_PORTS_TCL)]} {
   eco_port_hold restore
 }
+
+puts "eco repaired, on estimates"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 
 # only new and resized cells move, and the tree buffers that the top's clock step moved
 set added 0

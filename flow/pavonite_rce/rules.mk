@@ -80,7 +80,10 @@ top-route: top-global-route
 # The repairs run before the incremental global route starts (ECO_REPAIR_FIRST), because with its
 # routes loaded the setup repair stops on GRT-0703. The router's first passes walk the whole die
 # however few nets changed, so a DRT-1231 retry costs them again, and the cells at the pins of
-# ECO_ACCESS_PINS_FILE lose their nets' wires before the first attempt. The hold requirement of
+# ECO_ACCESS_PINS_FILE lose their nets' wires before the first attempt. The hold repair leaves
+# every path 20 ps of setup slack (ECO_HOLD_SETUP_MARGIN), the gap that the extraction after the
+# route can open on a net that the repairs judged on its placement estimate, because the inputs'
+# hold buffers otherwise take their paths to a setup slack of 0. The hold requirement of
 # the repair (ECO_HOLD_BLOCK_DERATE, ECO_HOLD_PORTS_TCL) is set in backend.mk, since the tree
 # stage's repair reads it too.
 .PHONY: top-eco
@@ -91,7 +94,7 @@ top-eco: top-route
 	  flow/pavonite_rce/eco_port_hold.tcl constraints/pavonite_rce/flow.sdc constraints/pavonite_rce/func.sdc \
 	  -- $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc \
 	  -- $(top_orfs_backend) NUM_CORES=$(TOP_ROUTE_CORES) ECO_REPAIR_FIRST=1 ECO_CLOCK_TCL=$(CURDIR)/flow/pavonite_rce/eco_clock.tcl \
-	     ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/pavonite_rce/eco_access_pins.txt \
+	     ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/pavonite_rce/eco_access_pins.txt ECO_HOLD_SETUP_MARGIN=20 \
 	     run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
 
 # The top's GDS holds the routed partition's, from the partition's results whatever views the top
