@@ -653,10 +653,14 @@ signed-off base top have been built; the final top has none (Open items).
 Open items
 ----------
 
-No top of the current RTL (commit 99dbd27, unchanged since) is signed off. The ``base`` top
-reaches global route on a replaced machine (top_route_11) and was in its detailed route at the
-last commit. The ``final`` top reaches global route with setup 45.1 ps short at ``cpl_valid``
-(top_final_grt_07).
+No top of the current RTL (commit 99dbd27, unchanged since) is signed off. A clean ``make
+signoff`` of commit da3af99 ended the ``base`` top's sign-off run with setup 0.74 ps short at SS
+from ``m_axi_wready``, and with 130.6 ps of clock-pin slew at TT behind the descriptor queue's
+head clock gate against 60 ps. The flow now places every leaf buffer beside its registers, and the
+ECO stage's hold repair keeps 20 ps of setup slack. With both, the ``base`` top reaches global
+route (top_route_12) and has not been through a whole run. One ``fab_clk`` leaf there reads 79.6 ps
+at TT on estimates. The ``final`` top reaches global route with setup 45.1 ps short at
+``cpl_valid`` (top_final_grt_07).
 
 The RTL of top_eco_05 has five faults that the current RTL mends. Each mend has a test that
 failed on the RTL before it, in the testbench (``test=``) or in the four-state reset simulation.

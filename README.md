@@ -59,12 +59,20 @@ On the current RTL:
 - The partition's RTL is unchanged, and both revisions were rebuilt on a replaced machine
   (channel_rebuild_05). The base partition's whole sign-off run gives SIGNOFF PASS with every
   recorded figure equal, and the final partition's ECO stage repeats its repairs and figures.
-- The base top was rebuilt on the replaced machine to global route with the figures of
-  top_route_09 again (top_route_11): no overflow, setup +0.78 ps, hold met, and a flat window of
-  114.7 ps at SS against 100 ps, which the ECO stage's clock step is to bring down. Its detailed
-  route was running at the last commit. top_route_10 routed the same global route to 0 violations,
-  and the ECO stage on it (top_eco_07) reached setup +30.4 ps and hold +9.7 ps on estimates and
-  stopped in its route. The ECO stage of the current flow has not run to its end on this top.
+- A clean `make signoff` of commit da3af99 took the base top through its whole sign-off run, which
+  gave SIGNOFF FAIL on three things. Setup at SS missed by 0.74 ps at 3 endpoints from
+  `m_axi_wready`. The clock-pin slew at TT was 130.6 ps at 24 pins behind the descriptor queue's
+  head clock gate, against 60 ps. The record of the exceptions was not renewed (34 exceptions
+  against 30 recorded, in `signoff/pending`).
+- The clock slew came from two leaf buffers of that gate, which the tree builder left about 90 um
+  from their registers, across the queue's SRAM. The tree stage's long-leaf step now takes every
+  leaf, whatever its name (commit 2cdec84).
+- The ECO stage's hold repair now leaves 20 ps of setup slack (commit a86b858). Neither change has
+  been through a whole run of the top (top_route_12).
+- With both changes the base top reaches global route with no overflow, setup -1.6 ps and hold
+  +8.8 ps on estimates (top_route_12). On the same estimates one `fab_clk` leaf reads 79.6 ps at
+  TT. The ECO stage's leaf split does not look at `fab_clk`, so that leaf is an open miss. This
+  top has not been detailed-routed.
 - The final top was rebuilt to its global route stage on the flow of commit 5a815d9, whose global
   route stage now ends with the core reset stage step (top_final_grt_07). The stage's own repairs
   again left setup at -63.0 ps at 6 handshake outputs behind the core reset stages, as in
