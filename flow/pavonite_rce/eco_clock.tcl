@@ -97,9 +97,14 @@ proc eco_remove_buffer {inst} {
 }
 
 # register groups: the top's registers below each leaf driver, each as its database and timer pin
-proc eco_clock_groups {} {
+# Steps 0 to 2 balance core_clk, whose groups set the flat window and the port skew; the leaf split
+# of step 3 takes the registers of every clock (CLOCKS all).
+proc eco_clock_groups {{clocks core_clk}} {
   set groups {}
-  foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
+  if {$clocks eq "all"} {
+    set clocks [all_clocks]
+  }
+  foreach pin [all_registers -edge_triggered -clock $clocks -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set master [[$iterm getInst] getMaster]
     if {[$master isBlock] || [string match fakeram* [$master getName]]} {
@@ -380,66 +385,84 @@ foreach leaf $moved_groups {
 utl::info FLW 943 "$removed_holds hold buffers taken out in front of the registers of the [llength $moved_groups] moved groups"
 
 # 3. leaf nets split
-# A leaf net over the slew limit at SS gets a copy of its driver beside the far half of its sinks.
-eco_clock_refresh
+# A leaf net over the slew limit at SS, of any clock, gets a copy of its driver beside the half of
+# its registers that holds the one farthest from the driver. The builder's dummy loads (clkload*)
+# stay on the driver. The split repeats, each round on the renewed estimates of the nets that it
+# changed, until no leaf is over the limit or ECO_CLOCK_SPLIT_ROUNDS rounds have run.
+set clock_split_rounds [expr {[info exists ::env(ECO_CLOCK_SPLIT_ROUNDS)] ? $::env(ECO_CLOCK_SPLIT_ROUNDS) : 3}]
 set split 0
-foreach {leaf sinks} [eco_clock_groups] {
-  set worst 0.0
-  foreach sink $sinks {
-    set worst [expr {max($worst, [get_property [lindex $sink 1] slew_max])}]
-  }
-  if {$worst <= $clock_split_slew} {
-    continue
-  }
-  set driver [$clock_block findInst $leaf]
-  set input [eco_clock_input $driver]
-  if {$input eq {} || [$input getMTerm] eq "NULL" || [[$input getMTerm] getName] ne "A"} {
-    utl::warn FLW 944 [format "leaf %s at %.1f ps of clock slew is not driven by a buffer; not split" $leaf $worst]
-    continue
-  }
-  set output [[$driver findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $driver} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $iterm $x $y]
+for {set round 1} {$round <= $clock_split_rounds} {incr round} {
+  eco_clock_refresh
+  set round_split 0
+  foreach {leaf sinks} [eco_clock_groups all] {
+    set worst 0.0
+    foreach sink $sinks {
+      set worst [expr {max($worst, [get_property [lindex $sink 1] slew_max])}]
     }
+    if {$worst <= $clock_split_slew} {
+      continue
+    }
+    set driver [$clock_block findInst $leaf]
+    set input [eco_clock_input $driver]
+    if {$input eq {} || [$input getMTerm] eq "NULL" || [[$input getMTerm] getName] ne "A"} {
+      utl::warn FLW 944 [format "leaf %s at %.1f ps of clock slew is not driven by a buffer; not split" $leaf $worst]
+      continue
+    }
+    set output [[$driver findITerm Y] getNet]
+    lassign [$driver getLocation] dx dy
+    set loads {}
+    foreach iterm [$output getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ne $driver && ![string match clkload* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend loads [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set farthest [lindex [lsort -integer -decreasing -index 3 $loads] 0]
+    if {[llength $loads] == 1} {
+      set far $loads
+    } else {
+      set xs [lmap s $loads {lindex $s 1}]
+      set ys [lmap s $loads {lindex $s 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set ordered [lsort -integer -index $axis $loads]
+      set half [expr {[llength $ordered] / 2}]
+      set low [lrange $ordered 0 [expr {$half - 1}]]
+      set far [expr {$farthest in $low ? $low : [lrange $ordered $half end]}]
+    }
+    set name [expr {$round == 1 ? "${leaf}_split" : "${leaf}_split$round"}]
+    set copy [odb::dbInst_create $clock_block [$driver getMaster] $name]
+    if {$copy eq "NULL"} {
+      utl::error FLW 955 "leaf copy $name could not be created"
+    }
+    set net [odb::dbNet_create $clock_block ${name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [$input getNet]
+    [$copy findITerm Y] connect $net
+    eco_clock_unannotate [$input getNet]
+    eco_clock_unannotate $output
+    set sx 0
+    set sy 0
+    foreach sink $far {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sx $x
+      incr sy $y
+    }
+    $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    incr round_split
+    utl::info FLW 945 [format "round %d: leaf %s at %.1f ps of clock slew split: %d of %d registers to %s" $round $leaf \
+      $worst [llength $far] [llength $loads] $name]
   }
-  lassign [$driver getLocation] dx dy
-  set xs [lmap s $loads {lindex $s 1}]
-  set ys [lmap s $loads {lindex $s 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set ordered [lsort -integer -index $axis $loads]
-  set half [expr {[llength $ordered] / 2}]
-  set low [lrange $ordered 0 [expr {$half - 1}]]
-  set high [lrange $ordered $half end]
-  # the half whose middle lies farther from the driver moves
-  set centre [expr {$axis == 1 ? $dx : $dy}]
-  set low_mid [lindex [lindex $low [expr {[llength $low] / 2}]] $axis]
-  set high_mid [lindex [lindex $high [expr {[llength $high] / 2}]] $axis]
-  set far [expr {abs($low_mid - $centre) > abs($high_mid - $centre) ? $low : $high}]
-  set name ${leaf}_split
-  set copy [odb::dbInst_create $clock_block [$driver getMaster] $name]
-  set net [odb::dbNet_create $clock_block ${name}_net]
-  $net setSigType CLOCK
-  [$copy findITerm A] connect [$input getNet]
-  [$copy findITerm Y] connect $net
-  eco_clock_unannotate [$input getNet]
-  eco_clock_unannotate $output
-  set sx 0
-  set sy 0
-  foreach sink $far {
-    lassign $sink iterm x y
-    $iterm disconnect
-    $iterm connect $net
-    incr sx $x
-    incr sy $y
+  incr split $round_split
+  if {$round_split == 0} {
+    break
   }
-  $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  incr split
-  utl::info FLW 945 [format "leaf %s at %.1f ps of clock slew split: %d of %d sinks to %s" $leaf $worst \
-    [llength $far] [llength $loads] $name]
 }
 utl::info FLW 946 "$split leaf nets split"
 
