@@ -116,8 +116,10 @@ foreach inst [$block getInsts] {
   }
   set x [expr {$x / [llength $far]}]
   set y [expr {$y / [llength $far]}]
-  # A buffer all of whose loads are far, the builder's dummy loads aside, moves beside them with
-  # its dummies, since a copy would leave it driving nothing.
+  # A buffer all of whose loads are far, the builder's dummy loads aside, moves with its dummies
+  # to their mean location, since a copy would leave it driving nothing. With its registers on
+  # opposite sides that place is beside none of them; the ECO stage's leaf split then mends the
+  # leaf if its slew is over (flow/pavonite_rce/eco_clock.tcl, step 3).
   set near_loads 0
   foreach iterm [$leaf_net getITerms] {
     if {[$iterm isInputSignal] && $iterm ni $far && ![string match clkload* [[$iterm getInst] getName]]} {
