@@ -656,10 +656,13 @@ Open items
 No top of the current RTL (commit 99dbd27, unchanged since) is signed off. A clean ``make
 signoff`` of commit da3af99 ended the ``base`` top's sign-off run with setup 0.74 ps short at SS
 from ``m_axi_wready``, and with 130.6 ps of clock-pin slew at TT behind the descriptor queue's
-head clock gate against 60 ps. The flow now places every leaf buffer beside its registers, and the
-ECO stage's hold repair keeps 20 ps of setup slack. With both, the ``base`` top reaches global
-route (top_route_12) and has not been through a whole run. One ``fab_clk`` leaf there reads 79.6 ps
-at TT on estimates. The ``final`` top reaches global route with setup 45.1 ps short at
+head clock gate against 60 ps. The tree stage now takes every leaf buffer that clocks registers
+more than 40 um away, the ECO stage's hold repair keeps 20 ps of setup slack, and the ECO stage's
+leaf split takes the leaves of every clock. With these, the ``base`` top is detailed-routed with 0
+violations (top_eco_08). Its ECO stage split the ``fab_clk`` leaf that read 79.6 ps at TT on
+estimates at global route, and reached setup +30.1 ps and hold +15.0 ps on estimates after its
+repairs; its route stopped twice on DRT-1231 and has not been seen to end, so the top has not been
+through a whole run. The ``final`` top reaches global route with setup 45.1 ps short at
 ``cpl_valid`` (top_final_grt_07).
 
 The RTL of top_eco_05 has five faults that the current RTL mends. Each mend has a test that
@@ -720,24 +723,26 @@ figures and causes.
      - Run
      - State
    * - top of the current RTL
-     - ``base``: global route with no overflow, setup +0.78 ps, hold met, flat window 114.7 ps at
-       SS (100 ps); the same global route routed to 0 violations, and its ECO stage's repairs
-       reached setup +30.4 ps and hold +9.7 ps on estimates. ``final``: global route with no overflow and hold
+     - ``base``: global route with no overflow, setup -1.6 ps and hold +8.8 ps on estimates;
+       the same global route routed to 0 violations, and its ECO stage's repairs reached setup
+       +30.1 ps and hold +15.0 ps on estimates. ``final``: global route with no overflow and hold
        met, setup -45.1 ps at ``cpl_valid`` after the step that moves the core reset stages
        beside their gates (-63.0 ps at 6 outputs before it)
-     - top_route_11, top_route_10, top_eco_07, top_final_grt_07
-     - the base top's detailed route was running at the last commit; the ECO stage, sign-off run,
-       own checks and hand-off set are not run for either top
+     - top_route_12, top_eco_08, top_final_grt_07
+     - the base top's ECO stage had restarted its route twice on DRT-1231 and not ended; its
+       final stage, sign-off run, own checks and hand-off set are not run, nor any of the final
+       top's stages after global route
    * - flat timing on the routed netlists
      - hold -3.3 ps at FF in ``func`` at one endpoint (0)
      - top_eco_05
      - a layout of the RTL of commit 47fec8e; not yet run on the current RTL
    * - rebuild time, ``base``
      - from an empty build folder, beside other runs: partition 3 h 01 min, top through global
-       route 46 min, detailed route 2 h 22 to 2 h 39 min, ECO stage 1 h 41 min, sign-off runs 25
+       route 46 min, detailed route 1 h 49 min to 2 h 39 min, ECO stage 1 h 41 min (over
+       2 h 25 min when its route stops on DRT-1231 and starts again, top_eco_08), sign-off runs 25
        and 25 min; about 7 h 40 min one after the other (6 h per revision). ``final``'s partition
        took 4 h 27 min
-     - channel_rebuild_05, top_route_11, top_route_06, top_route_10, top_eco_05
+     - channel_rebuild_05, top_route_11, top_route_06, top_route_10, top_eco_05, top_eco_08
      - a clean ``make signoff`` has not been timed end to end; every router stage, the ECO stages
        too, walks the whole die in its first passes
    * - ``final`` partition utilization

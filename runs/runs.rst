@@ -51,6 +51,7 @@ channel_rebuild_05     GDS, sign-off    +21.8      0          +8.8 ps  0        
 top_route_11           global route     +0.78      0          +10.0 ps 0          running not read
 top_final_grt_07       global route     -45.1      -45.1      +10.0 ps 0          -       not read
 top_route_12           global route     -1.6       -1.6       +8.8 ps  0          -       not read
+top_eco_08             ECO repairs      +30.1      not read   +15.0 ps not read   running not read
 ====================== ================ ========== ========== ======== ========== ======= ================
 
 Slack is setup at SS in ``func``. Up to detailed placement the clocks are ideal and hold is with
@@ -65,7 +66,7 @@ The DRC column counts the router's markers. Records: ``channel_place_01.rst``, `
 grid, no layout run), ``channel_eco_05.rst``, ``top_route_02.rst``, ``channel_rebuild_01.rst``,
 ``channel_final_grt_01.rst``, ``top_route_03.rst``, ``top_route_04.rst``, ``channel_final_eco_01.rst``, ``top_final_grt_01.rst``, ``top_eco_01.rst``, ``top_eco_02.rst``, ``top_eco_03.rst``, ``top_eco_04.rst``, ``channel_rebuild_02.rst``, ``top_route_05.rst``, ``top_eco_05.rst``, ``top_final_route_01.rst``, ``channel_rebuild_03.rst``, ``top_route_06.rst``, ``top_final_grt_02.rst``, ``channel_rebuild_04.rst``, ``top_route_07.rst``, ``top_final_grt_03.rst``, ``top_final_grt_04.rst``, ``top_final_grt_05.rst``, ``top_route_08.rst``, ``top_eco_06.rst``, ``top_route_09.rst``, ``top_final_grt_06.rst``,
 ``top_route_10.rst``, ``top_eco_07.rst``, ``channel_rebuild_05.rst``, ``top_route_11.rst``,
-``top_final_grt_07.rst``, ``top_route_12.rst``. top_eco_01's slack and hold are the sign-off's
+``top_final_grt_07.rst``, ``top_route_12.rst``, ``top_eco_08.rst``. top_eco_01's slack and hold are the sign-off's
 timing checks (hold at FF) on a database with 3,630 unrouted nets. The figures of
 top_route_04 and top_final_grt_01 are the flow's at global route, with top_route_04's DRC column
 its router's last pass. top_eco_02's slack and hold are its stage's extraction before repair, hold at
@@ -109,5 +110,9 @@ are the core reset stage step's report at the end of the global route stage, hol
 margin.
 top_route_12's figures are the flow's at global route after repair, hold with its 10 ps margin,
 on the tree stage of commit 2cdec84; it was not detailed-routed.
+top_eco_08 is the detailed route of top_route_12's database (0 violations after 23 passes) and its
+ECO stage; its slack and hold are the stage's figures after its repairs, on placement estimates of
+the changed nets, hold against the stage's stricter requirement; its route was in its third
+attempt when the record was written.
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level (top_eco_05 for the
 base top); it is written by ``signoff run --record`` and compared by the command's ``record`` check.

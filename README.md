@@ -67,12 +67,19 @@ On the current RTL:
 - The clock slew came from two leaf buffers of that gate, which the tree builder left about 90 um
   from their registers, across the queue's SRAM. The tree stage's long-leaf step now takes every
   leaf, whatever its name (commit 2cdec84).
-- The ECO stage's hold repair now leaves 20 ps of setup slack (commit a86b858). Neither change has
-  been through a whole run of the top (top_route_12).
+- The ECO stage's hold repair now leaves 20 ps of setup slack (commit a86b858).
 - With both changes the base top reaches global route with no overflow, setup -1.6 ps and hold
-  +8.8 ps on estimates (top_route_12). On the same estimates one `fab_clk` leaf reads 79.6 ps at
-  TT. The ECO stage's leaf split does not look at `fab_clk`, so that leaf is an open miss. This
-  top has not been detailed-routed.
+  +8.8 ps on estimates (top_route_12). There one `fab_clk` leaf read 79.6 ps at TT on the same
+  estimates. Its two registers lie on opposite sides of its buffer, which the tree stage's long-leaf
+  step moves to their mean location, and the ECO stage's leaf split took `core_clk` leaves alone.
+  The split now takes the leaves of every clock and moves the half that holds the register
+  farthest from the buffer (commit e31b344). The tree stage's step is unchanged.
+- That top was detailed-routed with 0 violations in 1 h 49 min at 12 threads (top_eco_08). Its ECO
+  stage split the `fab_clk` leaf (78.4 ps at SS on the extraction) and two other leaves, and after
+  its repairs read setup +30.1 ps and hold +15.0 ps on placement estimates of the changed nets.
+  The stage's route stopped twice on DRT-1231, at pins of writer registers that the repairs had
+  not touched, and its third attempt has not been seen to end. No extraction after its route has
+  been read, and none of the three changes has been through a whole run of the top.
 - The final top was rebuilt to its global route stage on the flow of commit 5a815d9, whose global
   route stage now ends with the core reset stage step (top_final_grt_07). The stage's own repairs
   again left setup at -63.0 ps at 6 handshake outputs behind the core reset stages, as in
@@ -124,7 +131,7 @@ its checks.
 | router violations, top | none | 0 after the ECO stage's route (28 passes); 0 opens and 0 shorts in the sign-off's routing check; DRC deck passes on 192 of 960 windows | top_eco_05 |
 | static IR drop, top | 2.25% | 1.62% VDD, 1.56% VSS, estimates | top_eco_05, whole sign-off run |
 | static IR drop, top plus partition | 3% per rail | VDD 1.62% + 0.566% = 2.19%, VSS 1.56% + 0.512% = 2.07%, estimates | top_eco_05, channel_eco_05 |
-| detailed route time, top | a few times less than top_route_01's 3 h 45 min at 8 threads | base top of the current RTL: 2 h 39 min at 12 threads, 0 violations after 7 passes, first pass 28 min with 16,359; final top (RTL before the change): 1 h 36 min, 0 violations after 35 passes; the base ECO stage's route 1 h 32 min (open: the spine's pin density) | top_route_10, top_final_route_01, top_eco_05 |
+| detailed route time, top | a few times less than top_route_01's 3 h 45 min at 8 threads | base top of the current RTL: 1 h 49 min at 12 threads, 0 violations after 23 passes, first pass with 10,549 (top_eco_08), and 2 h 39 min, 0 violations after 7 passes, first pass 28 min with 16,359 (top_route_10); final top (RTL before the change): 1 h 36 min, 0 violations after 35 passes; the base ECO stage's route 1 h 32 min (open: the spine's pin density) | top_eco_08, top_route_10, top_final_route_01, top_eco_05 |
 | partition utilization at its outline | 50% of the base at RTL freeze | 48.0% placed, outline 105.408 x 146.880 um, fixed at RTL freeze (commit d508123) | `make metrics-utilization-channel`, channel_route_01 |
 | final partition in the base outline | outline, pins and SRAMs as base; starts near 54% | identical outline, 635 pins and 6 SRAMs (`make compare-layout` on the final databases); 57.5% placed (open, in `signoff/pending`); SIGNOFF PASS | channel_final_eco_01, commit 3820c9c |
 | cells, partition | about 20,000 (plan, corrected to the measured size) | 19,890 at synthesis, Q_LANES = 32 | channel_eco_05 |
@@ -134,7 +141,7 @@ its checks.
 | four-state reset simulation | no control output unknown | passes at both levels and both revisions, RTL and netlist; on the RTL also an unresolved one-edge core reset, a fab reset at the edge of a register write, command or read copy, and a torn count capture across a core reset | `make reset-sim`, `make reset-sim REV=final` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | current RTL, top: base 29 of 30 and 17 of 20, final 29 of 30 and 17 of 20 (bench of commit cfc5fb1); partition, RTL unchanged: base 29 of 30 and 18 of 20 (commit d4707bf), final 30 of 30 and 20 of 20 with its own bench (commit 5ae0890) | `signoff run --only mutants` |
 | coverage | `signoff` coverage | passes at both levels and both revisions; current RTL, top: base lines 99.19%, branches 98.78%, final lines 99.21%, branches 98.82% (bench of commit cfc5fb1) | `signoff run --only coverage` |
-| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 3 h 01 min, 11.9 GB peak (channel_rebuild_05; 2 h 22 to 2 h 49 min in earlier rebuilds); partition of final 4 h 27 min, 9.9 GB (channel_rebuild_05); top of base through global route 46 min, 2.4 GB (top_route_11); its detailed route 2 h 22 to 2 h 39 min at 12 threads, 26.8 GB (top_route_06, top_route_10); the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05), final stage 4 min; sign-off runs 25 min (partition, beside the top's build) and 25 min (top): about 7 h 40 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_05, top_route_11, top_route_06, top_route_10, top_eco_05 |
+| rebuild wall time and peak memory | `make signoff REV=...` within 6 h per revision | from an empty build folder, each level beside other runs: partition of base 3 h 01 min, 11.9 GB peak (channel_rebuild_05; 2 h 22 to 2 h 49 min in earlier rebuilds); partition of final 4 h 27 min, 9.9 GB (channel_rebuild_05); top of base through global route 46 min, 2.4 GB (top_route_11); its detailed route 1 h 49 min to 2 h 39 min at 12 threads, 26.9 GB (top_eco_08, top_route_06, top_route_10); the top's ECO stage 1 h 41 min, 31.1 GB (top_eco_05), and over 2 h 25 min when its route stops on DRT-1231 and starts again (top_eco_08, twice, not ended), final stage 4 min; sign-off runs 25 min (partition, beside the top's build) and 25 min (top): about 7 h 40 min for base run one after the other (open: a clean `make signoff` has not been timed end to end) | `make rebuild-report`, channel_rebuild_05, top_route_11, top_route_06, top_route_10, top_eco_05, top_eco_08 |
 
 Four mutants survive at the top in both revisions, each inside a channel where the top's ports
 cannot reach it: the inverted test pin of `u_channel_0`'s carry clock gate (seen only with another
